@@ -1,0 +1,39 @@
+// ============================================================
+// fakeregfile_64x64.v  Simulation model of the 64 x 64 register file
+// ============================================================
+
+module fakeregfile_64x64 (
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
+  input  wire        wen_in,
+  input  wire [5:0]  raddr_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:63];
+  integer    index;
+
+  // Known start state
+  initial begin
+    for (index = 0; index < 64; index = index + 1)
+      memory[index] = 64'd0;
+    rdata_out = 64'd0;
+  end
+
+  // Masked write
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // Read data holds until the next enabled read
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+endmodule
