@@ -1,6 +1,6 @@
-=====================================
+======================================
 Genet-BIN Occluder-Culling Tile Binner
-=====================================
+======================================
 
 .. sectnum::
 
@@ -137,9 +137,10 @@ tile step. With
     Ny = (x1-x0)(z2-z0) - (x2-x0)(z1-z0)
 
 the exact gradients per tile in fixed point are gx = Nx 2^18 / A2 and
-gy = Ny 2^18 / A2. The triangle is steep when |Nx| >= 2^14 |A2| or
-|Ny| >= 2^14 |A2|, that is when the depth changes by 2^24 or more across
-one tile. A steep triangle is never culled and never stored. Otherwise
+gy = Ny 2^18 / A2. The triangle is steep when abs(Nx) >= 2^14 abs(A2) or
+abs(Ny) >= 2^14 abs(A2), that is when the depth changes by 2^24 or more across
+one tile. A steep triangle is never culled and never stored, and its record
+carries gx and gy as zero, so that zs is 256 z0. Otherwise
 
     Gx = trunc(gx), Gy = trunc(gy)          (toward zero, 33-bit signed)
     Zs = 256 z0 + floor((Gx (1024 tx0 - x0) + Gy (1024 ty0 - y0)) / 1024)
@@ -148,7 +149,7 @@ and the plane at corner (tx, ty) is Z(tx, ty) = Zs + Gx (tx - tx0) +
 Gy (ty - ty0), computed exactly in 44-bit signed arithmetic. Zs is
 carried as 44-bit signed.
 
-Error bound. |Gx - gx| < 1 and |Gy - gy| < 1, the floor adds less than
+Error bound. abs(Gx - gx) < 1 and abs(Gy - gy) < 1, the floor adds less than
 1, and every corner lies less than 64 tiles from vertex 0 in each axis,
 so Z differs from the true plane by less than 64 + 64 + 1 = 129 units,
 about half a depth step. The bound used below is one depth step,
@@ -375,7 +376,8 @@ two-flop synchronizers in the top. The core reset then passes two
 register stages to every partition and to the top's own clk_core logic,
 equal in depth. tri_ready and bin_valid are registers reset by copies at
 that depth, so they are low while the logic behind them is in reset.
-Clock gates are open while their domain is in reset.
+Clock gates are open while their domain is in reset, except the gates
+of the two crossing hold registers, which no reset may load.
 
 A core reset alone empties every core-side queue and pipeline, clears
 the counters, drops the core's control state, and raises the core's
@@ -464,9 +466,14 @@ scan_in                            in     2
 scan_out                           out    2
 =================================  =====  ===========  ===================================================
 
-After cfg_clear, setup writes the clear entry within four cycles and
-pulses evt_clear in that cycle. A second cfg_clear never arrives before
-evt_clear.
+The input queue keeps one entry free for a clear, so triangles fill at
+most 63 entries. After cfg_clear, setup writes the clear entry within
+four cycles, or, if an earlier clear still holds that entry, as soon as
+an entry frees, and pulses evt_clear in that cycle. The frame size is
+captured with the cfg_clear pulse. A clear entry holds zero in every
+bit but the marker and the frame size. A second cfg_clear never arrives
+before evt_clear. tri_ready follows cfg_run one cycle late, and
+evt_triangle pulses one cycle after the accept.
 
 Slice partition
 ---------------
@@ -541,10 +548,15 @@ Workload and peak runs
 ======================
 
 The workload has 2,000 triangles from the generator in tests/cases with
-seed 1, over a 60 x 34 tile frame with the output always ready. Each
-triangle's bounding box is W x H tiles, W and H uniform in 2 to 8, at a
-uniform position. One vertex lies in the box's first column, one in its
-last column, and the same for rows. Depths are uniform over the range.
+seed 1, over a 60 x 34 tile frame with culling on and the output always
+ready. One random stream is drawn per triangle in a fixed order. W and
+H are uniform in 2 to 8 tiles, then tx0 in 0 to 60 - W and ty0 in 0 to
+34 - H. Vertex 0 takes an x in the box's first tile column, vertex 1 in
+its last, and vertex 2 anywhere in the box. In a random order of the
+three vertices, the first takes a y in the first tile row, the second
+in the last, and the third anywhere. Coordinates are whole 1/16-pixel
+units, depths are uniform over 0 to 0xFFFFFF, both flags are 0, and IDs
+count from 1.
 The figure tile_tests_per_cycle counts every own tile walked by the four
 slices, including tiles that a triangle does not touch, over the cycles
 from the first triangle accepted to the last pair sent.

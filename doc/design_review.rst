@@ -1,0 +1,106 @@
+=========================
+Genet-BIN Design Review
+=========================
+
+.. sectnum::
+
+Result
+======
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it.
+A second review of the plan followed later, on the same terms. Each
+case that held is listed below with its severity, the fix now in the
+specification, and the test or run that covers it. A test marked
+planned does not exist yet.
+
+First review
+============
+
+The findings of the first review are listed below.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+1     Under long bin_ready stalls the four tiles in EV to   high      The walker issues a tile only while the output          bench backpressure; pipeline model
+      WB push surviving pairs into a full slice FIFO, so              FIFO's registered free count exceeds the tiles in
+      visible pairs are lost.                                         EV to WB plus one.
+2     The kit's fakeram models OR a write into the stored   high      Own models of all three macros, with a plain write      bench same_tile
+      word and drive X after an idle cycle, so a stored               and read data that changes only after an enabled
+      occluder is lost and a visible triangle survives                read.
+      where the reference model culls it.
+3     Rows walked in one direction meet a write-back in     high      Serpentine walk, so consecutive tiles of a record       bench peak; pipeline model
+      the same bank at each row start; the peak falls to              alternate banks and the stall occurs only at a
+      about 3.6.                                                      record start.
+4     Record queue depth 2 cannot cover the six-cycle       medium    Depth chosen nearest the size only among depths at      bench workload and peak at depth 4 and at the
+      credit round trip, and the size step per entry was              which the workload and peak targets hold; about         chosen depth
+      overstated.                                                     650 cells an entry.
+5     A lane filling while bin_valid waits would change     medium    An output register that loads only when empty or        bench assertion on the bin link, all runs
+      bin_data under a pending transfer.                              taken.
+6     After a core reset alone, triangles are accepted      high      tri_ready stays low until the configuration has         bench reset_core
+      before the resent configuration arrives and are                 crossed again.
+      clipped to the default frame.
+7     A fabric reset during a configuration transfer        high      Crossing data in hold registers that no reset clears    bench reset_both
+      tears the word being captured; the counter                      and that load only while no transfer is in flight.
+      snapshot has the mirror fault.
+8     A synchronous reset never reaches registers behind    medium    The clock-gate wrapper opens its gate while its         bench reset_core, under full backpressure
+      a closed clock gate, so a pre-reset record survives.            domain is in reset.
+9     The slice's 16 um logic band cannot hold the logic    high      Units are given regions in the band, the channels and   floorplan check, placed slice
+      planned for it.                                                 the central column, each at most 60% full.
+10    Utilization had no measured figure; sign-off's        high      Utilization is defined over the placement rows and      floorplan check at every placed run
+      figure counts the macros.                                       measured by the project's own script.
+11    SRAM input hold needs buffer chains that push the     medium    Cells counted again at first placement; macros          placed cell counts per level; FF hold on macro
+      slice far above its planned size.                               clocked about 40 ps early.                              inputs
+12    Forcing bin_valid from the synchronizer in the west   medium    Reset copies registered beside each port at the         top sign-off, port paths and port skew
+      column makes a die-long port path.                              depth of the logic behind it.
+====  ====================================================  ========  ======================================================  ==============================================
+
+Lesser points
+-------------
+
+The lesser points are listed below. Those marked open were left to the
+design and are settled in the specification as stated.
+
+==========================================================  =================================================================  ===========================
+Point                                                       Outcome                                                            Covered by
+==========================================================  =================================================================  ===========================
+The victim cannot be stored with the set.                   Found in RD from the read scores.                                  pipeline model; bench
+The ECO needs two gate levels of reserve.                   The TS loop keeps 80 ps of setup slack at SS.                      slice timing report
+A partition's IR drop must be measured from the top's       Sources placed at the M7 strap crossings.                          sign-off ir per level
+strap crossings.
+Record bus spans.                                           About 300 um, at most 320 um between registers.                    top timing
+Frame size above 60 x 34; access during core reset.         Saturated on write; ERROR at once.                                 bench ahb_errors
+Bubble between records.                                     None; a record with no own tile is skipped in the same cycle.      bench peak
+Depth-plane widths for near-edge-on triangles (open).       Steep planes are never culled or stored; widths fixed in the       bench edge_cases
+                                                            record layout.
+Lane FIFO depth (open).                                     Eight entries, above the longest credit round trip.                bench backpressure
+Throughput counts every own tile walked (open).             Stated in the figure's definition.                                 bench workload
+==========================================================  =================================================================  ===========================
+
+Second review
+=============
+
+The cases of the second review are listed below.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+1     With no defined cull-off control, a discard           high      CTRL.cull_enable is sampled with each accepted          bench cull_off
+      triangle stored as an occluder hides an opaque                  triangle and carried in the queue and the record. A
+      triangle behind it once culling is on again, and                triangle sampled with it 0 is neither culled nor
+      triangles still queued are processed under the                  stored.
+      new setting.
+2     A later draw with depth test other than less or       medium    None in hardware: a correct occluder set cannot be      interface specification, driver rules
+      less-equal overwrites depth with a farther value,               kept without the depth buffer. The interface
+      but the earlier occluder keeps its slot and culls               specification requires a clear before the next
+      a visible triangle.                                             triangle that may be culled, in both revisions.
+3     Frame size and clear writes take effect at no         high      The frame size travels in the clear's queue entry and   bench frame, clear_mid
+      defined point of the triangle stream.                           applies from there; STATUS.pending shows when a
+                                                                      control write has taken effect.
+4     A fabric reset during the configuration resend        high      The core keeps a config-needed level from its reset     bench reset_both
+      after a core reset leaves tri_ready low.                        until a control word arrives; the register file sends
+                                                                      whenever it sees that level.
+5     An AHB write in the first cycle after HRESETn is      high      Address-phase registers are reset by rst_fabric_n       bench reset_fabric
+      lost with an OKAY response.                                     directly; the data phase waits until the register
+                                                                      file has left reset.
+====  ====================================================  ========  ======================================================  ==============================================

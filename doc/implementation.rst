@@ -1,0 +1,550 @@
+============================
+Genet-BIN Implementation
+============================
+
+.. sectnum::
+
+Floorplan
+=========
+
+Outline
+-------
+
+Genet-BIN is laid out as one row of partitions along the north edge,
+above a strip of top-level logic and wiring along the south edge.
+Triangles enter on the north edge straight into setup. Records run east
+along the strip to the four slices, and results run back along the strip
+to the bin port in the east third of the south edge. The first outline
+is 650 x 130 um, an aspect ratio of 5:1, set by the primitive assembly
+and bin-list writer neighbours on the two long edges. The outline is
+derived again from the measured cell area at RTL freeze.
+
+Figures marked as plan figures have not been measured yet. A measured
+figure names the run that produced it.
+
+The regions of the top level are listed below. Coordinates run east
+(x) and north (y) from the south-west corner.
+
+=============  ===============  ==========  ==========================================
+Region         Extent (um)      Size (um)   Contents
+=============  ===============  ==========  ==========================================
+West column    x 0 to 12        12 x 130    AHB-Lite slave, register file, fabric side
+                                            of the crossings, reset synchronizers,
+                                            clock and reset entry
+Partition row  y 24 to 126      634 x 102   setup, then slices 0 to 3, 8 um channels
+North margin   y 126 to 130     650 x 4     partition halo only
+South strip    y 0 to 24        650 x 24    broadcast and repeater registers, credit
+                                            return, result registers, lane FIFOs, bin
+                                            output register, counters, reset pipelines
+=============  ===============  ==========  ==========================================
+
+The partitions are placed as below, all at y 24 um. Each origin is
+rounded to a 0.432 um grid, the common multiple of the M3, M5 and site pitches, so that
+partition pins land on the top's tracks.
+
+=========  ===========  ==========  ==========  ====================
+Instance   Module       x (um)      Width (um)  Space to the east (um)
+=========  ===========  ==========  ==========  ====================
+u_setup    genet_setup  12          58          8
+u_slice0   genet_slice  78          136         8
+u_slice1   genet_slice  222         136         8
+u_slice2   genet_slice  366         136         8
+u_slice3   genet_slice  510         136         4 to the die edge
+=========  ===========  ==========  ==========  ====================
+
+The widths add up to 12 + 58 + 4 x 136 + 4 x 8 + 4 = 650 um, and the
+heights to 24 + 102 + 4 = 130 um. Every partition carries a 4 um halo.
+The halo fills the 8 um channels and the north margin, so the top's own
+placement rows lie only in the west column, at x 0 to 8 um, and in the
+strip, at y 0 to 20 um.
+
+The strip's height is set by its wiring, not by its cells. At 24 um it
+holds 500 tracks of M4 (48 nm pitch) and 375 of M6 (64 nm pitch) running
+east and west, 875 in all. No cross-section carries more than the record
+bus (366 wires), three result lanes of 29 wires and about 25 credit and
+event wires, about 480 wires or 55% of the tracks (plan figure). The M6
+straps take about 14% of the M6 tracks, and the strip cells' own
+connections take the rest.
+
+Slice partition
+---------------
+
+A slice is 136 x 102 um. Its six macros stand in a band 84 um high along
+the north edge, between y 17.47 and 101.47 um, and every macro's pin edge
+faces a channel or the central column. The depth macros of slots 0 and 1
+stand around channel 1 and those of slots 2 and 3 around channel 2, so
+each channel's bank select stays local. The two score macros are stacked
+in one column east of the central column. The columns of the macro band
+are listed below from west to east.
+
+=========  ================  ==========  ==============================================
+Column     x (um)            Width (um)  Contents
+=========  ================  ==========  ==============================================
+A          0.54 to 17.26     16.72       fakeram_256x128, bank 0 depth A, pins east
+Channel 1  17.26 to 32.26    15.00       read stage, write-back and memory wrappers
+B          32.26 to 48.98    16.72       fakeram_256x128, bank 1 depth A, pins west
+Central    48.98 to 69.68    20.70       occluder test: bypass, corner compares,
+                                         victim, cull and replace decisions
+Score      69.68 to 86.40    16.72       two fakeram_256x64, bank 0 north of bank 1,
+                                         pins west
+Gap        86.40 to 86.94    0.54
+C          86.94 to 103.66   16.72       fakeram_256x128, bank 0 depth C, pins east
+Channel 2  103.66 to 118.66  15.00       read stage, write-back and memory wrappers
+D          118.66 to 135.38  16.72       fakeram_256x128, bank 1 depth C, pins west
+=========  ================  ==========  ==============================================
+
+The widths add up to 0.54 + 5 x 16.72 + 2 x 15.00 + 20.70 + 0.54 = 135.38
+um, with 0.62 um left at the east edge. Every macro has a 1 um halo. The
+logic band below the macros has rows from y 0.27 to 16.47 um and holds
+the record origin, record queue, walker, evaluator and output FIFO under
+the record pins.
+
+The units are placed in three exclusive regions. Each region is sized
+for its units' cells at 50% of its rows, so that the buffers added in
+repair leave it below 60%. The regions are listed below.
+
+========  ===================================================  ================================
+Region    Rows                                                 Units
+========  ===================================================  ================================
+band      logic band, centred under the record pins, widened   record origin, record queue,
+          as its cells need, and continued up the central      walker, evaluator, output FIFO
+          column when the band cannot hold them
+channels  both channels, from the band upwards                 read stage, write-back, memory
+                                                               wrappers
+central   central column, from the north edge downwards        occluder test
+========  ===================================================  ================================
+
+The placement rows of the slice are listed below. Channel widths are
+the space between the halos, cut to whole 0.054 um sites.
+
+==============  ===================  ===========
+Rows            Width x height (um)  Area (um²)
+==============  ===================  ===========
+Logic band      134.89 x 16.20       2,185
+Channel 1       12.91 x 85.05        1,098
+Central column  18.63 x 85.05        1,584
+Channel 2       12.91 x 85.05        1,098
+Total                                5,965
+==============  ===================  ===========
+
+Setup partition
+---------------
+
+Setup is 58 x 102 um. Its three fakeregfile_64x64 macros of the input
+queue stand along the north edge under the triangle pins, at x 0.54,
+19.54 and 38.54 um, between y 73.47 and 101.47 um. All three have their
+pins on the east side, and each faces a channel of its own that takes
+the triangle bits down from the pins above. The setup pipeline runs
+south from the queue to the record port at the east end of the south
+edge, next to the broadcast register in the strip.
+
+The placement rows of setup are 56.92 um wide by 72.09 um below the
+macros (4,103 um²) and 26.68 um wide by 29.16 um between and beside them
+(778 um²), 4,881 um² in all.
+
+Sizes and margins
+-----------------
+
+The macro areas are listed below.
+
+=================  ==============  ==========  =========  ========  ========  ============
+Macro              Size (um)       Area (um²)  Per slice  In setup  In block  Block (um²)
+=================  ==============  ==========  =========  ========  ========  ============
+fakeram_256x128    16.72 x 84.0    1,404.48    4          0         16        22,471.68
+fakeram_256x64     16.72 x 42.0    702.24      2          0         8         5,617.92
+fakeregfile_64x64  8.36 x 28.0     234.08      0          3         3         702.24
+Total                                                               27        28,791.84
+=================  ==============  ==========  =========  ========  ========  ============
+
+A slice thus holds 7,022.40 um² of macros, 51% of its 13,872 um², and
+setup holds 702.24 um², 12% of its 5,916 um². The 27 macros cover 34% of
+the die.
+
+The first outline assumes 0.14 um² a cell for the planned cell counts of
+the specification, section Levels and clocks. The resulting row areas
+are listed below. All figures in this table are plan figures.
+
+=========  =============  ==============  ======  ============  ==============  ============
+Level      Planned cells  Cell area       Target  Rows needed   Rows provided   Utilization
+=========  =============  ==============  ======  ============  ==============  ============
+Slice      22,000         3,080 um²       52%     5,920 um²     5,965 um²       51.6%
+Setup      19,000         2,660 um²       54%     4,930 um²     4,881 um²       54.5%
+Top        11,000         1,540 um²       none                  about 13,600    11%
+=========  =============  ==============  ======  ============  ==============  ============
+
+The slice's height follows from its macros and its logic band. The
+channels and the central column give 3,780 um² of rows beside the
+macros, so the band must give 5,920 - 3,780 = 2,140 um². Over the
+134.89 um width of the rows this is 15.9 um, and the band is given 60
+rows of 0.27 um, 16.20 um. With the 0.27 um row margin, the 1 um halo,
+the 84 um macro and 0.53 um above it, the slice is 0.27 + 16.20 + 1.00 +
+84.00 + 0.53 = 102 um high. Its width is that of the five macro columns,
+the two 15 um channels and the 20.70 um central column.
+
+Setup's width follows from the same height. Its macros and their halos
+block 30.08 x 29.16 = 877 um² of the rows, so setup needs
+(4,930 + 877) / 101.25 = 57.4 um of row width, 58.4 um with the core
+margins. The width is rounded to 58 um, which gives 54.5% at the planned
+size, within the 4-point tolerance of the floorplan check.
+
+The scan flip-flop (SDFHx1, 1.35 x 0.27 um) is 25% larger than the plain
+one it replaces (DFFHQNx1, 1.08 x 0.27 um), 0.073 um² more a flip-flop.
+The regions are sized after the swap for that reason. The tap and end
+cells add about 60 um² to a slice (plan figure).
+
+The top's own logic was measured in the first synthesis of genet_bin,
+with setup and the slices as black boxes, at 5,943 cells of 1,043.9 um²,
+2,664 of them flip-flops. Its 0.176 um² a cell is above the first
+estimate because 45% of its cells are flip-flops. After the scan swap
+the top's cells come to about 1,240 um², 9% of its rows (plan figure).
+The 11,000 cells planned for the top are an estimate, not a target, and
+no cell is added to the top to reach them.
+
+Utilization
+-----------
+
+Utilization is the area of the standard cells over the area of the
+placement rows. The cell area includes logic, buffers, clock cells and
+tap cells, and excludes fill and decap cells. The rows exclude the
+macros and their halos. The project's floorplan check measures it on
+every placed run of a partition and holds it to 52% for the slice and
+54% for setup, each within 4 points. The same check holds each slice
+region to 60% of its rows.
+
+Sign-off's utilisation_pct counts the macros as well, and is reported
+beside the project's figure. At the planned size the slice would read
+about (3,080 + 7,022) / 13,872 = 73% in that count.
+
+Pins and layers
+===============
+
+Top level
+---------
+
+The top-level pins are listed below. The west third of the die ends at
+x 217 um and the east third begins at x 433 um.
+
+====================================  =====  ===========================================  =====
+Ports                                 Edge   Position (um)                                Layer
+====================================  =====  ===========================================  =====
+tri_valid, tri_data, tri_ready        north  straight above setup's own pin on the net,   M5
+                                             within x 12 to 70
+bin_valid, bin_data, bin_ready        south  x 450 to 630                                 M5
+clk_core, rst_core_n                  west   y 4 to 20, at the strip                      M4
+clk_fabric, rst_fabric_n, ahb\_*,     west   y 28 to 126                                  M4
+scan_en, scan_in, scan_out
+====================================  =====  ===========================================  =====
+
+Partitions
+----------
+
+Partition ports other than tri\_ stand on the partition's south edge,
+facing the strip, on M5. Each partition's clock pin stands at the middle
+of its south edge. The partition pins are listed below, with x measured
+from the partition's own west edge.
+
+===========  ==========================================  =====  ===================================
+Partition    Ports                                       Edge   Position (um)
+===========  ==========================================  =====  ===================================
+genet_setup  tri_valid, tri_data, tri_ready              north  x 2 to 56, under the top's pins
+genet_setup  clk_core                                    south  x 29, the middle
+genet_setup  rst_n, cfg\_*, evt\_*, scan\_*              south  x 2 to 12
+genet_setup  rec_valid, rec_data, rec_ready              south  x 12 to 57, next to the broadcast
+                                                                register
+genet_slice  clk_core                                    south  x 68, the middle
+genet_slice  rst_n, slice_index, scan\_*                 south  x 30 to 40
+genet_slice  rec_valid, rec_data, rec_credit             south  x 40 to 104, under the record queue
+genet_slice  res_valid, res_data, res_credit, evt\_*     south  x 104 to 116
+===========  ==========================================  =====  ===================================
+
+Routing layers
+--------------
+
+The partitions own M1 to M6 over their whole area. The top routes on M1
+to M7 and crosses a partition only on M7. The record bus and the four
+result lanes run east and west on M4 and M6 in the strip, and reach the
+partition pins on M5.
+
+Clocks
+======
+
+clk_core enters on the west edge at the strip. The top's tree runs east
+along the strip, and the strip's registers are leaves of it. The tree
+feeds each partition's clock pin at the middle of its south edge. Each
+branch is balanced against its partition's insertion delay, taken from
+the partition's timing view, so that the registers of every level see
+the same mean clock arrival. Port budgets are given against that mean
+arrival.
+
+clk_fabric enters on the west edge and its tree stays in the west
+column, which holds the whole fabric domain.
+
+Inside each partition the macros' clock pins are taken off the tree
+builder's macro tree and driven about 40 ps (plan figure) ahead of the
+registers that feed them. The macros need 50 ps of hold on their inputs
+at every corner, and the early clock meets it with few delay buffers,
+where buffer chains on every macro input would add thousands of cells
+to each slice. The stage that ends at the macro inputs gives up the same
+40 ps, and the read stage gains it.
+
+Scan and clock gating
+=====================
+
+Scan chains
+-----------
+
+Scan is full. After the floorplan every plain flip-flop is replaced by
+its scan twin, with scan enable on scan_en. After the first global
+placement the scan flip-flops of each level are split by x into its
+chains and stitched by location, each chain running up and down columns
+5.4 um wide. In shift mode scan_en is 1 and both clocks run at 10 ns.
+The chains are listed below.
+
+============  =========  ===========  ==========================================
+Chain         Level      Clock        Scan ports
+============  =========  ===========  ==========================================
+0, 1          setup      clk_core     scan_in[1:0], scan_out[1:0]
+2k+2, 2k+3    slice k    clk_core     scan_in[2k+3:2k+2], scan_out[2k+3:2k+2]
+10            top        clk_core     scan_in[10], scan_out[10]
+11            top        clk_fabric   scan_in[11], scan_out[11]
+============  =========  ===========  ==========================================
+
+The reset synchronizer flip-flops are not scanned. The AHB slave's
+address-phase registers are reset directly by rst_fabric_n, and the kit
+has no scan twin for a flip-flop with an asynchronous reset, so these 14
+flip-flops stay out of the chains as well. Together with the four
+synchronizer flip-flops they are the 18 flip-flops with asynchronous
+reset in the top's first synthesis, and scan does not cover them.
+
+Clock gating
+------------
+
+Clock gates are ICGx1 cells behind the project's clock-gate wrapper.
+Their test enable is tied to scan_en, so every gate is open in shift
+mode. A gate is also held open while its domain is in reset, so that the
+synchronous reset reaches every register behind it. The gates of the
+two crossing hold registers are the exception and stay closed in reset,
+because the other domain may be capturing the hold register at that
+moment.
+
+The gated register groups are the record queue entries, the walker's
+record register and the idle stages of the slice pipeline, the setup
+pipeline stages, and the register file. In the top the counters, the
+lane FIFO entries, the broadcast and repeater registers and the output
+register lanes are gated as well. The top's first synthesis has 50
+clock gates.
+
+Power
+=====
+
+Grid
+----
+
+The layers of the power grid are listed below. Each partition brings
+its supply pins out on M6 over its whole area. The top trims its M5 and
+M6 at the partitions and runs its M7 straps over the whole die, joined
+to the partitions' M6 pins where they cross.
+
+=====  ==========  ==========  ============  ==========  ========================
+Layer  Use         Width (um)  Spacing (um)  Pitch (um)  Levels
+=====  ==========  ==========  ============  ==========  ========================
+M1     rails       0.018                     0.54        all
+M2     rails       0.018                     0.54        all, over the M1 rails
+M5     straps      0.120       0.072         5.4         all
+M6     straps      0.288       0.096         5.4         all, partition pins
+M7     straps      0.544       0.256         10.8        top, over the whole die
+=====  ==========  ==========  ============  ==========  ========================
+
+The M5 straps cross the macros' M4 supply bars and join them. The M6 to
+M7 vias are placed at a cut pitch of 0.078 um in both directions,
+because the default V6 array puts the cuts 34 nm apart where the rules
+ask for 45 nm.
+
+IR drop
+-------
+
+The static IR drop limit is 3% on each rail. Since the drops of the
+levels add, it is shared as 1.5% in each partition and 1.5% in the top.
+A partition's drop is measured from sources placed where the top's M7
+straps cross its M6 pins, so no segment falls outside both shares. About
+12 M7 strap pairs cross the 19 M6 strap pairs of a slice, and about 6
+cross those of setup. The top's drop is measured from its feed points
+down to the partitions' M6 pins.
+
+The SRAM power used in the IR analysis is listed below. The macros have
+typical-only models, so these figures and every power and IR figure that
+rests on them are estimates.
+
+=================  =========  ==========  ==========  ==========
+Macro              Each (mW)  Slice (mW)  Setup (mW)  Block (mW)
+=================  =========  ==========  ==========  ==========
+fakeram_256x128    3.0        12.0                    48.0
+fakeram_256x64     2.0        4.0                     16.0
+fakeregfile_64x64  1.5                    4.5         4.5
+Total                         16.0        4.5         68.5
+=================  =========  ==========  ==========  ==========
+
+The logic's power comes from the activity of the workload run. It has
+not been measured yet.
+
+Timing budgets
+==============
+
+Top-level ports
+---------------
+
+The top's port budgets are listed below. They are external delays
+against the mean clock arrival at the registers, and the reverse signal
+of each link has the link's budget.
+
+=============  ==========================  ==============================
+Ports          Input delay min, max (ns)   Output delay max (ns)
+=============  ==========================  ==============================
+tri\_          0.05, 0.500                 0.500
+bin\_          0.05, 0.445                 0.445
+ahb\_          0.10, 1.100                 1.100
+scan\_, shift  0.20, 4.000                 4.000
+=============  ==========================  ==============================
+
+Strip wires
+-----------
+
+The broadcast register stands in the strip at setup's south-east
+corner, near x 70 um. It drives slices 0 and 1 and the repeater register
+at the boundary between slices 1 and 2, near x 362 um, which drives
+slices 2 and 3. The longest spans are about 290 um from the broadcast
+register to the repeater and about 250 um from the repeater to the east
+end of slice 3's record pins. With up to 20 um across the strip, every
+span of the record bus is about 300 um, and at most 320 um, between
+registers.
+
+The delay of a repeated line is estimated below, with BUFx12f repeaters,
+the first beside the driving register, the kit's layer resistance and
+capacitance, and the SS libraries without derating. All are plan
+figures.
+
+=====  =========  =========================  =====================
+Layer  Span (um)  Repeaters                  Wire delay at SS (ps)
+=====  =========  =========================  =====================
+M4     300        3, every 100 um            189
+M4     320        3, every 107 um            199
+M6     300        2, every 150 um            133
+M6     320        2, every 160 um            140
+=====  =========  =========================  =====================
+
+A register's clock-to-output delay is about 90 ps at SS and 40 ps at FF,
+and its setup time about 17 ps at SS (plan figures). A register-to-register
+path over 320 um of M4 therefore takes 90 + 199 + 17 = 306 ps, 321 ps
+with the 5% derate, and 356 ps with the 35 ps uncertainty, well within
+the 1,111 ps cycle.
+
+Partition ports
+---------------
+
+The partition port budgets are derived from the top's budgets and from
+the strip wires above. They are listed below.
+
+============  ==========================================  =============  ===========
+Partition     Ports                                       Input (ns)     Output (ns)
+============  ==========================================  =============  ===========
+setup         tri\_                                       0.05, 0.520    0.520
+setup         rst_n, cfg\_*, rec_ready                    0.030, 0.400
+setup         rec_valid, rec_data, evt\_*                                0.400
+slice         rst_n, slice_index, rec_valid, rec_data,    0.030, 0.400
+              res_credit
+slice         rec_credit, res_valid, res_data, evt\_*                    0.400
+both, shift   scan\_*                                     0.20, 4.300    4.300
+============  ==========================================  =============  ===========
+
+The top's triangle pins stand straight above setup's, 4 um away, so
+setup's tri\_ budget is the top's plus 20 ps for the top's port buffer
+and that wire.
+
+A port facing the strip meets a strip register over at most 320 um of
+repeated M4 or M6. An input arrives at most 90 + 199 = 289 ps after the
+clock edge, 303 ps with the derate. An output must reach the strip
+register 199 + 17 = 216 ps before the edge, 227 ps with the derate. Both
+budgets are set to 400 ps, which leaves about 100 ps for the skew
+between the strip's registers and the partition's and for detours. The
+partition keeps 1,111 - 400 - 35 = 676 ps for its own path between the
+port and its register. The earliest input arrival is taken as 30 ps,
+below the clock-to-output delay of a strip register at FF.
+
+The scan ports run from the top's west edge to the farthest slice, up to
+650 um of repeated M6, about 300 ps (plan figure), so their budget is the
+top's 4.000 ns plus 0.300 ns.
+
+Internal paths
+--------------
+
+The TS loop of the slice is the critical path. In the base revision it
+keeps at least 80 ps of setup slack at SS, two gate levels, for the terms
+that the functional ECO adds. The slice's timing report shows this
+slack.
+
+The paths between clk_core and clk_fabric are bounded by set_max_delay
+of 1.0 ns in both directions, without clock latency and without a hold
+check. The crossings' data wait in hold registers beside a request that
+needs two cycles of the receiving clock to pass its synchronizer, and
+1.0 ns, less than one clk_core cycle, keeps the data ahead of the
+request. The asynchronous reset inputs rst_core_n and rst_fabric_n are
+bounded in the same way.
+
+Record queue depth
+==================
+
+RECORD_QUEUE_DEPTH is chosen once the slice's cells have been counted at
+the first placement, at the planned depth of 4. An entry costs about 650
+cells (plan figure), so the slice's size at each depth from 2 to 6
+follows from that one count. The depths are tried in order of their
+distance from 22,000 cells, and the first at which the workload run
+reaches at least 3.2 tile tests a cycle and the peak run at least 3.9
+is chosen. Both throughput figures are reported at depth 4 and at the
+chosen depth. No cell is added to the slice to reach its planned size.
+
+The depths are listed below with the slice size they give if the slice
+places at exactly 22,000 cells at depth 4 (plan figures). The credit
+round trip is at most six cycles and setup offers one record every two
+cycles.
+
+=====  ===========  ============================================
+Depth  Slice cells  Records the credits sustain
+=====  ===========  ============================================
+2      20,700       one every three cycles
+3      21,350       one every two cycles, with no spare credit
+4      22,000       one every two cycles
+5      22,650       one every two cycles
+6      23,300       one every two cycles
+=====  ===========  ============================================
+
+Functional ECO provision
+========================
+
+The functional ECO gates the cull term in TS with no_cull and the
+replace term with no_store. It adds about 40 gates and up to four
+flip-flops, in the slice only. The base revision already carries both
+flags with each record through the record queue and the pipeline to TS,
+in registers kept through synthesis, so the ECO only adds the gating
+terms.
+
+The floorplan, the macros and the clock tree stay frozen, as do the
+setup and top databases. At most 2% of the slice's cells may be added or
+moved, 440 cells at the planned size. New flip-flops join existing clock
+leaves and scan chains. The TS loop keeps the slack given in section
+Internal paths, and the central column region, sized at 50% and held
+below 60%, leaves rows beside the loop logic for the added cells.
+
+Measured figures
+================
+
+The figures measured so far are listed below. Every other figure in
+this document is a plan figure.
+
+==========================  ============================  ============  ============
+Figure                      Run                           Measured      Plan
+==========================  ============================  ============  ============
+Top's own cells             first synthesis of genet_bin  5,943         11,000
+Top's own cell area         first synthesis of genet_bin  1,043.9 um²   1,540 um²
+Top's flip-flops            first synthesis of genet_bin  2,664
+Top's clock gates           first synthesis of genet_bin  50
+==========================  ============================  ============  ============
