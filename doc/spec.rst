@@ -297,7 +297,11 @@ Broadcast and credits
 
 The top's broadcast unit takes records from setup. It holds a credit
 counter for each slice, preset to the record queue depth, and issues a
-record only when all four are nonzero. The broadcast register drives
+record only when all four are nonzero. The depth may lie from 2 to 6.
+It is set to 6, the depth that brings the slice nearest its planned
+size, because the slice synthesized to about half of the 22,000 cells
+planned at depth 4 and an entry costs about 650 cells. The workload and
+peak figures are measured at depths 4 and 6. The broadcast register drives
 slices 0 and 1, and a repeater register drives slices 2 and 3. Each
 slice pulses rec_credit when it pops a record. The pulses of slices 2
 and 3 pass one register. The credit round trip is at most six cycles,
@@ -311,7 +315,7 @@ The slice handles one tile per cycle in the stages below.
 =====  =================================================================
 Stage  Work
 =====  =================================================================
-RQ     record queue of RECORD_QUEUE_DEPTH entries in flip-flops (4; 2 to 6)
+RQ     record queue of RECORD_QUEUE_DEPTH entries in flip-flops (6)
 WK     tile walker, serpentine
 EV     edge values and depths at the four corners by incremental steps,
        touch and full cover, near and far corner depths, bank and

@@ -16,7 +16,7 @@ package genet_pkg;
   // ------------------------------------------------------------
   // Queues
   // ------------------------------------------------------------
-  localparam int RECORD_QUEUE_DEPTH = 4;
+  localparam int RECORD_QUEUE_DEPTH = 6;
   localparam int LANE_FIFO_DEPTH    = 8;
 
   // ------------------------------------------------------------

@@ -5,7 +5,7 @@
 module genet_slice
   import genet_pkg::RECORD_WIDTH, genet_pkg::RESULT_WIDTH;
 #(
-  parameter int RECORD_QUEUE_DEPTH = 4
+  parameter int RECORD_QUEUE_DEPTH = genet_pkg::RECORD_QUEUE_DEPTH
 ) (
   input  logic                    clk_core,
   input  logic                    rst_n,
