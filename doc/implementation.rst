@@ -14,133 +14,180 @@ Genet-BIN is laid out as one row of partitions along the north edge,
 above a strip of top-level logic and wiring along the south edge.
 Triangles enter on the north edge straight into setup. Records run east
 along the strip to the four slices, and results run back along the strip
-to the bin port in the east third of the south edge. The first outline
-is 650 x 130 um, an aspect ratio of 5:1, set by the primitive assembly
-and bin-list writer neighbours on the two long edges. The outline is
-derived again from the measured cell area at RTL freeze.
+to the bin port in the east third of the south edge. The outline is
+650 x 130 um, an aspect ratio of 5:1, set by the primitive assembly and
+bin-list writer neighbours on the two long edges.
 
-Figures marked as plan figures have not been measured yet. A measured
-figure names the run that produced it.
+The partition outlines are derived from the placed cell area measured
+at a record queue depth of 6. Every measured figure in this section comes
+from the placement of the three levels at that depth (make place-slice,
+place-setup and place-top), called the depth-6 placement below, unless
+it names another run. Figures marked as plan figures have not been
+measured yet.
 
 The regions of the top level are listed below. Coordinates run east
 (x) and north (y) from the south-west corner.
 
-=============  ===============  ==========  ==========================================
-Region         Extent (um)      Size (um)   Contents
-=============  ===============  ==========  ==========================================
-West column    x 0 to 12        12 x 130    AHB-Lite slave, register file, fabric side
-                                            of the crossings, reset synchronizers,
-                                            clock and reset entry
-Partition row  y 24 to 126      634 x 102   setup, then slices 0 to 3, 8 um channels
-North margin   y 126 to 130     650 x 4     partition halo only
-South strip    y 0 to 24        650 x 24    broadcast and repeater registers, credit
-                                            return, result registers, lane FIFOs, bin
-                                            output register, counters, reset pipelines
-=============  ===============  ==========  ==========================================
+=============  ==================  ==========================================
+Region         Extent (um)         Contents
+=============  ==================  ==========================================
+West column    x 0 to 12           AHB-Lite slave, register file, fabric side
+                                   of the crossings, reset synchronizers,
+                                   clock and reset entry
+Partition row  y 24 to 126         setup, then slices 0 to 3, 8.208 um
+                                   channels, north edges aligned at y 126
+North margin   y 126 to 130        partition halo only
+South strip    y 0 to 24 under     broadcast and repeater registers, credit
+               setup, y 0 to       return, result registers, lane FIFOs, bin
+               31.008 under the    output register, counters, reset pipelines
+               slices
+=============  ==================  ==========================================
 
-The partitions are placed as below, all at y 24 um. Each origin is
-rounded to a 0.432 um grid, the common multiple of the M3, M5 and site pitches, so that
-partition pins land on the top's tracks.
+The partitions are placed as below. Each x origin lies on a 0.432 um
+grid, the common multiple of the M3, M5 and site pitches, so that
+partition pins land on the top's tracks. The partition widths and the
+channel are multiples of the same grid.
 
-=========  ===========  ==========  ==========  ====================
-Instance   Module       x (um)      Width (um)  Space to the east (um)
-=========  ===========  ==========  ==========  ====================
-u_setup    genet_setup  12          58          8
-u_slice0   genet_slice  78          136         8
-u_slice1   genet_slice  222         136         8
-u_slice2   genet_slice  366         136         8
-u_slice3   genet_slice  510         136         4 to the die edge
-=========  ===========  ==========  ==========  ====================
+=========  ===========  ==========  ==========  ==========  ====================
+Instance   Module       x (um)      y (um)      Width (um)  Space to the east (um)
+=========  ===========  ==========  ==========  ==========  ====================
+u_setup    genet_setup  12.096      24.000      63.072      8.208
+u_slice0   genet_slice  83.376      31.008      134.352     8.208
+u_slice1   genet_slice  225.936     31.008      134.352     8.208
+u_slice2   genet_slice  368.496     31.008      134.352     8.208
+u_slice3   genet_slice  511.056     31.008      134.352     4.592 to the die edge
+=========  ===========  ==========  ==========  ==========  ====================
 
-The widths add up to 12 + 58 + 4 x 136 + 4 x 8 + 4 = 650 um, and the
-heights to 24 + 102 + 4 = 130 um. Every partition carries a 4 um halo.
-The halo fills the 8 um channels and the north margin, so the top's own
-placement rows lie only in the west column, at x 0 to 8 um, and in the
-strip, at y 0 to 20 um.
+The widths add up to 12.096 + 63.072 + 4 x 134.352 + 4 x 8.208 + 4.592
+= 650 um. Setup is 102 um high and the slices 94.992 um, and both end
+4 um under the north edge. Every partition carries a 4 um halo, which
+fills the channels and the north margin, so the top's own placement rows
+lie only in the west column, at x 0 to 8 um, and in the strip, at y 0 to
+20 um under setup and y 0 to 27 um under the slices.
 
-The strip's height is set by its wiring, not by its cells. At 24 um it
-holds 500 tracks of M4 (48 nm pitch) and 375 of M6 (64 nm pitch) running
-east and west, 875 in all. No cross-section carries more than the record
-bus (366 wires), three result lanes of 29 wires and about 25 credit and
-event wires, about 480 wires or 55% of the tracks (plan figure). The M6
-straps take about 14% of the M6 tracks, and the strip cells' own
-connections take the rest.
+The strip's height is set by its wiring, not by its cells. It is 24 um
+high under setup. Under the slices, which are shorter and end at the
+north margin too, it is 31 um high. There, where the record bus and the
+result lanes run, it holds 646 tracks of M4 (48 nm pitch) and 484 of M6 (64 nm pitch)
+running east and west, 1,130 in all. No cross-section carries more than
+the record bus (366 wires), three result lanes of 29 wires and about 25
+credit and event wires, about 480 wires or 42% of the tracks (plan
+figure). The top's global route estimate of the depth-6 placement has
+no overflowing gcell edge.
 
 Slice partition
 ---------------
 
-A slice is 136 x 102 um. Its six macros stand in a band 84 um high along
-the north edge, between y 17.47 and 101.47 um, and every macro's pin edge
-faces a channel or the central column. The depth macros of slots 0 and 1
-stand around channel 1 and those of slots 2 and 3 around channel 2, so
-each channel's bank select stays local. The two score macros are stacked
-in one column east of the central column. The columns of the macro band
-are listed below from west to east.
+A slice is 134.352 x 94.992 um. Its six macros stand in a band 84 um
+high along the north edge, between y 10.464 and 94.464 um, and every
+macro's pin edge faces a channel or the central column. The depth macros
+of slots 0 and 1 stand around channel 1 and those of slots 2 and 3 around
+channel 2, so each channel's bank select stays local. The two score
+macros are stacked in one column east of the central column. The columns
+of the macro band are listed below from west to east.
 
 =========  ================  ==========  ==============================================
 Column     x (um)            Width (um)  Contents
 =========  ================  ==========  ==============================================
 A          0.54 to 17.26     16.72       fakeram_256x128, bank 0 depth A, pins east
-Channel 1  17.26 to 32.26    15.00       read stage, write-back and memory wrappers
+Channel 1  17.26 to 32.26    15.00       datapath of slots 0 and 1
 B          32.26 to 48.98    16.72       fakeram_256x128, bank 1 depth A, pins west
-Central    48.98 to 69.68    20.70       occluder test: bypass, corner compares,
-                                         victim, cull and replace decisions
-Score      69.68 to 86.40    16.72       two fakeram_256x64, bank 0 north of bank 1,
+Central    48.98 to 68.10    19.12       occluder test decisions, score path, and
+                                         band units that the band cannot hold
+Score      68.10 to 84.82    16.72       two fakeram_256x64, bank 0 north of bank 1,
                                          pins west
-Gap        86.40 to 86.94    0.54
-C          86.94 to 103.66   16.72       fakeram_256x128, bank 0 depth C, pins east
-Channel 2  103.66 to 118.66  15.00       read stage, write-back and memory wrappers
-D          118.66 to 135.38  16.72       fakeram_256x128, bank 1 depth C, pins west
+Gap        84.82 to 85.36    0.54
+C          85.36 to 102.08   16.72       fakeram_256x128, bank 0 depth C, pins east
+Channel 2  102.08 to 117.08  15.00       datapath of slots 2 and 3
+D          117.08 to 133.80  16.72       fakeram_256x128, bank 1 depth C, pins west
 =========  ================  ==========  ==============================================
 
-The widths add up to 0.54 + 5 x 16.72 + 2 x 15.00 + 20.70 + 0.54 = 135.38
-um, with 0.62 um left at the east edge. Every macro has a 1 um halo. The
-logic band below the macros has rows from y 0.27 to 16.47 um and holds
+The widths add up to 0.54 + 5 x 16.72 + 2 x 15.00 + 19.12 + 0.54 = 133.80
+um, with 0.552 um left at the east edge. Every macro has a 1 um halo. The
+logic band below the macros has 34 rows, from y 0.27 to 9.45 um, and holds
 the record origin, record queue, walker, evaluator and output FIFO under
 the record pins.
 
-The units are placed in three exclusive regions. Each region is sized
-for its units' cells at 50% of its rows, so that the buffers added in
-repair leave it below 60%. The regions are listed below.
+Each slot's datapath is fenced into the channel of its macros. It is made
+of the read set, WB set and retired set registers of the slot's corner
+bits, bits 0 to 127 of the set for slots 0 and 1 and bits 128 to 255 for
+slots 2 and 3, and of the gates between them (bank select, bypass, corner
+compares, replace select, write data). Each fence is sized for its cells
+at 45% of its rows and fills its channel from the north edge down,
+beside the macros' write data and address pins. The regions at the
+floorplan of the depth-6 placement are listed below.
 
-========  ===================================================  ================================
-Region    Rows                                                 Units
-========  ===================================================  ================================
-band      logic band, centred under the record pins, widened   record origin, record queue,
-          as its cells need, and continued up the central      walker, evaluator, output FIFO
-          column when the band cannot hold them
-channels  both channels, from the band upwards                 read stage, write-back, memory
-                                                               wrappers
-central   central column, from the north edge downwards        occluder test
-========  ===================================================  ================================
+=========  =====  ==========  ==================  =================
+Region     Cells  Area (um²)  Box x (um)          Box y (um)
+=========  =====  ==========  ==================  =================
+channel1   1,161  228.9       18.252 to 31.266    55.350 to 94.500
+channel2   1,169  229.4       103.086 to 116.100  55.350 to 94.500
+=========  =====  ==========  ==================  =================
 
-The placement rows of the slice are listed below. Channel widths are
-the space between the halos, cut to whole 0.054 um sites.
+Every other unit is free. The band's units spread from the band up the
+lower channels and the central column, the occluder test's decisions and
+the score path gather beside the score macros, and the corner depths of
+the tile under test (the TS near and far registers) settle between the
+two channels, whose compares and replace selects they feed. The rows of
+the channels above the band's units and below the fences stay nearly
+empty at placement and are left to the hold buffers of the macro inputs.
+
+The placement rows of the slice are listed below. Channel widths are the
+space between the halos, cut to whole 0.054 um sites. The column rows
+include the four rows from y 9.45 to 10.53 um between the band and the
+macros' halo.
 
 ==============  ===================  ===========
 Rows            Width x height (um)  Area (um²)
 ==============  ===================  ===========
-Logic band      134.89 x 16.20       2,185
-Channel 1       12.91 x 85.05        1,098
-Central column  18.63 x 85.05        1,584
-Channel 2       12.91 x 85.05        1,098
-Total                                5,965
+Logic band      133.27 x 9.18        1,223.4
+Channel 1       12.91 x 85.05        1,097.6
+Central column  17.06 x 85.05        1,451.3
+Channel 2       12.96 x 85.05        1,102.3
+Total                                4,874.6
 ==============  ===================  ===========
+
+Slice congestion
+----------------
+
+The placement at the first outline, at depth 4, had 765 gcell edges
+over capacity at its global route estimate, 680 of them on M6 and the
+worst at 113%. They lay over macro B and over the score and C columns.
+The macros block M1 to M4, so a net that crosses a macro column runs on
+M6, which offers about 860 tracks over the 84 um of the band after the
+straps and the 25% routing margin. About 830 nets crossed macro B and
+890 the score and C columns, most of them the four slots' corner bits
+(read set, bypass, new set and retired set) between the read and
+write-back stages in the channels and the occluder test in the central
+column. With each slot's datapath in its own channel, only the tile's
+near and far corner depths (128 wires to each channel) and a few control
+bits cross a macro. At depth 6 the band's units no longer fit a fence in
+the band and the central column beside a fence for the central units,
+and a fence for the central units alone gathered wiring along its lower
+edge, where 5 to 17 edges stayed over capacity. Both are therefore left
+free. The record pins of each
+partition are spread over both halves of its south edge at five M5
+tracks (slice) and two (setup), since a pin group packed at the minimum
+distance put 367 pins into 35 um and crowded the band's rows under them.
+
+At the depth-6 placement the slice's global route estimate has no gcell
+edge over capacity, with 25% of the resources in use. Setup and the top
+have none either.
 
 Setup partition
 ---------------
 
-Setup is 58 x 102 um. Its three fakeregfile_64x64 macros of the input
-queue stand along the north edge under the triangle pins, at x 0.54,
-19.54 and 38.54 um, between y 73.47 and 101.47 um. All three have their
-pins on the east side, and each faces a channel of its own that takes
-the triangle bits down from the pins above. The setup pipeline runs
-south from the queue to the record port at the east end of the south
-edge, next to the broadcast register in the strip.
+Setup is 63.072 x 102 um. Its three fakeregfile_64x64 macros of the
+input queue stand along the north edge under the triangle pins, at x
+0.54, 19.54 and 38.54 um, between y 73.47 and 101.47 um. All three have
+their pins on the east side, and each faces a channel of its own that
+takes the triangle bits down from the pins above. The setup pipeline
+runs south from the queue to the record port on the south edge, next to
+the broadcast register in the strip.
 
-The placement rows of setup are 56.92 um wide by 72.09 um below the
-macros (4,103 um²) and 26.68 um wide by 29.16 um between and beside them
-(778 um²), 4,881 um² in all.
+The placement rows of setup are 61.99 um wide by 72.09 um below the
+macros (4,469 um²) and 31.75 um wide in three parts by 29.16 um between
+and beside them (926 um²), 5,395 um² in all.
 
 Sizes and margins
 -----------------
@@ -156,49 +203,57 @@ fakeregfile_64x64  8.36 x 28.0     234.08      0          3         3         70
 Total                                                               27        28,791.84
 =================  ==============  ==========  =========  ========  ========  ============
 
-A slice thus holds 7,022.40 um² of macros, 51% of its 13,872 um², and
-setup holds 702.24 um², 12% of its 5,916 um². The 27 macros cover 34% of
+A slice thus holds 7,022.40 um² of macros, 55% of its 12,762 um², and
+setup holds 702.24 um², 11% of its 6,433 um². The 27 macros cover 34% of
 the die.
 
-The first outline assumes 0.14 um² a cell for the planned cell counts of
-the specification, section Levels and clocks. The resulting row areas
-are listed below. All figures in this table are plan figures.
+The cells of each level at the depth-6 placement are listed below. The
+synthesis counts are those of the synthesis runs at depth 6. The placed
+counts include the tap cells (2,048 in a slice, 1,451 in setup and 2,282
+in the top), scan flip-flops and repair buffers, and the cell area
+excludes the macros.
 
-=========  =============  ==============  ======  ============  ==============  ============
-Level      Planned cells  Cell area       Target  Rows needed   Rows provided   Utilization
-=========  =============  ==============  ======  ============  ==============  ============
-Slice      22,000         3,080 um²       52%     5,920 um²     5,965 um²       51.6%
-Setup      19,000         2,660 um²       54%     4,930 um²     4,881 um²       54.5%
-Top        11,000         1,540 um²       none                  about 13,600    11%
-=========  =============  ==============  ======  ============  ==============  ============
+=========  ================  ============  ==========  ======  ==========  ============
+Level      Synthesis cells   Placed cells  Cell area   Target  Rows        Utilization
+=========  ================  ============  ==========  ======  ==========  ============
+Slice      11,724            15,148        2,539 um²   52%     4,875 um²   52.1%
+Setup      17,005            19,362        2,918 um²   54%     5,395 um²   54.1%
+Top        5,996             11,554        1,663 um²   none    17,616 um²  9.4%
+=========  ================  ============  ==========  ======  ==========  ============
 
-The slice's height follows from its macros and its logic band. The
-channels and the central column give 3,780 um² of rows beside the
-macros, so the band must give 5,920 - 3,780 = 2,140 um². Over the
-134.89 um width of the rows this is 15.9 um, and the band is given 60
-rows of 0.27 um, 16.20 um. With the 0.27 um row margin, the 1 um halo,
-the 84 um macro and 0.53 um above it, the slice is 0.27 + 16.20 + 1.00 +
-84.00 + 0.53 = 102 um high. Its width is that of the five macro columns,
-the two 15 um channels and the 20.70 um central column.
+The slice's outline follows from its measured cell area. A trial
+placement at depth 6, with 39 band rows, placed 2,540 um² of cells, so
+the slice needs 2,540 / 0.52 = 4,885 um² of rows. The channels and the
+central column give 3,651 um² of rows beside the macros, and the band
+must give 4,885 - 3,651 = 1,234 um². Over the 133.27 um width of the rows
+this is 9.26 um, and the band is given 34 rows of 0.27 um, 9.18 um. The
+macros stand at the first multiple of the 0.048 um M4 pitch at least 1 um
+above the band's rows, y 10.464 um, and end 0.528 um under the north
+edge, so the slice is
+10.464 + 84.00 + 0.528 = 94.992 um high. Its width is that of the five
+macro columns, the two 15 um channels and the central column, on the
+0.432 um grid. The central column is 19.12 um wide, the widest that lets
+the four slices and setup fit the 650 um outline with 8.208 um channels
+and at least 4 um at the east edge, so the top outline stays 650 x 130
+um.
 
-Setup's width follows from the same height. Its macros and their halos
-block 30.08 x 29.16 = 877 um² of the rows, so setup needs
-(4,930 + 877) / 101.25 = 57.4 um of row width, 58.4 um with the core
-margins. The width is rounded to 58 um, which gives 54.5% at the planned
-size, within the 4-point tolerance of the floorplan check.
+Setup's width follows from its height of 102 um. The placement at its
+first outline, 58 um wide, placed 2,916 um² of cells in 4,881 um² of
+rows, 59.7%. At 54% it needs 5,400 um² of rows. Each micron of width
+added at the east edge brings 101.25 um² of rows of the full height, so
+setup needs 5.13 um more, 63.13 um, which the 0.432 um grid rounds to
+63.072 um. The depth-6 placement reads 54.1% there.
 
 The scan flip-flop (SDFHx1, 1.35 x 0.27 um) is 25% larger than the plain
 one it replaces (DFFHQNx1, 1.08 x 0.27 um), 0.073 um² more a flip-flop.
 The regions are sized after the swap for that reason. The tap and end
-cells add about 60 um² to a slice (plan figure).
+cells take 59.7 um² of a slice and 42.3 um² of setup.
 
-The top's own logic was measured in the first synthesis of genet_bin,
-with setup and the slices as black boxes, at 5,943 cells of 1,043.9 um²,
-2,664 of them flip-flops. Its 0.176 um² a cell is above the first
-estimate because 45% of its cells are flip-flops. After the scan swap
-the top's cells come to about 1,240 um², 9% of its rows (plan figure).
-The 11,000 cells planned for the top are an estimate, not a target, and
-no cell is added to the top to reach them.
+The top's own cells come to 1,663 um² at the depth-6 placement, 9.4% of
+its rows, of which 330 um² are repair buffers, most of them repeaters on
+the record bus and the result lanes. The 11,000 cells planned for the
+top are an estimate, not a target, and no cell is added to the top to
+reach them.
 
 Utilization
 -----------
@@ -209,11 +264,12 @@ tap cells, and excludes fill and decap cells. The rows exclude the
 macros and their halos. The project's floorplan check measures it on
 every placed run of a partition and holds it to 52% for the slice and
 54% for setup, each within 4 points. The same check holds each slice
-region to 60% of its rows.
+region to 60% of its rows, and each partition's clock pin to within
+0.5 um of the middle of its south edge.
 
 Sign-off's utilisation_pct counts the macros as well, and is reported
-beside the project's figure. At the planned size the slice would read
-about (3,080 + 7,022) / 13,872 = 73% in that count.
+beside the project's figure. At the depth-6 placement it reads 76.1% for
+the slice and 57.7% for setup.
 
 Pins and layers
 ===============
@@ -228,7 +284,7 @@ x 217 um and the east third begins at x 433 um.
 Ports                                 Edge   Position (um)                                Layer
 ====================================  =====  ===========================================  =====
 tri_valid, tri_data, tri_ready        north  straight above setup's own pin on the net,   M5
-                                             within x 12 to 70
+                                             within x 14 to 68
 bin_valid, bin_data, bin_ready        south  x 450 to 630                                 M5
 clk_core, rst_core_n                  west   y 4 to 20, at the strip                      M4
 clk_fabric, rst_fabric_n, ahb\_*,     west   y 28 to 126                                  M4
@@ -240,21 +296,24 @@ Partitions
 
 Partition ports other than tri\_ stand on the partition's south edge,
 facing the strip, on M5. Each partition's clock pin stands at the middle
-of its south edge. The partition pins are listed below, with x measured
-from the partition's own west edge.
+of its south edge. The record pins of each partition take both halves of
+the edge, on either side of the clock pin, at two M5 tracks apart in
+setup and five in the slice. The partition pins are listed below, with x
+measured from the partition's own west edge.
 
 ===========  ==========================================  =====  ===================================
 Partition    Ports                                       Edge   Position (um)
 ===========  ==========================================  =====  ===================================
 genet_setup  tri_valid, tri_data, tri_ready              north  x 2 to 56, under the top's pins
-genet_setup  clk_core                                    south  x 29, the middle
-genet_setup  rst_n, cfg\_*, evt\_*, scan\_*              south  x 2 to 12
-genet_setup  rec_valid, rec_data, rec_ready              south  x 12 to 57, next to the broadcast
-                                                                register
-genet_slice  clk_core                                    south  x 68, the middle
-genet_slice  rst_n, slice_index, scan\_*                 south  x 30 to 40
-genet_slice  rec_valid, rec_data, rec_credit             south  x 40 to 104, under the record queue
-genet_slice  res_valid, res_data, res_credit, evt\_*     south  x 104 to 116
+genet_setup  clk_core                                    south  x 31.54, the middle
+genet_setup  rst_n, cfg\_*, evt\_*, scan\_*              south  x 1 to 8
+genet_setup  rec_data[181:0]                             south  x 9 to 31
+genet_setup  rec_data[364:182], rec_valid, rec_ready     south  x 32 to 62
+genet_slice  clk_core                                    south  x 67.18, the middle
+genet_slice  rst_n, slice_index, scan\_*                 south  x 4 to 14
+genet_slice  rec_data[181:0]                             south  x 16 to 66
+genet_slice  rec_data[364:182], rec_valid, rec_credit    south  x 69 to 119
+genet_slice  res_valid, res_data, res_credit, evt\_*     south  x 121 to 131
 ===========  ==========================================  =====  ===================================
 
 Routing layers
@@ -537,14 +596,25 @@ below 60%, leaves rows beside the loop logic for the added cells.
 Measured figures
 ================
 
-The figures measured so far are listed below. Every other figure in
+The figures measured so far are listed below. The floorplan section
+gives the further figures of the depth-6 placement. Every other figure in
 this document is a plan figure.
 
-==========================  ============================  ============  ============
-Figure                      Run                           Measured      Plan
-==========================  ============================  ============  ============
-Top's own cells             first synthesis of genet_bin  5,943         11,000
-Top's own cell area         first synthesis of genet_bin  1,043.9 um²   1,540 um²
-Top's flip-flops            first synthesis of genet_bin  2,664
-Top's clock gates           first synthesis of genet_bin  50
-==========================  ============================  ============  ============
+==============================  ============================  ============  ============
+Figure                          Run                           Measured      Plan
+==============================  ============================  ============  ============
+Top's own cells                 first synthesis of genet_bin  5,943         11,000
+Top's own cell area             first synthesis of genet_bin  1,043.9 um²   1,540 um²
+Top's flip-flops                first synthesis of genet_bin  2,664
+Top's clock gates               first synthesis of genet_bin  50
+Slice cell area                 depth-6 placement             2,539 um²     3,080 um²
+Slice utilization               depth-6 placement             52.1%         52%
+Setup cell area                 depth-6 placement             2,918 um²     2,660 um²
+Setup utilization               depth-6 placement             54.1%         54%
+Top's own cell area             depth-6 placement             1,663 um²     1,540 um²
+Worst slack at SS, slice        depth-6 placement             +37 ps        0 ps or more
+Worst slack at SS, setup        depth-6 placement             +47 ps        0 ps or more
+Worst slack at SS, top          depth-6 placement             +64 ps        0 ps or more
+Slice gcell edges over          depth-6 placement             0             0
+capacity at global route
+==============================  ============================  ============  ============

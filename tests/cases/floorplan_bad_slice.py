@@ -26,7 +26,7 @@ MACROS = [
     ("u_memory.u_score_bank1.u_macro", "fakeram_256x64", 69680, 17472, "N", False),
 ]
 
-# Six scan flops packed into a small band region; chain 0 is left open
+# Six scan flops packed into a small channel 1 region; chain 0 is left open
 FLOPS = [f"u_record_queue.entry_{index}" for index in range(6)]
 
 
@@ -49,7 +49,7 @@ def main():
     lines.append("ROW ROW_BAD asap7sc7p5t 540 40000 N DO 600 BY 1 STEP 54 0 ;")
 
     lines.append("REGIONS 1 ;")
-    lines.append("    - band ( 40000 270 ) ( 41080 810 ) + TYPE FENCE ;")
+    lines.append("    - channel1 ( 40000 270 ) ( 41080 810 ) + TYPE FENCE ;")
     lines.append("END REGIONS")
 
     components = []
@@ -65,14 +65,15 @@ def main():
     lines.extend(components)
     lines.append("END COMPONENTS")
 
-    # rec_data[0] stands on the north edge, and VDD on M7 above the partition's layers
+    # clk_core stands off the middle of the south edge, rec_data[0] on the north
+    # edge, and VDD on M7 above the partition's layers
     pins = [
         "    - clk_core + NET clk_core + DIRECTION INPUT + USE CLOCK + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) "
         "+ PLACED ( 31000 0 ) N ;",
         "    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M5 ( -12 0 ) ( 12 48 ) "
-        "+ PLACED ( 32000 0 ) N ;",
+        "+ PLACED ( 5000 0 ) N ;",
     ]
-    x = 33000
+    x = 6000
     for port, direction in (("scan_in[0]", "INPUT"), ("scan_in[1]", "INPUT"),
                             ("scan_out[0]", "OUTPUT"), ("scan_out[1]", "OUTPUT")):
         pins.append(f"    - {port} + NET {port} + DIRECTION {direction} + USE SIGNAL + PORT "
@@ -106,7 +107,7 @@ def main():
     lines.append("END NETS")
 
     lines.append("GROUPS 1 ;")
-    lines.append("    - band " + " ".join(FLOPS) + " + REGION band ;")
+    lines.append("    - channel1 " + " ".join(FLOPS) + " + REGION channel1 ;")
     lines.append("END GROUPS")
     lines.append("END DESIGN")
 

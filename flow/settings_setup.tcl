@@ -1,0 +1,46 @@
+# ============================================================
+# settings_setup.tcl  Floorplan settings of the setup partition
+# ============================================================
+
+set design_name   genet_setup
+set die_width     63.072
+set die_height    102.0
+set top_layer     M6
+
+# ------------------------------------------------------------
+# Input queue macros
+# ------------------------------------------------------------
+# Three register files along the north edge, pins east, each facing a
+# channel of its own that takes the triangle bits from the pins above.
+set macro_top        101.472
+set macro_first_x    0.540
+set macro_pitch      19.0
+set macro_orient     MY
+
+# ------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------
+# Triangle pins run along the north edge above the queue, and all other
+# pins face the south strip. The record pins take both halves of the edge,
+# on either side of the clock pin at the middle.
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set clock_port           clk_core
+set pin_distance         2
+set pin_groups {
+  {tri_*}                                        top:2-56
+  {rst_n scan_* cfg_* evt_*}                     bottom:1-8
+  {rec_data[0:181]}                              bottom:9-31
+  {rec_data[182:364] rec_valid rec_ready}        bottom:32-62
+}
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+set scan_chain_ports      {0 1}
+
+# ------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------
+set utilization_target    0.54
+set utilization_tolerance 0.04

@@ -1,0 +1,66 @@
+# ============================================================
+# settings_top.tcl  Floorplan settings of the top level
+# ============================================================
+
+set design_name   genet_bin
+set die_width     650.0
+set die_height    130.0
+set top_layer     M7
+
+# ------------------------------------------------------------
+# Partition row
+# ------------------------------------------------------------
+# West column 12 um, then setup and slices 0 to 3 with 8.208 um channels,
+# each partition 4 um under the north edge, so the south strip is 24 um
+# high under setup and 31 um under the shorter slices. x origins go on a
+# 0.432 um grid, where the M3, M5 and site pitches meet, so the partitions'
+# pins land on the top's tracks. The widths and the channel are multiples
+# of the same grid.
+set partition_grid    0.432
+set partition_top     126.0
+set setup_x           12.0
+set partition_channel 8.208
+set partition_halo    4.0
+set partition_masters {genet_setup genet_slice}
+
+# ------------------------------------------------------------
+# Units of the top
+# ------------------------------------------------------------
+# The fabric domain, the crossings and the reset synchronizers stay in the
+# west column, beside their pins and clear of the partitions' halo
+set region_units {
+  west_column {*u_ahb_slave.* *u_regfile.* *u_control_crossing.* *u_snapshot_crossing.* *_reset_sync.*}
+}
+set west_column_box {0 0 8.0 126.0}
+set region_passes   4
+set region_fanout   8
+
+# ------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------
+# Triangle pins stand on the north edge over setup's own; bin pins on
+# the south edge in the east third; the rest on the west edge, with the
+# clocks and resets where the strip begins.
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set triangle_ports       {tri_*}
+set pin_groups {
+  {bin_*}                                      bottom:450-630
+  {clk_core rst_core_n}                        left:4-20
+  {clk_fabric rst_fabric_n ahb_* scan_*}       left:28-126
+}
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+# Chains 0 to 9 belong to the partitions; the top's own flops form one
+# chain on each clock. Reset synchronizers are not scanned.
+set scan_chain_clocks         {clk_core 10 clk_fabric 11}
+set scan_exclude              {*_reset_sync.*}
+set synchronizer_first_stages {*_sync.meta*}
+
+# ------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------
+set utilization_target    {}
+set utilization_tolerance 0.04
