@@ -1,0 +1,197 @@
+=========================
+Genet-BIN Project Checks
+=========================
+
+.. sectnum::
+
+Checks
+======
+
+Genet-BIN is built at three levels, with two asynchronous clocks, two
+resets and twelve scan chains that the layout stitches by location. The
+sign-off command judges each level on its own and does not trace the
+chains. Four checks of the project's own cover unknown values after
+reset, the scan chains of the flat netlist, the SLVT share of each
+level and flat timing of the whole hierarchy. Each check exits with status 0 only when it passes. A check
+that cannot read one of its inputs, or whose tool stops early, fails.
+
+The checks are listed below. Every command runs from the repository's
+root and uses at most four threads.
+
+===============  ============================  =====================================  ==========================================
+Check            Command                       Reads                                  Passes when
+===============  ============================  =====================================  ==========================================
+Unknown values   scripts/xcheck.sh [NETLIST]   RTL of design.json, or the netlists    no control output and no lane valid bit is
+                                               given, with the kit's cell models      X or Z in any cycle after both resets
+Scan shift       scripts/scan_shift.py         flat netlist: the top with the         every chain runs from scan_in[i] to
+                 NETLIST...                    partitions' netlists, or one           scan_out[i] and a shifted pattern arrives
+                                               partition alone                        intact, allowing for inversion through QN
+SLVT share       scripts/vt_share.py FILE...   each level's netlist (.v) or DEF       SLVT cells are at most SLVT_SHARE of the
+                                                                                      build (25%) of each level's logic cells
+Flat timing      sta -threads 4 -no_splash     each level's final netlist and one     worst setup slack at SS and worst hold
+                 -exit                         SPEF a level and corner                slack at SS and FF are 0 or more
+                 scripts/flat_timing.tcl
+===============  ============================  =====================================  ==========================================
+
+Unknown values after reset
+==========================
+
+The bench tb/genet_bin_xcheck_tb.sv drives genet_bin in a four-state
+simulation. Both resets are asserted at time 0 and released after the
+minimum lengths of the specification's section Resets, four rising
+edges of clk_core for rst_core_n and four of clk_fabric for
+rst_fabric_n. From the later release on, tri_ready, bin_valid and the
+valid bit of each bin_data lane are sampled at both edges of clk_core,
+and ahb_hreadyout and ahb_hresp at both edges of clk_fabric. The first
+X or Z stops the run with an error.
+
+The stimulus runs 4,000 clk_core cycles by default. tri_data,
+ahb_hwdata, ahb_haddr and scan_in take random values, and no input is
+ever X. tri_valid, bin_ready and an AHB-Lite master with a second slave
+on the bus follow their protocols at random. After the first, second
+and third quarter of the run, the core reset alone, the fabric reset
+alone and then both are applied again for their minimum lengths, at
+random phases, while the checks stay on.
+
+Without a netlist the script simulates the RTL of design.json with the
+memory models of rtl/macros and the clock gate model of tb/cells. Given
+netlists, it simulates them with the kit's cell models, timing checks
+off and cells without delay. The kit models only the RVT cells, so the
+LVT and SLVT models are renamed copies, written at run time to the
+output folder. Options are --seed N, --cycles N, --rtl DIR (an RTL
+folder in place of rtl/) and --out DIR (default build/xcheck/rtl or
+build/xcheck/netlist).
+
+Scan shift
+==========
+
+scripts/scan_shift.py reads the netlists, links the partitions into the
+top and traces each chain from scan_in[i]. A chain passes from one scan
+flip-flop's QN (or Q) to the next one's SI, through buffers, inverters
+and lockup latches only, and ends at scan_out[i]. The trace fails on a
+chain that stops, forks, reaches a flip-flop twice or ends on another
+scan output, on a chain flip-flop whose SE is not driven from scan_en
+through buffers, and on any scan flip-flop that no chain reaches.
+
+The script then writes a harness into build/scan_shift/TOP and runs it
+in Verilator, with cell models that yosys writes from the kit's TT
+Liberty and a clock gate model of its own, since Liberty leaves the
+clock gates out. scan_en is held at 1 and the resets inactive, and every
+clock of the level's design description runs from one 10 ns clock.
+Each chain shifts eight zeros, eight ones and a random pattern, one
+chain length plus 128 cycles in all, and every bit that leaves scan_out
+is compared with the bit that entered the chain length earlier,
+inverted where the trace counts an odd number of inversions. SDFHx1 to
+SDFHx3 have QN only, so a chain inverts at each flip-flop.
+
+SLVT share
+==========
+
+scripts/vt_share.py counts the kit's cells of each file by the Vt suffix
+of their names (R, L, SL). Taps, fillers and decaps are left out, as are
+macros and partition instances, which the table lists as other. A
+netlist must hold one module, the flat netlist of its level. The limit
+is read from SLVT_SHARE in tools/tools.mk, the same value that stops
+synthesis.
+
+Flat timing
+===========
+
+scripts/flat_timing.tcl runs each corner in a session of its own. It
+reads the corner's Liberty of the three Vt flavours and the macros, the
+netlists of the three levels, links genet_bin and checks that every
+cell has a Liberty view and that u_setup and u_slice0 to u_slice3 stand
+in the top. It then reads the top's SPEF, and each partition's SPEF once
+for every instance with read_spef -path, and fails on any driver left
+without parasitics. The top's constraints follow with the mode given,
+with clocks propagated, and the worst slack of every path group gives
+the figures. Setup is judged at SS and hold at every corner, as the
+specification's section Levels and clocks asks. Each run covers one
+mode, so func and shift are two runs.
+
+Its settings are read from a Tcl variable, else from the environment,
+and are listed below. CORNER in a SPEF path stands for the corner's
+name.
+
+========================  ===================================  ==============================================
+Setting                   Default                              Use
+========================  ===================================  ==============================================
+SIGNOFF_MODE              func                                 mode of the constraints, func or shift
+FLAT_CORNERS              SS FF                                corners run
+FLAT_SETUP_CORNERS        SS                                   corners where setup is judged
+TOP_NETLIST               build/top/final.v                    netlist of each level
+SETUP_NETLIST             build/setup/final.v
+SLICE_NETLIST             build/slice/final.v
+TOP_SPEF                  build/top/final_CORNER.spef          parasitics of each level at each corner
+SETUP_SPEF                build/setup/final_CORNER.spef
+SLICE_SPEF                build/slice/final_CORNER.spef
+FLAT_UNANNOTATED_LIMIT    0                                    drivers allowed without parasitics; 0 at sign-off
+FLAT_OUT                  build/flat_timing/MODE               logs, slack summaries and worst paths
+========================  ===================================  ==============================================
+
+Results
+=======
+
+Last results
+------------
+
+The last result of each check is listed below. The placed netlists are
+build/LEVEL/2_place.v of make place-slice, place-setup and place-top,
+which carry the stitched chains but no clock tree yet.
+
+==============  ===========================================  ============================================================
+Check           Run                                          Result
+==============  ===========================================  ============================================================
+Unknown values  scripts/xcheck.sh (RTL, seed 1)              pass over 4,027 clk_core cycles with 676 triangles, 995 bin
+                                                             words and 465 AHB transfers (build/xcheck/rtl/xcheck.log)
+Unknown values  scripts/xcheck.sh --seed N, N = 2 to 8       pass
+Unknown values  scripts/xcheck.sh build/top/2_place.v        pass, with the same counts as the RTL
+                build/setup/2_place.v build/slice/2_place.v  (build/xcheck/netlist/xcheck.log)
+Scan shift      scripts/scan_shift.py build/top/2_place.v    pass, 12 chains of 22,804 scan flip-flops in all, each
+                build/setup/2_place.v build/slice/2_place.v  shifting 129 bits or more intact (build/scan_shift/genet_bin)
+SLVT share      scripts/vt_share.py build/slice/2_place.v    pass at 12.4% (slice), 15.5% (setup) and 1.8% (top)
+                build/setup/2_place.v build/top/2_place.v
+Flat timing     sta -threads 4 -no_splash -exit              FAIL, not run since build/top/final.v and the final
+                scripts/flat_timing.tcl, func and shift      SPEF files do not exist yet
+==============  ===========================================  ============================================================
+
+The chains of that scan shift run are listed below.
+
+=================  ===========  ==========  ===================
+Chains             Level        Flops each  Inverted at output
+=================  ===========  ==========  ===================
+0, 1               setup        1,735       yes
+2 to 9             slice 0-3    2,086       no
+10                 top, core    2,574       no
+11                 top, fabric  72          no
+=================  ===========  ==========  ===================
+
+Seen to fail
+------------
+
+Each check was run once on a bad input, made as a copy outside the
+repository, and failed as listed below.
+
+==============  =====================================================  ===============================================================
+Check           Bad input                                              Result
+==============  =====================================================  ===============================================================
+Unknown values  copy of rtl/ with ``read_pointer <= '0;`` removed      ``FATAL: tb/genet_bin_xcheck_tb.sv:277: 10.008 ns: bin_valid is
+                from the reset of genet_bin_lane_fifo.sv, run as       x``, exit 1
+                scripts/xcheck.sh --rtl COPY/rtl --out COPY/out
+Unknown values  copy of build/top/2_place.v with the D input of        ``bin_valid is x`` at 10.008 ns, exit 1
+                u_output.bin_valid on an undriven net
+Scan shift      copy of build/slice/2_place.v with the SI of           ``chain 1: stops at u_evaluator.depth_near[11]$_DFF_P_ after
+                u_evaluator.depth_far[11] moved to its own D net       350 flops``, 1,736 scan flops on no chain, exit 1
+Scan shift      copy of build/slice/2_place.v with the CLK of          the trace passes, then ``chain 1: 65 of 129 bits wrong at
+                u_evaluator.depth_far[11] tied low                     scan_out``, exit 1
+SLVT share      copy of build/slice/2_place.v with every RVT buffer    slice 29.2%, FAIL over 25%, exit 1
+                and inverter renamed to SLVT
+Flat timing     the placed netlists, with parasitics estimated from    func at SS setup -2,722.71 ps and hold -2,851.80 ps, at FF
+                the placement (FLAT_UNANNOTATED_LIMIT=2500, since      hold -1,067.93 ps, shift at SS setup -234.73 ps, FAIL,
+                those leave 2,132 drivers out)                         exit 1 in both modes, as the clocks have no tree
+Flat timing     the same, with a SPEF path that does not exist         ``cannot read ...``, exit 1
+Flat timing     the same, with a file without genet_slice in place     ``4 cells have no Liberty view, first u_slice0 (genet_slice)``,
+                of the slice's netlist                                 exit 1
+Flat timing     the same SPEF files with the netlists of a later       8,519 drivers without parasitics and 62,957 with part of
+                placement, whose net names differ                      them, FAIL, exit 1
+==============  =====================================================  ===============================================================
