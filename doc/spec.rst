@@ -567,3 +567,32 @@ from the first triangle accepted to the last pair sent.
 
 The peak run sends large triangles that cover 16 x 16 tiles or more and
 prints peak_tile_tests_per_cycle over a steady 512-cycle window.
+
+Targets
+=======
+
+The block is signed off against the targets below, at every level of
+the hierarchy, in both revisions.
+
+=======================================  =====================================================
+Target                                   Value
+=======================================  =====================================================
+Core clock                               900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV
+Hold                                     met at SS, TT and FF
+Fabric clock                             400 MHz, asynchronous to the core
+Scan shift                               100 MHz, both clocks
+Uncertainty                              35 ps setup, 8 ps hold
+Triangle input and tri_ready output      0.500 ns
+Bin output and bin_ready input           0.445 ns
+AHB-Lite, each way                       1.100 ns
+Outline                                  5:1
+Utilization                              slice 52%, setup 54%
+Channels between partitions              at most 12 um
+Layers                                   partitions M1 to M6, top M1 to M7
+SLVT cells                               at most 25% of cells per level
+Static IR drop                           3% per rail, 1.5% to each partition and 1.5% to the top
+Throughput                               4 tile tests per cycle at peak, 3.2 on the workload
+=======================================  =====================================================
+
+SRAM power is taken as 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per
+64x64, from typical-only models, so power and IR drop are estimates.
