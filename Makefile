@@ -1,0 +1,115 @@
+# ============================================================
+# Makefile  Build, checks and sign-off of Genet-BIN
+# ============================================================
+
+BUILD_ROOT ?= build
+
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth synth-slice synth-setup synth-top bench bench-two-state bench-four-state model
+.PHONY: signoff-early signoff-bench signoff-mutants signoff-run equivalence-slice ci
+
+# ------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------
+# Each level's files come from its design description, which sign-off reads too
+json_list  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))$(2)))')
+json_value = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(1)"))$(2))')
+
+SLICE_FILES := $(call json_list,designs/genet_slice.json,["files"])
+SETUP_FILES := $(call json_list,designs/genet_setup.json,["files"])
+TOP_FILES   := $(call json_list,design.json,["files"])
+BENCH_FILES := $(call json_list,design.json,["bench"]["files"])
+BENCH_RUNS  := $(call json_list,design.json,["bench"]["plusargs"])
+BENCH_TOP   := $(call json_value,design.json,["bench"]["top"])
+MACRO_MODELS := $(wildcard rtl/macros/*.v) tb/cells/icg_model.sv
+
+# The top reads each partition's final SS view, else the view of its placement
+PARTITIONS     := genet_setup genet_slice
+PARTITION_LIBS := $(foreach level,setup slice,$(firstword $(wildcard \
+                    $(BUILD_ROOT)/$(level)/views/genet_$(level)_ss.lib $(BUILD_ROOT)/$(level)/genet_$(level)_ss.lib)))
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+synth: synth-slice synth-setup synth-top
+
+synth-slice: $(BUILD_ROOT)/slice/synth.v
+synth-setup: $(BUILD_ROOT)/setup/synth.v
+synth-top:   $(BUILD_ROOT)/top/synth.v
+
+$(BUILD_ROOT)/slice/synth.v: $(SLICE_FILES) constraints/genet_slice.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(@D),genet_slice,constraints/genet_slice.sdc,$(SLICE_FILES),,rst_n,)
+
+$(BUILD_ROOT)/setup/synth.v: $(SETUP_FILES) constraints/genet_setup.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(@D),genet_setup,constraints/genet_setup.sdc,$(SETUP_FILES),,rst_n,)
+
+# The partitions stay black boxes, timed by their views once layout has written them
+$(BUILD_ROOT)/top/synth.v: $(TOP_FILES) $(PARTITION_LIBS) constraints/genet_bin.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(@D),genet_bin,constraints/genet_bin.sdc,$(TOP_FILES),$(PARTITIONS),rst_core_n rst_fabric_n,$(PARTITION_LIBS))
+
+# ------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------
+# Each run passes when its last line is BENCH PASS, as sign-off reads it
+PERIOD_ARG := +period_ns=1.111
+
+bench: bench-two-state bench-four-state
+
+bench-two-state:
+	$(call two_state_build,$(BENCH_TOP),$(TOP_FILES) $(MACRO_MODELS) $(BENCH_FILES),$(BUILD_ROOT)/bench/two-state)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(BUILD_ROOT)/bench/two-state/$${run#+test=}.log; \
+	  timeout 300 $(BUILD_ROOT)/bench/two-state/$(BENCH_TOP) $$run $(PERIOD_ARG) > $$log 2>&1; \
+	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "two-state $$run: pass"; else echo "two-state $$run: FAIL"; failed=$$((failed + 1)); fi; \
+	done; exit $$failed
+
+bench-four-state:
+	@mkdir -p $(BUILD_ROOT)/bench/four-state
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(BUILD_ROOT)/bench/four-state/$${run#+test=}.log; \
+	  $(call four_state_run,$(BENCH_TOP),$(TOP_FILES) $(MACRO_MODELS) $(BENCH_FILES),$$run $(PERIOD_ARG),$$log); \
+	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "four-state $$run: pass"; else echo "four-state $$run: FAIL"; failed=$$((failed + 1)); fi; \
+	done; exit $$failed
+
+# ------------------------------------------------------------
+# Models
+# ------------------------------------------------------------
+model:
+	bash model/murphi/run_models.sh
+	$(PYTHON) model/test_genet_model.py
+
+# ------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------
+# Every run writes to a folder of its own, build/signoff/LEVEL-KIND
+signoff-early: synth
+	bash scripts/ci_signoff.sh early
+
+signoff-bench:
+	bash scripts/ci_signoff.sh bench
+
+signoff-mutants:
+	$(SIGNOFF) run signoff/genet_bin.toml $(SIGNOFF_FLAGS) --only mutants --out $(BUILD_ROOT)/signoff/top-mutants
+
+# One run: make signoff-run CONFIG=signoff/genet_slice.toml OUT=build/signoff/x [ONLY=..] [EARLY=..] [VARS=..]
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT) $(if $(ONLY),--only $(ONLY)) $(if $(EARLY),--early $(EARLY)) \
+	  $(foreach var,$(VARS),-D $(var))
+
+# ------------------------------------------------------------
+# Equivalence of the placed slice
+# ------------------------------------------------------------
+equivalence-slice: place-slice
+	$(call equivalence_level,$(BUILD_ROOT)/slice,genet_slice,$(SLICE_FILES),$(BUILD_ROOT)/slice/2_place.v,clk_core,rst_n: 0)
+
+# ------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------
+ci:
+	bash .ci/run

@@ -1,0 +1,34 @@
+#!/bin/bash
+# ============================================================
+# ci_signoff.sh  Sign-off runs of every level for CI
+# ============================================================
+# A run fails CI only on SIGNOFF FAIL or ERROR; open items stand in the
+# pending lists and leave a run OPEN or PARTIAL.
+set -u
+kind=$1
+status=0
+
+for level in slice setup top; do
+  vars=
+  case $level in
+    slice) config=signoff/genet_slice.toml ;;
+    setup) config=signoff/genet_setup.toml ;;
+    top)   config=signoff/genet_bin.toml ;;
+  esac
+
+  # The top's early run times the partitions by the views of their placement
+  if [ $level = top ] && [ $kind = early ]; then
+    vars="setup_views=build/setup slice_views=build/slice"
+  fi
+
+  out=build/signoff/$level-$kind
+  mkdir -p build/signoff
+  case $kind in
+    bench) make -s signoff-run CONFIG=$config OUT=$out ONLY=lock,design,bench ;;
+    early) make -s signoff-run CONFIG=$config OUT=$out EARLY=build/$level/synth.v VARS="$vars" ;;
+  esac > build/signoff/$level-$kind.log 2>&1
+  grep "^SIGNOFF" build/signoff/$level-$kind.log || tail -n 5 build/signoff/$level-$kind.log
+  grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" build/signoff/$level-$kind.log || status=1
+done
+
+exit $status
