@@ -902,10 +902,11 @@ module genet_bin_tb;
     op_call(OP_BATCH, 1'b0, '0, '0, HSIZE_WORD, 0, 0, "");
   endtask
 
-  // The first access follows rst_fabric_n in the next cycle and may wait until the register file runs.
-  // Without with_ctrl, CTRL keeps its reset value and the core its own word.
-  task automatic restore_registers(input bit with_ctrl);
-    op_call(OP_RESTORE, 1'b1, ADDR_FRAME, '0, HSIZE_WORD, int'(with_ctrl), 0, "");
+  // The first access follows rst_fabric_n in the next cycle and may wait until the register file runs. With
+  // refused_first it is a byte write to FRAME, which must then answer ERROR and change nothing. Without with_ctrl,
+  // CTRL keeps its reset value and the core its own word.
+  task automatic restore_registers(input bit with_ctrl, input bit refused_first = 1'b0);
+    op_call(OP_RESTORE, 1'b1, ADDR_FRAME, '0, HSIZE_WORD, int'(with_ctrl), int'(refused_first), "");
   endtask
 
   // ------------------------------------------------------------
@@ -1030,6 +1031,18 @@ module genet_bin_tb;
         end
         OP_BATCH: ahb_run();
         OP_RESTORE: begin
+          if (op_second != 0) begin
+            do_access(1'b1, ADDR_FRAME, frame_word(7, 3), 3'b000);
+            if (!op_error)
+              fail("byte write to FRAME in the first cycle after a fabric reset answered OKAY");
+            else if (op_waits < 2)
+              fail($sformatf("byte write to FRAME after a fabric reset refused after %0d cycles, %s", op_waits,
+                             "before the register file ran"));
+            do_okay(1'b0, ADDR_FRAME, '0);
+            if (op_result !== FRAME_RESET)
+              fail($sformatf("refused byte write after a fabric reset left FRAME at 0x%08h", op_result));
+          end
+
           // the first write differs from FRAME's reset value, so a lost write shows
           op_data = frame_word(wanted_width, wanted_height);
           if (op_data == FRAME_RESET)
@@ -1459,6 +1472,79 @@ module genet_bin_tb;
     run_case(name);
   endtask
 
+  // With culling off the clears may land anywhere in the stream. The first takes the entry kept free for it, so
+  // the second can only be written once bin_ready frees an entry, and STATUS.pending stays high until then.
+  task automatic test_backpressure();
+    int          low_run;
+    int          clears;
+    logic [31:0] status;
+
+    test_plain("backpressure", READY_STALLS, 0);
+
+    load_case("queue_full");
+    ready_mode  = READY_LOW;
+    gap_percent = 0;
+    load_expected();
+    read_base_counts();
+    reset_accounting();
+    start_case();
+    low_run = 0;
+    while (low_run < 200 && driver_busy) begin
+      @(negedge clk_core);
+      low_run = tri_ready === 1'b1 ? 0 : low_run + 1;
+    end
+    if (!driver_busy)
+      fail("queue_full: every triangle was taken with bin_ready low");
+    if (bin_valid !== 1'b1)
+      fail("queue_full: bin_valid low with pairs waiting, the output register loads while it is empty");
+
+    ahb_acquire();
+    ahb_requests.delete();
+    ahb_requests.push_back(ahb_word(1'b1, ADDR_CLEAR, 32'd1));
+    ahb_requests.push_back(ahb_word(1'b1, ADDR_CLEAR, 32'd1));
+    ahb_batch();
+    if (ahb_results.size() != 2 || ahb_results[0].error || ahb_results[1].error)
+      fail("queue_full: CLEAR writes not answered OKAY");
+    for (int i = 0; i < 40; i++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_PENDING] !== 1'b1) begin
+        fail($sformatf("queue_full: STATUS.pending fell after %0d reads with the input queue full", i));
+        break;
+      end
+    end
+    ahb_release();
+    if (tri_ready !== 1'b0)
+      fail("queue_full: tri_ready rose with bin_ready low");
+
+    ready_mode = READY_RANDOM;
+    ahb_acquire();
+    wait_status_clear(STATUS_PENDING, "STATUS.pending after two clears");
+    ahb_release();
+    while (driver_busy)
+      @(negedge clk_core);
+    wait_pairs_done("queue_full");
+    check_case_counters(1'b1, -1, "queue_full");
+    clears = count_commands("C", 0, command_kind.size()) + 2;
+    if (counter_value[CLEARS] - base_count[CLEARS] != clears)
+      fail($sformatf("queue_full: CLEARS rose by %0d, expected %0d", counter_value[CLEARS] - base_count[CLEARS],
+                     clears));
+  endtask
+
+  // The victim ties need their triangles back to back, so bin_ready stays high and the driver leaves no gaps
+  task automatic test_same_tile();
+    test_plain("same_tile", READY_RANDOM, 20);
+
+    load_case("victim_tie");
+    ready_mode  = READY_ALWAYS;
+    gap_percent = 0;
+    load_expected();
+    read_base_counts();
+    reset_accounting();
+    drive_case();
+    wait_pairs_done("victim_tie");
+    check_case_counters(1'b1, -1, "victim_tie");
+  endtask
+
   // ------------------------------------------------------------
   // Core reset alone
   // ------------------------------------------------------------
@@ -1618,7 +1704,7 @@ module genet_bin_tb;
       $display("fabric reset %0d (%s) %0d cycles after the write, at core cycle %0d", i,
                scenario == 1 ? "control transfer" : scenario == 2 ? "snapshot" : "idle bus", delay, core_cycle);
       pulse_fabric_reset();
-      restore_registers(1'b1);
+      restore_registers(1'b1, i % 2 == 1);
       reg_expect(ADDR_STATUS, 32'd0, "STATUS after a fabric reset");
       ahb_release();
     end
@@ -2049,12 +2135,12 @@ module genet_bin_tb;
     case (test_name)
       "workload":     test_workload();
       "peak":         test_peak();
-      "same_tile":    test_plain("same_tile", READY_RANDOM, 20);
+      "same_tile":    test_same_tile();
       "clear_mid":    test_plain("clear_mid", READY_RANDOM, 10);
       "cull_off":     test_plain("cull_off", READY_ALWAYS, 0);
       "frame":        test_plain("frame", READY_RANDOM, 10);
       "edge_cases":   test_plain("edge_cases", READY_RANDOM, 30);
-      "backpressure": test_plain("backpressure", READY_STALLS, 0);
+      "backpressure": test_backpressure();
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both":   test_reset_both();

@@ -22,13 +22,29 @@ DEEPEST = (1 << 24) - 1
 # ------------------------------------------------------------
 # Case building
 # ------------------------------------------------------------
+# Triangle IDs of the directed cases are spread over all 16 bits by an odd
+# step, so that every ID bit toggles on the way to the bin lanes.
+ID_STEP  = 0x9E37
+ID_START = 0x02F1
+
+
 class Case:
-    def __init__(self, name, description):
+    def __init__(self, name, description, spread_ids=True):
         self.name = name
         self.description = description
         self.commands = []
-        self.next_id = 1
+        self.spread_ids = spread_ids
+        self.count = 0
         self.expected = []
+
+    def next_id(self):
+        while True:
+            self.count += 1
+            if not self.spread_ids:
+                return self.count
+            triangle_id = (ID_START + (self.count - 1) * ID_STEP) & 0xFFFF
+            if triangle_id:
+                return triangle_id
 
     def frame(self, width, height):
         self.commands.append(("F", width, height))
@@ -43,8 +59,7 @@ class Case:
         self.commands.append(("W", cycles))
 
     def triangle(self, vertices, no_store=0, no_cull=0):
-        triangle_id = self.next_id
-        self.next_id += 1
+        triangle_id = self.next_id()
         (x0, y0, z0), (x1, y1, z1), (x2, y2, z2) = vertices
         triangle = model.Triangle(x0, y0, z0, x1, y1, z1, x2, y2, z2,
                                   id=triangle_id, no_store=no_store, no_cull=no_cull)
@@ -65,6 +80,17 @@ def tilted(points, left, right, column):
     for x, y in points:
         depth = left + (right - left) * (x - TILE * column) // TILE
         assert 0 <= depth <= DEEPEST, (points, left, right)
+        vertices.append((x, y, depth))
+    return vertices
+
+
+def sloped(points, corners, column, row):
+    """Plane through the depths `corners` at tile corners (column, row), (column + 1, row) and (column, row + 1)."""
+    base, east, south = corners
+    vertices = []
+    for x, y in points:
+        depth = base + ((east - base) * (x - TILE * column) + (south - base) * (y - TILE * row)) // TILE
+        assert 0 <= depth <= DEEPEST, (points, corners)
         vertices.append((x, y, depth))
     return vertices
 
@@ -177,7 +203,7 @@ def workload_triangle(rng):
 
 
 def case_workload():
-    case = Case("workload", "workload run, 2,000 triangles, seed 1")
+    case = Case("workload", "workload run, 2,000 triangles, seed 1", spread_ids=False)
     rng = random.Random(1)
     case.frame(60, 34)
     case.clear()
@@ -278,6 +304,100 @@ def case_same_tile():
 
 
 # ------------------------------------------------------------
+# Victim ties
+# ------------------------------------------------------------
+# Each sequence runs back to back on a fresh tile, so that its first
+# triangle reads the empty set from memory and the others take the bypass.
+# Two slots hold equal scores with their depths rising in opposite
+# directions, and a cheaper triangle must replace the lower slot. After a
+# pause, one probe is culled only by the slot rising east and one only by
+# the slot rising west. The tied pair sits in slots 0 and 1, 1 and 2, and
+# 2 and 3, in every slice. In the other sequences the highest score sits
+# in each slot in turn, and a triangle of equal score must not replace it.
+def case_victim_tie():
+    case = Case("victim_tie", "equal scores in every slot pair of every slice, back to back after a clear")
+    case.frame(60, 34)
+    case.clear()
+    step = 0x10000
+    orders = ("PQRRT", "RPQRT", "RRPQT")
+    for k in range(model.SLICE_COUNT):
+        row = 4 * k + 2 + k // 2
+        for number in range(len(orders) + model.SLOT_COUNT):
+            column = 2 + 4 * number + k % 2
+            points = small_cover(column, row)
+
+            def rise(west, east):
+                return tilted(points, west * step, east * step, column)
+
+            if number < len(orders):
+                fillers = [flat(points, 0x78 * step), flat(points, 0x74 * step)]
+                for letter in orders[number]:
+                    if letter == "P":
+                        case.triangle(rise(0x60, 0x80))
+                    elif letter == "Q":
+                        case.triangle(rise(0x80, 0x60))
+                    elif letter == "R":
+                        case.triangle(fillers.pop(0))
+                    else:
+                        case.triangle(flat(points, 0x6C * step))
+                case.wait(40)
+                case.expect(column, row, case.triangle(rise(0x68, 0x88)), True)
+                case.expect(column, row, case.triangle(rise(0x88, 0x68)), False)
+            else:
+                stored = [flat(points, level * step) for level in (0x74, 0x70, 0x6C)]
+                stored.insert(number - len(orders), rise(0x80, 0x60))
+                for vertices in stored:
+                    case.triangle(vertices)
+                case.triangle(rise(0x60, 0x80))
+                case.wait(40)
+                case.expect(column, row, case.triangle(rise(0x64, 0x84)), True)
+        slope_sequences(case, k)
+    return case
+
+
+# Each slot shape rises toward one side of the tile, and a probe of the same
+# shape is culled by it alone, so the probes show which shapes the set holds
+# after a run of replacements that ends with the bypass. The sequences take
+# every victim and rank update of the occluder loop through a case where one
+# wrong rank bit or score compare changes the victim.
+SLOPES = ("east", "west", "south", "north")
+SLOPE_RUNS = (
+    (("west", 0x7C), ("north", 0x78), ("east", 0x80), ("west", 0x80), ("south", 0x74), ("south", 0x78),
+     ("west", 0x78), ("north", 0x74)),
+    (("west", 0x80), ("south", 0x80), ("south", 0x78), ("north", 0x80), ("north", 0x74), ("east", 0x78),
+     ("east", 0x74), ("north", 0x74)),
+    (("north", 0x74), ("north", 0x80), ("west", 0x78), ("east", 0x78), ("west", 0x7C), ("east", 0x74),
+     ("north", 0x78), ("south", 0x74)),
+    (("north", 0x78), ("north", 0x74), ("north", 0x80), ("east", 0x78), ("south", 0x7C), ("north", 0x74),
+     ("west", 0x78)),
+)
+
+
+def slope(points, column, row, direction, low, high):
+    step = 0x10000
+    corners = {"east": (low, high, low), "west": (high, low, high),
+               "south": (low, low, high), "north": (high, high, low)}[direction]
+    vertices = sloped(points, [level * step for level in corners], column, row)
+    far = [model.far_depth(z) for z in corner_depths(vertices, column, row)]
+    wanted = {"east": (low, high, low, high), "west": (high, low, high, low),
+              "south": (low, low, high, high), "north": (high, high, low, low)}[direction]
+    assert far == [256 * level + 1 for level in wanted], (direction, low, high, far)
+    return vertices
+
+
+def slope_sequences(case, k):
+    row = 4 * k + 2 + k // 2 + 2
+    for number, sequence in enumerate(SLOPE_RUNS):
+        column = 2 + 4 * number + k % 2
+        points = small_cover(column, row)
+        for direction, high in sequence:
+            case.triangle(slope(points, column, row, direction, 0x60, high))
+        case.wait(40)
+        for direction in SLOPES:
+            case.triangle(slope(points, column, row, direction, 0x64, 0x88))
+
+
+# ------------------------------------------------------------
 # Clear in mid-traffic
 # ------------------------------------------------------------
 def random_triangle(rng):
@@ -295,11 +415,15 @@ def case_clear_mid():
     rng = random.Random(3)
     case.frame(60, 34)
     case.clear()
+    # the band over the last rows reaches the highest bank addresses
     occluders = [flat(covering(TILE * 2, TILE * 2, TILE * 24, TILE * 14), 0x100000),
-                 flat(covering(TILE * 30, TILE * 16, TILE * 14, TILE * 8), 0x180000)]
+                 flat(covering(TILE * 30, TILE * 16, TILE * 14, TILE * 8), 0x180000),
+                 flat([(0, TILE * 31), (TOP, TILE * 31), (0, TOP)], 0x100000)]
     traffic = [random_triangle(rng) for _ in range(40)]
     behind = [flat(upper_half(TILE * 3, TILE * 3, TILE * 20, TILE * 10), 0xD00000),
-              flat(lower_half(TILE * 31, TILE * 17, TILE * 12, TILE * 6), 0xD00000)]
+              flat(lower_half(TILE * 31, TILE * 17, TILE * 12, TILE * 6), 0xD00000),
+              flat(upper_half(TILE * 2, TILE * 32, TILE * 55, TILE * 2 - 1), 0xD00000),
+              flat(lower_half(TILE * 2, TILE * 32, TILE * 55, TILE * 2 - 1), 0xD00000)]
 
     for vertices in occluders:
         case.triangle(vertices)
@@ -307,9 +431,15 @@ def case_clear_mid():
         case.triangle(vertices)
     first = [case.triangle(vertices) for vertices in behind]
     case.expect(10, 5, first[0], False)
+    case.expect(10, 33, first[2], False)
+    case.expect(56, 33, first[3], False)
+    case.expect(57, 32, first[3], False)
     case.clear()
     second = [case.triangle(vertices) for vertices in behind]
     case.expect(10, 5, second[0], True)
+    case.expect(10, 33, second[2], True)
+    case.expect(56, 33, second[3], True)
+    case.expect(57, 32, second[3], True)
     for vertices in traffic[:20]:
         case.triangle(vertices)
     case.wait(50)
@@ -478,8 +608,39 @@ def case_edge_cases():
             vertices = [(x, y, 0x800000), (x + 512, y, 0x800000), (x, y + 16, 0x800000 + rise)]
         case.expect(column, 2, case.triangle(vertices), steep)
 
-    rounding_steps(case, random.Random(7))
+    rounding_steps(case, random.Random(7), 2)
+    case.clear()
+    rounding_steps(case, random.Random(8), 3)
+    case.clear()
+    lattice_edges(case, random.Random(13))
     return case
+
+
+# Two edges of each triangle have a tile corner at their middle, with the
+# vertices off the tile grid. The tile on the inner side of that corner is
+# fully covered only because the edge value there is exactly zero, and the
+# tile on the outer side is touched only there, so an error of one unit in
+# any edge term changes a pair or a replacement.
+def lattice_edges(case, rng):
+    made = 0
+    while made < 200:
+        corner = (TILE * rng.randint(2, 57), TILE * rng.randint(2, 31))
+        first = (corner[0] + rng.randrange(-700, 700), corner[1] + rng.randrange(-700, 700))
+        middle = (corner[0] + TILE * rng.choice((-2, -1, 1, 2)), corner[1] + TILE * rng.choice((-2, -1, 1, 2)))
+        second = (2 * middle[0] - first[0], 2 * middle[1] - first[1])
+        middle = (TILE * (second[0] // TILE + rng.choice((-1, 1))), TILE * (second[1] // TILE + rng.choice((-1, 1))))
+        third = (2 * middle[0] - second[0], 2 * middle[1] - second[1])
+        points = [first, second, third]
+        if not all(0 <= x < 60 * TILE and 0 <= y < 34 * TILE for x, y in points):
+            continue
+        area = (second[0] - first[0]) * (third[1] - first[1]) - (third[0] - first[0]) * (second[1] - first[1])
+        if abs(area) < 2 * TILE * TILE:
+            continue
+        turn = rng.randrange(3)
+        points = points[turn:] + points[:turn]
+        base = rng.randrange(0x100000, 0xF00000)
+        case.triangle([(x, y, base + rng.randrange(-0x80000, 0x80000)) for x, y in points])
+        made += 1
 
 
 # Corner depths placed on a rounding step of near or far, one unit to
@@ -506,11 +667,11 @@ def random_plane(rng, points):
     return [(x, y, base + rng.randrange(-0x60000, 0x60000)) for x, y in points]
 
 
-def rounding_steps(case, rng):
+def rounding_steps(case, rng, first_column):
     step = 0x80
-    tiles = [(column, row) for row in (27, 30) for column in range(2, 60, 4)]
-    for number, (tx, ty) in enumerate(tiles[:16]):
-        tested_side = number < 8
+    tiles = [(column, row) for row in (27, 30) for column in range(first_column, first_column + 32, 4)]
+    for number, (tx, ty) in enumerate(tiles):
+        tested_side = number % 4 < 2
         culled = number % 2 == 0
         while True:
             if tested_side:
@@ -554,6 +715,17 @@ def case_backpressure():
         half = upper_half if number % 2 == 0 else lower_half
         depth = 0x300000 + 0x100000 * ((number * 7) % 10)
         case.triangle(flat(half(x, y, TILE * 40, TILE * 26), depth))
+    return case
+
+
+def case_queue_full():
+    case = Case("queue_full", "culling off, enough triangles to fill the input queue while bin_ready is low")
+    rng = random.Random(11)
+    case.frame(60, 34)
+    case.clear()
+    case.cull(0)
+    for _ in range(240):
+        case.triangle(random_triangle(rng))
     return case
 
 
@@ -630,8 +802,8 @@ def throughput(run):
 # Main
 # ------------------------------------------------------------
 def main():
-    builders = (case_workload, case_peak, case_same_tile, case_clear_mid, case_cull_off,
-                case_frame, case_edge_cases, case_backpressure, case_reset_after)
+    builders = (case_workload, case_peak, case_same_tile, case_victim_tie, case_clear_mid, case_cull_off,
+                case_frame, case_edge_cases, case_backpressure, case_queue_full, case_reset_after)
     for builder in builders:
         case = builder()
         run = Run(case)
