@@ -85,20 +85,21 @@ set core_scan_outputs  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[
 set fabric_scan_input  [get_ports {scan_in[11]}]
 set fabric_scan_output [get_ports {scan_out[11]}]
 
-set_input_delay  {*}$core   -min 200  $core_scan_inputs
-set_input_delay  {*}$core   -max 4000 $core_scan_inputs
-set_output_delay {*}$core   -min 0    $core_scan_outputs
-set_output_delay {*}$core   -max 4000 $core_scan_outputs
-set_input_delay  {*}$fabric -min 200  $fabric_scan_input
-set_input_delay  {*}$fabric -max 4000 $fabric_scan_input
-set_output_delay {*}$fabric -min 0    $fabric_scan_output
-set_output_delay {*}$fabric -max 4000 $fabric_scan_output
+# In shift the chains run at 10 ns with the specification's scan budgets. In
+# func they carry nothing, but the scan inputs of the kit's scan flops keep
+# their checks, so the ports get the triangle link's budgets and no chain
+# head is left untimed.
+set scan_late [dict get {func 500 shift 4000} $mode]
+set scan_early [dict get {func 50 shift 200} $mode]
 
-# In func scan_en is 0, and the scan flip-flops ignore the chains' data
-if {$mode eq "func"} {
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
-}
+set_input_delay  {*}$core   -min $scan_early $core_scan_inputs
+set_input_delay  {*}$core   -max $scan_late  $core_scan_inputs
+set_output_delay {*}$core   -min 0           $core_scan_outputs
+set_output_delay {*}$core   -max $scan_late  $core_scan_outputs
+set_input_delay  {*}$fabric -min $scan_early $fabric_scan_input
+set_input_delay  {*}$fabric -max $scan_late  $fabric_scan_input
+set_output_delay {*}$fabric -min 0           $fabric_scan_output
+set_output_delay {*}$fabric -max $scan_late  $fabric_scan_output
 
 # ------------------------------------------------------------
 # Asynchronous inputs and crossings

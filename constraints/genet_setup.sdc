@@ -80,16 +80,19 @@ set_output_delay {*}$core -max 400 $strip_outputs
 # ------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------
-# The scan ports run to the top's west edge. Their late budgets are the top's
-# 4000 ps plus 300 ps for its repeated wire of up to 650 um, and the early
-# one is the top's 200 ps.
-set_input_delay  {*}$core -min 200  [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core -max 4300 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -min 0    [get_ports scan_out*]
-set_output_delay {*}$core -max 4300 [get_ports scan_out*]
-
-# In func scan_en is 0, and the scan flip-flops ignore the chains' data
-if {$mode eq "func"} {
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+# The scan ports run to the top's west edge. In shift their late budgets are
+# the top's 4000 ps plus 300 ps for its repeated wire of up to 650 um, and
+# the early one is the top's 200 ps. In func the chains carry nothing, but
+# the scan inputs of the kit's scan flops keep their checks, so the ports
+# get the strip's budgets and no chain head is left untimed.
+if {$mode eq "shift"} {
+  set_input_delay  {*}$core -min 200  [get_ports {scan_en scan_in*}]
+  set_input_delay  {*}$core -max 4300 [get_ports {scan_en scan_in*}]
+  set_output_delay {*}$core -min 0    [get_ports scan_out*]
+  set_output_delay {*}$core -max 4300 [get_ports scan_out*]
+} else {
+  set_input_delay  {*}$core -min 30  [get_ports {scan_en scan_in*}]
+  set_input_delay  {*}$core -max 400 [get_ports {scan_en scan_in*}]
+  set_output_delay {*}$core -min 0   [get_ports scan_out*]
+  set_output_delay {*}$core -max 400 [get_ports scan_out*]
 }

@@ -23,9 +23,9 @@ SDC_slice ?= constraints/genet_slice.sdc
 SDC_setup ?= constraints/genet_setup.sdc
 SDC_top   ?= constraints/genet_bin.sdc
 
-PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+PNR_RUN = $(PLACE_ROUTE) -threads $(THREADS) -no_splash -exit
 
-.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) abstract-$(level) check-floorplan-$(level))
+.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) abstract-$(level) check-floorplan-$(level) check-place-$(level))
 .PHONY: stage-inputs-changed
 
 # A stage reruns only when the content of one of its inputs changes: each
@@ -68,6 +68,15 @@ $$($(1)_dir)/place.sums: stage-inputs-changed $$($(1)_dir)/1_floorplan.odb $$($(
 
 $$($(1)_dir)/2_place.odb: $$($(1)_dir)/place.sums
 	$$($(1)_environment) $$(PNR_RUN) -log $$($(1)_dir)/2_place.log $(FLOW_DIR)/place.tcl
+
+# The placed design must have no unconstrained endpoint, no constraint that
+# matches nothing, no illegal macro and no unconnected supply
+check-place-$(1): $$($(1)_dir)/2_place_checks.ok
+
+$$($(1)_dir)/2_place_checks.ok: $$($(1)_dir)/2_place.odb $(FLOW_DIR)/check_place.tcl
+	$$($(1)_environment) $$(PNR_RUN) -log $$($(1)_dir)/2_place_checks.log $(FLOW_DIR)/check_place.tcl
+	@! grep -E "STA-[0-9]+.*(not found|no match|matches nothing)" $$($(1)_dir)/2_place_checks.log
+	@touch $$@
 
 $$($(1)_dir)/2_place.png: $$($(1)_dir)/2_place.odb
 	QT_QPA_PLATFORM=offscreen EXTRA_LEFS="$$($(1)_block_lefs)" PICTURE_DEF=$$($(1)_dir)/2_place.def PICTURE_PNG=$$@ \

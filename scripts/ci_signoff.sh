@@ -16,6 +16,11 @@ for level in slice setup top; do
     top)   config=signoff/genet_bin.toml ;;
   esac
 
+  # CI places the partitions, so their early runs read the placed layout;
+  # the top's reads its synthesized netlist
+  layout=build/$level/2_place.def
+  [ $level = top ] && layout=build/$level/synth.v
+
   # The top's early run times the partitions by the views of their placement
   if [ $level = top ] && [ $kind = early ]; then
     vars="setup_views=build/setup slice_views=build/slice"
@@ -25,7 +30,7 @@ for level in slice setup top; do
   mkdir -p build/signoff
   case $kind in
     bench) make -s signoff-run CONFIG=$config OUT=$out ONLY=lock,design,bench ;;
-    early) make -s signoff-run CONFIG=$config OUT=$out EARLY=build/$level/synth.v VARS="$vars" ;;
+    early) make -s signoff-run CONFIG=$config OUT=$out EARLY=$layout VARS="$vars" ;;
   esac > build/signoff/$level-$kind.log 2>&1
   grep "^SIGNOFF" build/signoff/$level-$kind.log || tail -n 5 build/signoff/$level-$kind.log
   grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" build/signoff/$level-$kind.log || status=1

@@ -68,9 +68,18 @@ load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.2, 4.3]
 output_ns = [0.0, 4.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# In func the chains carry nothing, and the scan ports take the strip's budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.03, 0.4]
+output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
