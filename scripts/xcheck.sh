@@ -54,7 +54,7 @@ else
 
   # Timing checks are off. Without cell delays, data changes in the same
   # instant as the clock edge, and each check would turn the register to X.
-  extra_args="-nospecify"
+  extra_args="$(make -s --no-print-directory -f tools/tools.mk --eval 'print-netlist-args: ; @echo $(NETLIST_SIM_ARGS)' print-netlist-args)"
 fi
 files="$files tb/genet_bin_xcheck_tb.sv"
 
@@ -66,7 +66,7 @@ log=$out/xcheck.log
 echo "$files" | tr ' ' '\n' | sed '/^$/d' > "$out/files.txt"
 status=0
 make -s --no-print-directory -f tools/tools.mk \
-  --eval 'xcheck-run: ; $(call poppy_run,genet_bin_xcheck_tb,$(XCHECK_FILES),$(XCHECK_ARGS),$(XCHECK_LOG))' \
+  --eval 'xcheck-run: ; $(call four_state_run,genet_bin_xcheck_tb,$(XCHECK_FILES),$(XCHECK_ARGS),$(XCHECK_LOG))' \
   xcheck-run XCHECK_FILES="$files" XCHECK_ARGS="$extra_args +seed=$seed +cycles=$cycles" XCHECK_LOG="$log" \
   || status=$?
 

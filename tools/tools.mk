@@ -15,6 +15,10 @@ PYTHON    ?= python3
 
 THREADS   ?= 4
 
+# Neutral names for the project's scripts and make rules outside this folder
+PLACE_ROUTE     ?= $(LAYPNR)
+NETLIST_SIM_ARGS := -nospecify
+
 # ------------------------------------------------------------
 # Kit libraries
 # ------------------------------------------------------------
