@@ -283,7 +283,9 @@ the detail given here:
   RD registers the data, which TS uses in the next cycle.
 - WB writes at the edge that ends WB. A write in WB to the bank of the
   tile in EV holds EV and the walker for that cycle, and RD takes a
-  bubble. RD, TS and WB never hold.
+  bubble. When neither EV's tile nor RD's starts a record and TS is
+  empty, the write is to the tile two ahead in EV's record, and EV and
+  the walker hold for the next cycle too. RD, TS and WB never hold.
 - TS takes the set and its victim from WB when WB holds the same bank
   and address, else from the retired register when it holds them, else
   from the read data. Both sources count whether or not they wrote.
@@ -321,6 +323,7 @@ tile test sees an old set                   assertion    data, every bypass case
 victim taken from an old set                assertion    data, victim with its set
 pair pushed into a full output FIFO         assertion    ownership, stop rule
 read and write on one single-port bank      assertion    ownership, stall rule
+bank stall repeats at the next tile         assertion    stall rule, throughput
 tile tested out of walk order               assertion    order
 record starts without its first tile        assertion    order
 tile carries another record                 assertion    data
@@ -334,6 +337,13 @@ number of tiles, and of record starts, still to be tested ahead of it,
 and every test counts them down. A tile lost, repeated or moved to
 another record then fails at TS.
 
+A stall is against the tile's own record when neither EV's tile nor a
+tile in RD or TS starts a record, since WB then holds an earlier tile of
+the same record. The model notes whether the tile in EV met such a stall
+and keeps that note for the tile after it. A stall against the own
+record at the next tile of the same record fails the check, since that
+is the pattern in which the slice tests one tile every two cycles.
+
 Collisions reached
 ------------------
 
@@ -343,7 +353,9 @@ The covers of the pipeline model are listed below.
 Cover                                       Collision
 ==========================================  =====================================================
 bank stall at a record's first tile         write in WB to the bank EV reads, new record
-bank stall at a later tile of a record      the same inside a record, see the findings
+bank stall at a later tile of a record      the same after a record's first tile
+bank stall against the tile's own record    WB holds an earlier tile of EV's record
+second cycle of a stall                     EV holds after a stall against the tile two ahead
 walker held by the output FIFO              stop rule active
 both bypass sources hold the tile           younger source wins
 set from the retired tile                   second bypass source used
@@ -362,7 +374,8 @@ The pipeline model leaves out the following:
 - Boxes of two own tiles and boxes larger than the 3 x 3 grid.
 - The record queue, which appears as a free choice of the next record.
 - The lane side of the output FIFO, which appears as a free pop.
-- FIFO depths other than 6 in the scripted run, and throughput.
+- FIFO depths other than 6 in the scripted run, and throughput apart
+  from the check that stalls do not repeat from tile to tile.
 - Arbitrary memory content after reset, since every core reset is
   followed by a clear before the first record.
 
@@ -376,20 +389,24 @@ other jobs shared.
 =====================  ==============  ==============  =========  ============
 Model                  States          Rules fired     Seconds    Result
 =====================  ==============  ==============  =========  ============
-genet_messages         209,526         3,184,637       35         no error
-genet_slice_pipeline   511,807         9,096,489       103        no error
+genet_messages         209,526         3,184,637       38         no error
+genet_slice_pipeline   513,400         9,114,563       106        no error
 =====================  ==============  ==============  =========  ============
 
 Most of each run proves the liveness property, which rumur does in one
 thread after the search. Each model was also run once at a size closer
-to the specification's, with the size changed in a copy, as listed
-below. Neither fits the five-minute limit of the script.
+to the specification's, with the size changed in a copy, and the
+pipeline model with the other stall rules of the findings, as listed
+below. The two size runs do not fit the five-minute limit of the script.
 
 =====================  =====================================  ==============  =========  ==========
 Model                  Change                                 States          Seconds    Result
 =====================  =====================================  ==============  =========  ==========
 genet_messages         RECORD_QUEUE_DEPTH 4                   1,461,468       384        no error
-genet_slice_pipeline   FIFO_DEPTH 8                           926,146         254        no error
+genet_slice_pipeline   FIFO_DEPTH 8                           928,257         247        no error
+genet_slice_pipeline   second cycle after every stall         538,041         112        no error
+genet_slice_pipeline   second cycle whenever RD holds the     513,564         105        no error
+                       tile before EV's in the same record
 =====================  =====================================  ==============  =========  ==========
 
 Fault runs
@@ -412,12 +429,21 @@ P2    genet_slice_pipeline   retired bypass source dropped                      
 P3    genet_slice_pipeline   older bypass source wins                             tile test sees an old set                     157,778
 P4    genet_slice_pipeline   bank stall dropped                                   read and write on one single-port bank        13,526
 P5    genet_slice_pipeline   clear starts without waiting for EV to WB            tile test sees an old set                     135,365
+P6    genet_slice_pipeline   every stall takes one cycle, the first               bank stall repeats at the next tile           499,464
+                             specification's rule
 ====  =====================  ===================================================  ============================================  ========
+
+Runs P1 to P5 were made on the pipeline model with the first
+specification's stall rule, and their traces are given below. The same
+five faults were then put into copies of the present model, and each was
+caught by the same check, at 707,727, 46,746, 279,642, 3,067 and 151,146
+states, with traces of other sequences. Run P6 was made on the present
+model.
 
 The traces below give tiles as local (lx, ly) of slice 0 and records by
 their own tiles. Tile (0, 0) is bank 0, address 0. Cycle 0 is the first
-cycle after reset. Each trace is also a bench test against the correct
-design.
+cycle after reset. Each trace but P6's is also a bench test against
+the correct design.
 
 P1, stop rule one too loose. Seven records each cover tile (0, 0)
 alone, and every test survives without replacing. No lane credit
@@ -458,6 +484,18 @@ a triangle behind it on the same tile and a clear through CLEAR at once,
 and expects the second triangle culled, then sends a third triangle
 behind the same occluder and expects it not culled.
 
+P6, one-cycle stalls. The full box, a record on tile (1, 1) alone and
+the full box again are taken in cycles 0, 4 and 5. The first box's last
+tile replaces, and the second box's second tile stalls against it in
+cycle 8, which leaves one bubble behind the second box's first tile.
+That tile replaces, and the box's third tile stalls against it in cycle
+10. The box's second tile replaces too, and the box's fourth tile
+stalls against it in cycle 12, where the check fails. Under the
+specification's rule the box's third tile holds a second cycle in cycle
+11, and the fourth tile passes. No bench test covers this trace yet.
+Pairs and tile order are the same under both rules, and the bench
+leaves STALLS unchecked, so only the cycle count shows the difference.
+
 F1, output register loads under a stall. Slice 0's walker sends a pair
 in cycle 3. In cycle 5 the output register loads with only the other
 lanes' pairs, and bin_ready then stays low. Lane 0's pair is in its FIFO
@@ -478,23 +516,24 @@ Findings
 Stalls repeat inside a record
 -----------------------------
 
-The specification states that EV and WB are three tiles apart, so a
-stall occurs only where a new record starts. That holds only while no
-gap enters the pipeline. A stall holds EV and puts a bubble in RD. When
-the bubble lies between two tiles of one record, the tile in WB is two
-tiles ahead of EV and so in the same bank. If it writes, EV stalls
-again, which leaves the next bubble in the same place. While every
-tile of the record replaces, each later tile stalls once, and the slice
-tests one tile every two cycles until a tile does not replace. No check
-fails, since every stall follows the stall rule, but the peak run with
-a replacing triangle pattern and the STALLS counter see it.
+The first specification stated that EV and WB are three tiles apart, so
+a stall occurs only where a new record starts, and held EV for one cycle
+on every stall. That holds only while no gap enters the pipeline. A
+stall holds EV and puts a bubble in RD. When the bubble lies between two
+tiles of one record, the tile in WB is two tiles ahead of EV and so in
+the same bank. If it writes, EV stalls again, which leaves the next
+bubble in the same place. While every tile of the record replaces, each
+later tile stalls once, and the slice tests one tile every two cycles
+until a tile does not replace. No check failed, since every stall
+followed the stall rule.
 
 A single gap inside a record starts the pattern. Gaps come from a stall
 at the second tile of a record, from a record with no own tile (skipped
 in one cycle), from the record queue running empty for a cycle, and
-from the walker's stop rule under backpressure. The sequences below are
-for slice 0, with tiles as local (lx, ly). The full box is the box over
-all four own tiles, walked (0, 0), (1, 0), (1, 1), (0, 1).
+from the walker's stop rule under backpressure. The sequences below
+showed it under the first rule. They are for slice 0, with tiles as
+local (lx, ly). The full box is the box over all four own tiles, walked
+(0, 0), (1, 0), (1, 1), (0, 1).
 
 - A record on tile (1, 0) alone, one cycle with the record queue empty,
   then the full box, every test replacing. The box's second tile
@@ -512,15 +551,24 @@ all four own tiles, walked (0, 0), (1, 0), (1, 1), (0, 1).
 - Four records on tile (0, 0), each replacing. The fourth stalls three
   cycles in a row.
 
-A rule that ends the pattern was checked in a copy of the pipeline
-model: a stall holds EV and the walker for two cycles, so two bubbles
-follow each other and the tile in WB is again three tiles behind EV's
-tile or from an earlier record. With that rule every check passes
-(536,450 states, 105 s). Without backpressure, and with records of one
-and four own tiles, no record then saw more than one such two-cycle
-hold after its first tile. The specification's stall rule and
-its sentence on where stalls occur need a decision before the slice RTL
-is written. The models keep the rule as the specification states it.
+The stall rule was changed in the specification. A stall against the
+tile two ahead of EV's in the same record, with the tile between them
+in RD, holds EV and the walker for a second cycle. Two bubbles then
+follow each other, and the next tile meets a tile of the other bank in
+WB. Every other stall takes one cycle. A single bubble that one leaves
+inside a record, like one from the walker's stop, leads to at most one
+stall against the own record, and that stall takes the second cycle.
+The check "bank stall repeats at the next tile" holds the model to this,
+and it fails under the first rule (fault run P6).
+
+Two other rules were checked in copies of the model and pass every
+check, as listed in the results. One holds a second cycle after every
+stall, the other whenever RD holds the tile before EV's in the same
+record. Both add cycles that the chosen rule does not. The first adds
+one after every stall where a record starts. Both add one after a stall
+against an earlier record at a record's second or third tile, which the
+chosen rule follows with a stall against the own record only when the
+tile before the stalled one replaced.
 
 Registered free count
 ---------------------

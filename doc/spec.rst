@@ -329,12 +329,21 @@ WB     write-back of a changed set; surviving pair into the output FIFO
 The set used in TS is the read data, unless the tile in WB or the one
 retired from WB in the cycle before holds the same tile; the younger of
 the two wins. The only stall is a write in WB to the bank that EV reads
-in the same cycle: the write goes first, and EV and every stage before
-it hold for one cycle. EV and WB are three tiles apart, an odd distance,
-so the stall occurs only where a new record starts. The victim for each
-possible replaced slot is computed in parallel with the compares, so
-the replace decision only selects. The walker starts the next record's
-first tile in the cycle after the last tile of the previous one.
+in the same cycle. The write goes first, and EV and every stage before
+it hold for that cycle, which leaves a bubble in RD. When the write is
+to the tile two ahead of EV's in the same record and the tile between
+them is in RD, EV and every stage before it hold for a second cycle. A
+single bubble would bring the next tile into EV while the tile two ahead
+of it, in the same bank, is in WB, so the stall could repeat to the end
+of the record. Both cycles count as stall cycles. Consecutive tiles of
+one record lie in different banks, so a stall against an earlier tile of
+the same record needs a single bubble between two of its tiles. Only a
+one-cycle stop of the walker for the output FIFO and a stall against an
+earlier record leave one, and each causes at most one such stall. The
+victim for each possible replaced slot is computed in parallel with the
+compares, so the replace decision only selects. The walker starts the
+next record's first tile in the cycle after the last tile of the
+previous one.
 
 A clear record waits until the pipeline is empty and then writes empty
 sets to all 256 addresses of both banks, one address a cycle.

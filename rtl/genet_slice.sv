@@ -49,6 +49,7 @@ module genet_slice
 
   // Tile in EV
   logic                    ev_valid;
+  logic                    ev_first;
   logic [5:0]              ev_x;
   logic [5:0]              ev_y;
   logic                    ev_bank;
@@ -160,6 +161,7 @@ module genet_slice
     .step_vertical   (step_vertical),
     .step_west       (step_west),
     .ev_valid        (ev_valid),
+    .ev_first        (ev_first),
     .ev_x            (ev_x),
     .ev_y            (ev_y),
     .ev_bank         (ev_bank),
@@ -315,8 +317,11 @@ module genet_slice
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .ev_valid       (ev_valid),
+    .ev_first       (ev_first),
     .ev_bank        (ev_bank),
     .ev_address     (ev_address),
+    .rd_valid       (rd_valid),
+    .ts_valid       (ts_valid),
     .wb_valid       (wb_valid),
     .wb_replace     (wb_replace),
     .wb_upper_pair  (wb_upper_pair),

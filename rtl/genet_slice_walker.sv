@@ -30,6 +30,7 @@ module genet_slice_walker
 
   // Tile in EV
   output logic                    ev_valid,
+  output logic                    ev_first,
   output logic [5:0]              ev_x,
   output logic [5:0]              ev_y,
   output logic                    ev_bank,
@@ -229,6 +230,7 @@ module genet_slice_walker
   );
 
   always_ff @(posedge position_clk) begin
+    ev_first    <= issue_start;
     ev_x        <= next_x;
     ev_y        <= next_y;
     ev_local    <= next_local;

@@ -7,10 +7,13 @@ module genet_slice_write_back (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // Tile in EV
+  // Tiles in EV, RD and TS
   input  logic         ev_valid,
+  input  logic         ev_first,
   input  logic         ev_bank,
   input  logic [7:0]   ev_address,
+  input  logic         rd_valid,
+  input  logic         ts_valid,
 
   // Tile in WB
   input  logic         wb_valid,
@@ -44,18 +47,39 @@ module genet_slice_write_back (
 
   logic [1:0] bank_write;
   logic [1:0] bank_read;
+  logic       bank_conflict;
+  logic       rd_first;
+  logic       second_hold;
   logic       retired_clk;
+
+  // ------------------------------------------------------------
+  // Stall
+  // ------------------------------------------------------------
+  // A write to the bank EV reads goes first, and EV waits one cycle
+  assign bank_conflict = ev_valid & wb_replace & (wb_key[8] == ev_bank);
+
+  // A stall against the tile two ahead in EV's record (neither EV's nor RD's
+  // tile starts a record, TS empty) holds EV a second cycle. One bubble would
+  // make the next tile stall against RD's tile, and so on to the record's end.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_first    <= 1'b0;
+      second_hold <= 1'b0;
+    end else begin
+      rd_first    <= ev_valid & ~stall & ev_first;
+      second_hold <= bank_conflict & ~ev_first & rd_valid & ~rd_first & ~ts_valid;
+    end
+  end
+
+  assign stall = bank_conflict | second_hold;
 
   // ------------------------------------------------------------
   // Bank ports
   // ------------------------------------------------------------
-  // A write to the bank EV reads goes first, and EV waits one cycle
-  assign stall = ev_valid & wb_replace & (wb_key[8] == ev_bank);
-
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = wb_replace & (wb_key[8] == b[0]);
-      bank_read[b]  = ev_valid & (ev_bank == b[0]) & ~bank_write[b];
+      bank_read[b]  = ev_valid & ~second_hold & (ev_bank == b[0]) & ~bank_write[b];
 
       depth_a_write[b]  = clear_active | (bank_write[b] & ~wb_upper_pair);
       depth_c_write[b]  = clear_active | (bank_write[b] & wb_upper_pair);
@@ -100,6 +124,17 @@ module genet_slice_write_back (
       evt_stall <= 1'b0;
     else
       evt_stall <= stall;
+  end
+
+  // ------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------
+  // The read that RD takes is never displaced by a write or a clear
+  for (genvar b = 0; b < 2; b++) begin : g_bank_check
+    read_not_written : assert property (@(posedge clk) disable iff (!rst_n)
+      ev_valid & ~stall & (ev_bank == 1'(b))
+      |-> depth_a_enable[b] & depth_c_enable[b] & score_enable[b]
+          & ~depth_a_write[b] & ~depth_c_write[b] & ~score_write[b]);
   end
 
 endmodule

@@ -85,6 +85,10 @@ var
 
   expect_first   : boolean;
 
+  second_hold    : boolean;
+  ev_stalled     : boolean;
+  prior_stalled  : boolean;
+
 -- ------------------------------------------------------------
 -- Bank table
 -- ------------------------------------------------------------
@@ -237,10 +241,25 @@ begin
   return count;
 end;
 
-function bank_stall() : boolean;
+function bank_conflict() : boolean;
 begin
   return ev.valid & wb.valid & wb.write
        & bank_of(ev.column, ev.row) = bank_of(wb.column, wb.row);
+end;
+
+-- EV holds for a conflict, and for a second cycle after a conflict with EV
+-- and RD in one record and TS empty, which is one with the tile two ahead.
+function bank_stall() : boolean;
+begin
+  return bank_conflict() | second_hold;
+end;
+
+-- Tiles in RD and TS keep their first flag, so WB holds a tile of EV's
+-- record exactly when no record starts at EV, RD or TS.
+function conflict_in_record() : boolean;
+begin
+  return bank_conflict() & !ev.first
+       & !(rd.valid & rd.first) & !(ts.valid & ts.first);
 end;
 
 function walker_issues() : boolean;
@@ -379,6 +398,9 @@ begin
   occupancy := 0;
   free_count := FIFO_DEPTH;
   expect_first := true;
+  second_hold := false;
+  ev_stalled := false;
+  prior_stalled := false;
 end;
 
 -- ------------------------------------------------------------
@@ -394,6 +416,8 @@ rule "cycle"
   & (!pop | occupancy > 0)
 ==>
 var
+  conflict     : boolean;
+  in_record    : boolean;
   stall        : boolean;
   issue        : boolean;
   load         : boolean;
@@ -407,12 +431,27 @@ var
   next_wb      : tile_op_t;
   next_ret     : tile_op_t;
 begin
+  conflict := bank_conflict();
+  in_record := conflict_in_record();
   stall := bank_stall();
   issue := walker_issues();
   load := walker_loads();
-  cover "bank stall at a record's first tile" stall & ev.first;
-  cover "bank stall at a later tile of a record" stall & !ev.first;
+  cover "bank stall at a record's first tile" conflict & ev.first;
+  cover "bank stall at a later tile of a record" conflict & !ev.first;
+  cover "bank stall against the tile's own record" in_record;
+  cover "second cycle of a stall" second_hold;
   cover "walker held by the output FIFO" walker.kind = WALK_TRIANGLE & !stall & !issue;
+
+  -- Stalls against the own record do not repeat from tile to tile
+  assert !(in_record & prior_stalled) "bank stall repeats at the next tile";
+  if in_record then
+    ev_stalled := true;
+  end;
+  if ev.valid & !stall then
+    prior_stalled := ev_stalled;
+    ev_stalled := false;
+  end;
+  second_hold := conflict & !ev.first & rd.valid & !rd.first & !ts.valid;
 
   -- TS bypass, younger source first
   if ts.valid then
@@ -493,6 +532,7 @@ begin
     if issue then
       if walker.first then
         issue_starts := issue_starts + 1;
+        prior_stalled := false;
       end;
       next_ev.valid := true;
       next_ev.column := walker.column;
