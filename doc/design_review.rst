@@ -12,7 +12,8 @@ requirements and the plan, and who worked concrete cases through it.
 A second review of the plan followed later, on the same terms. Each
 case that held is listed below with its severity, the fix now in the
 specification, and the test or run that covers it. A test marked
-planned does not exist yet.
+planned does not exist yet. Every bench run named here exists and
+passes, as do both protocol models and the floorplan check.
 
 First review
 ============
@@ -30,8 +31,8 @@ No.   Failing case                                          Severity  Fix       
       occluder is lost and a visible triangle survives                read.
       where the reference model culls it.
 3     Rows walked in one direction meet a write-back in     high      Serpentine walk, so consecutive tiles of a record       bench peak; pipeline model
-      the same bank at each row start; the peak falls to              alternate banks and the stall occurs only at a
-      about 3.6.                                                      record start.
+      the same bank at each row start; the peak falls to              alternate banks. A stall leaves a bubble, which the
+      about 3.6.                                                      second-cycle rule of section 4 closes.
 4     Record queue depth 2 cannot cover the six-cycle       medium    Depth chosen nearest the size only among depths at      bench workload and peak at depth 4 and at the
       credit round trip, and the size step per entry was              which the workload and peak targets hold; about         chosen depth
       overstated.                                                     650 cells an entry.
@@ -50,9 +51,9 @@ No.   Failing case                                          Severity  Fix       
 10    Utilization had no measured figure; sign-off's        high      Utilization is defined over the placement rows and      floorplan check at every placed run
       figure counts the macros.                                       measured by the project's own script.
 11    SRAM input hold needs buffer chains that push the     medium    Cells counted again at first placement; macros          placed cell counts per level; FF hold on macro
-      slice far above its planned size.                               clocked about 40 ps early.                              inputs
+      slice far above its planned size.                               clocked about 40 ps early.                              inputs (planned: sign-off of the routed slice)
 12    Forcing bin_valid from the synchronizer in the west   medium    Reset copies registered beside each port at the         top sign-off, port paths and port skew
-      column makes a die-long port path.                              depth of the logic behind it.
+      column makes a die-long port path.                              depth of the logic behind it.                           (planned)
 ====  ====================================================  ========  ======================================================  ==============================================
 
 Lesser points
@@ -66,9 +67,9 @@ Point                                                       Outcome             
 ==========================================================  =================================================================  ===========================
 The victim cannot be stored with the set.                   Found in RD from the read scores.                                  pipeline model; bench
 The ECO needs two gate levels of reserve.                   The TS loop keeps 80 ps of setup slack at SS.                      slice timing report
-A partition's IR drop must be measured from the top's       Sources placed at the M7 strap crossings.                          sign-off ir per level
+A partition's IR drop must be measured from the top's       Sources placed at the M7 strap crossings.                          sign-off ir (planned)
 strap crossings.
-Record bus spans.                                           About 300 um, at most 320 um between registers.                    top timing
+Record bus spans.                                           About 300 um, at most 320 um between registers.                    top placement timing
 Frame size above 60 x 34; access during core reset.         Saturated on write; ERROR at once.                                 bench ahb_errors
 Bubble between records.                                     None; a record with no own tile is skipped in the same cycle.      bench peak
 Depth-plane widths for near-edge-on triangles (open).       Steep planes are never culled or stored; widths fixed in the       bench edge_cases
@@ -103,4 +104,21 @@ No.   Failing case                                          Severity  Fix       
 5     An AHB write in the first cycle after HRESETn is      high      Address-phase registers are reset by rst_fabric_n       bench reset_fabric
       lost with an OKAY response.                                     directly; the data phase waits until the register
                                                                       file has left reset.
+====  ====================================================  ========  ======================================================  ==============================================
+
+Protocol models
+===============
+
+The pipeline model, checked before the slice was final, found one fault
+in the plan's own rules. Changing the stall rule changed the
+architecture, so the case is kept below on the same terms.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+1     A one-cycle bank stall leaves a bubble in RD. With    medium    EV holds a second cycle when the stall is against       pipeline model check "bank stall repeats at
+      the bubble between two tiles of one record, WB is               the tile two ahead in its own record with the tile      the next tile"; no bench test, since the
+      two tiles ahead of EV, in EV's bank, so every                   between them in RD. Other stalls stay one cycle.        ports show only throughput and STALLS
+      replacing tile stalls the next and the slice runs
+      at one tile every two cycles.
 ====  ====================================================  ========  ======================================================  ==============================================

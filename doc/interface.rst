@@ -223,8 +223,8 @@ Case                                                      Outcome
 ========================================================  ================================================================
 Two triangles on one tile, back to back                   The second is tested against the set after the first's
                                                           replacement.
-Write-back and read of one bank in the same cycle         The write goes first, and the slice stalls one cycle. Only
-                                                          STALLS and throughput show it.
+Write-back and read of one bank in the same cycle         The write goes first, and the slice stalls one or two
+                                                          cycles. Only STALLS and throughput show it.
 Clear written while triangles are in flight               Triangles accepted before the clear entry see the old
                                                           occluders, later ones empty slots.
 Control write during a transfer                           Held and sent after the transfer, with the register values
