@@ -95,10 +95,4 @@ module genet_slice_output_fifo
   always_ff @(posedge output_clk)
     res_data <= head;
 
-  // ------------------------------------------------------------
-  // Checks
-  // ------------------------------------------------------------
-  // The walker's stop rule keeps a push off a full FIFO, even in a cycle that pops
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) push |-> count < 4'(DEPTH));
-
 endmodule

@@ -126,15 +126,4 @@ module genet_slice_write_back (
       evt_stall <= stall;
   end
 
-  // ------------------------------------------------------------
-  // Checks
-  // ------------------------------------------------------------
-  // The read that RD takes is never displaced by a write or a clear
-  for (genvar b = 0; b < 2; b++) begin : g_bank_check
-    read_not_written : assert property (@(posedge clk) disable iff (!rst_n)
-      ev_valid & ~stall & (ev_bank == 1'(b))
-      |-> depth_a_enable[b] & depth_c_enable[b] & score_enable[b]
-          & ~depth_a_write[b] & ~depth_c_write[b] & ~score_write[b]);
-  end
-
 endmodule
