@@ -9,7 +9,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth synth-slice synth-setup synth-top bench bench-two-state bench-four-state model
+.PHONY: synth synth-slice synth-setup synth-top bench bench-two-state bench-four-state bench-depth4 model
 .PHONY: signoff-early signoff-bench signoff-mutants signoff-run equivalence-slice ci
 
 # ------------------------------------------------------------
@@ -67,6 +67,20 @@ bench-two-state:
 	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "two-state $$run: pass"; else echo "two-state $$run: FAIL"; failed=$$((failed + 1)); fi; \
 	done; exit $$failed
+
+# The throughput figures at the planned record queue depth of 4, from a copy
+# of the RTL with only the package's depth changed
+DEPTH4_DIR := $(BUILD_ROOT)/bench/depth4
+
+bench-depth4:
+	@mkdir -p $(DEPTH4_DIR)/rtl
+	cp $(TOP_FILES) $(DEPTH4_DIR)/rtl/
+	sed -i 's/RECORD_QUEUE_DEPTH = [0-9]*;/RECORD_QUEUE_DEPTH = 4;/' $(DEPTH4_DIR)/rtl/genet_pkg.sv
+	grep -q "RECORD_QUEUE_DEPTH = 4;" $(DEPTH4_DIR)/rtl/genet_pkg.sv
+	$(call two_state_build,$(BENCH_TOP),$(addprefix $(DEPTH4_DIR)/,$(TOP_FILES)) $(MACRO_MODELS) $(BENCH_FILES),$(DEPTH4_DIR)/obj)
+	@for run in "+test=workload +seed=1" "+test=peak +seed=2"; do \
+	  $(DEPTH4_DIR)/obj/$(BENCH_TOP) $$run $(PERIOD_ARG) | grep -E "^(FIGURE|BENCH)"; \
+	done
 
 bench-four-state:
 	@mkdir -p $(BUILD_ROOT)/bench/four-state

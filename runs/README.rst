@@ -1,0 +1,21 @@
+==============
+Genet-BIN Runs
+==============
+
+Each layout or sign-off run that decided something is listed below,
+with its record where one was written. WNS and TNS are setup at SS,
+hold is the worst at FF, overflow counts global-route gcell edges over
+capacity, DRC counts router markers, and area is standard-cell area
+without macros. A dash marks a figure the run did not produce.
+
+====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
+Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
+====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
+01    slice     d3922cd      placement          +36.2      0         -          765       -      2,369       01_first_placement.rst
+01    setup     d3922cd      placement          +59.8      0         -          2         -      2,916       01_first_placement.rst
+01    top       d3922cd      placement          +4.0       0         -          255       -      -           01_first_placement.rst
+02    slice     9361eaa      placement          +37.2      0         -          0         -      2,540       02_outlines_from_placed_area.rst
+02    setup     9361eaa      placement          +47.0      0         -          0         -      2,916       02_outlines_from_placed_area.rst
+02    top       9361eaa      placement          +64.0      0         -          0         -      -           02_outlines_from_placed_area.rst
+03    slice     -            pipeline model     -          -         -          -         -      -           03_stall_cascade.rst
+====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
