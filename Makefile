@@ -6,6 +6,7 @@ BUILD_ROOT ?= build
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:

@@ -1,0 +1,238 @@
+# ============================================================
+# cts.tcl  Clock tree and timing repair of a level
+# ============================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings_common.tcl
+source $flow_dir/settings_$::env(LEVEL).tcl
+source $flow_dir/settings_backend.tcl
+set build_dir $::env(BUILD_DIR)
+
+# ------------------------------------------------------------
+# Placed level at the slow and fast corners
+# ------------------------------------------------------------
+read_repair_corners
+read_db $build_dir/2_place.odb
+read_sdc $::env(SDC_FILE)
+set_estimate_wires
+set_dont_use $dont_use_cells
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------
+# Every port that switches meets one buffer, so that its load and drive
+# stay those of the budgets whatever the logic behind it
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set block_port_nets {}
+set near_block_port_nets {}
+foreach bterm [$block getBTerms] {
+  set iterms [[$bterm getNet] getITerms]
+  set other_loads [lmap iterm $iterms {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : 1}}]
+  if {[llength $iterms] && ![llength $other_loads]} {
+    lappend block_port_nets [[$bterm getNet] getName]
+    set port_box [$bterm getBBox]
+    set pin_box [[lindex $iterms 0] getBBox]
+    set reach [expr {(abs([$port_box xCenter] - [$pin_box xCenter]) + abs([$port_box yCenter] - [$pin_box yCenter])) / 1000.0}]
+    if {$reach < $block_port_reach} {
+      lappend near_block_port_nets [[$bterm getNet] getName]
+    }
+  }
+}
+
+if {!$buffer_block_ports && [llength $block_port_nets]} {
+  set_dont_touch [get_nets $block_port_nets]
+}
+buffer_ports -inputs -outputs
+if {!$buffer_block_ports && [llength $block_port_nets]} {
+  unset_dont_touch [get_nets $block_port_nets]
+}
+
+# Nets of ports that stand right beside a partition's pin stay as they
+# are: there are no rows near them, and any cell put on them lands far away
+if {!$buffer_block_ports && [llength $near_block_port_nets]} {
+  set_dont_touch [get_nets $near_block_port_nets]
+}
+
+# buffer_ports passes by inputs that only reach asynchronous pins. Each
+# port net is then kept as it is, so that no repair hangs loads on it again.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[$bterm getName] in $clock_ports || ![llength $iterms] || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {!$buffer_block_ports && [$net getName] in $block_port_nets} {
+    continue
+  }
+  set single_buffer [expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+  if {[$bterm getIoType] eq "INPUT" && !$single_buffer} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+  }
+  set_dont_touch [get_nets [$net getName]]
+}
+detailed_placement
+
+# ------------------------------------------------------------
+# Memory clock pins off the tree
+# ------------------------------------------------------------
+# The tree builder would put the memories on a macro tree of their own;
+# they are hung on the register tree once it stands.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      dict lappend memory_clocks [$inst getName] [[$iterm getMTerm] getName]
+      $iterm disconnect
+    }
+  }
+}
+
+# ------------------------------------------------------------
+# Register tree
+# ------------------------------------------------------------
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_max_diameter $clock_sink_diameter -max_sink_slew $clock_sink_slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $build_dir/3_cts_tree.rpt
+
+# ------------------------------------------------------------
+# Memory clocks ahead of their registers
+# ------------------------------------------------------------
+# Each memory gets a buffer that drives its clock pins, fed from the tree
+# net that brings it nearest to the mean arrival at the registers feeding
+# it, less the lead. Candidate nets are tried and the best is kept.
+# Only nets reached from the clock port through buffers alone qualify, so a
+# memory never hangs on a gated branch or an inverted one.
+set tree_nets {}
+set visited [dict create]
+set frontier [list [[$block findBTerm clk_core] getNet]]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [llength [$net getITerms]] > 1} {
+    lappend tree_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+
+proc hang_memory_clock {name pins net_name location} {
+  global macro_clock_buffer
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  foreach pin $pins {
+    [$inst findITerm $pin] connect [$block findNet $net_name]
+  }
+  set load_pins [lmap pin $pins {get_pins $name/$pin}]
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins -location $location \
+    -buffer_name memory_clock_buffer -net_name memory_clock]
+  estimate_parasitics -placement
+  return [get_full_name $buffer]
+}
+
+# A trial's buffer and net go again, and the memory's pins are left open
+proc drop_memory_clock {name pins buffer_name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $buffer_name]
+  set net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  foreach pin $pins {
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+}
+
+set memory_report [open $build_dir/3_cts_memories.rpt w]
+dict for {name pins} $memory_clocks {
+  set inst [$block findInst $name]
+  set feeding [feeding_register_arrival $name max]
+  set target [expr {$feeding - $macro_clock_lead}]
+  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set pin_x [expr {[$pin_box xCenter] / 1000.0}]
+  set pin_y [expr {[$pin_box yCenter] / 1000.0}]
+
+  # Nets that reach this memory early enough, nearest first
+  set ranked {}
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] max]
+    if {$arrival eq "" || $arrival > $target - 15} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set x [expr {$x / 1000.0}]
+    set y [expr {$y / 1000.0}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    lappend ranked [list $distance [$net getName] $x $y]
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 $macro_clock_trials-1]
+
+  # The buffer stands at the memory's pin, at the net's driver or midway
+  set best {}
+  foreach candidate $ranked {
+    lassign $candidate distance net_name driver_x driver_y
+    foreach share {0.0 0.5 1.0} {
+      set location [list [expr {$pin_x + $share * ($driver_x - $pin_x)}] [expr {$pin_y + $share * ($driver_y - $pin_y)}]]
+      set buffer [hang_memory_clock $name $pins $net_name $location]
+      set arrival [clock_arrival [get_pins $name/[lindex $pins 0]] max]
+      drop_memory_clock $name $pins $buffer
+      puts $memory_report [format "%-40s try %-32s at %4.1f arrival %6.1f" $name $net_name $share $arrival]
+      if {$arrival ne "" && ($best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target))} {
+        set best [list $net_name $location $arrival]
+      }
+    }
+  }
+
+  lassign $best net_name location arrival
+  set_dont_touch [hang_memory_clock $name $pins $net_name $location]
+  puts $memory_report [format "%-40s registers %6.1f  target %6.1f  arrival %6.1f  tap %s" \
+    $name $feeding $target $arrival $net_name]
+}
+close $memory_report
+detailed_placement
+
+# ------------------------------------------------------------
+# Constraints behind the tree
+# ------------------------------------------------------------
+read_built_constraints
+estimate_parasitics -placement
+report_stage $build_dir/3_cts_tree_timing.rpt
+
+# ------------------------------------------------------------
+# Timing repair at both corners
+# ------------------------------------------------------------
+repair_scan_enable
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+repair_shift_hold $cts_hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage $build_dir/3_cts.rpt
+
+write_db $build_dir/3_cts.odb
