@@ -52,9 +52,12 @@ set x_d        [expr {$x_c + $depth_width + $channel_width}]
 foreach {pattern orient} $depth_macros x [list $x_a $x_b $x_c $x_d] {
   place_macro -macro_name [find_macro fakeram_256x128 $pattern] -location [list $x $macro_bottom] -orientation $orient
 }
-set y $macro_top
+# Two rows between the score macros, whose pins would otherwise meet at
+# the abutment and break M4 spacing
+set score_gap 0.540
+set y [expr {$macro_top + $score_gap}]
 foreach {pattern orient} $score_macros {
-  set y [expr {$y - $score_height}]
+  set y [expr {$y - $score_height - $score_gap}]
   place_macro -macro_name [find_macro fakeram_256x64 $pattern] -location [list $x_score $y] -orientation $orient
 }
 
