@@ -87,10 +87,11 @@ set fabric_scan_output [get_ports {scan_out[11]}]
 
 # In shift the chains run at 10 ns with the specification's scan budgets. In
 # func they carry nothing, but the scan inputs of the kit's scan flops keep
-# their checks, so the ports get the triangle link's budgets and no chain
-# head is left untimed.
-set scan_late [dict get {func 500 shift 4000} $mode]
-set scan_early [dict get {func 50 shift 200} $mode]
+# their checks, so no chain head may be left untimed. The far slices' chains
+# cross up to 600 um of strip, about 400 ps of repeated wire, so the func
+# budgets leave the cycle to the wire.
+set scan_late [dict get {func 100 shift 4000} $mode]
+set scan_early [dict get {func 0 shift 200} $mode]
 
 set_input_delay  {*}$core   -min $scan_early $core_scan_inputs
 set_input_delay  {*}$core   -max $scan_late  $core_scan_inputs

@@ -61,8 +61,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.05, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
