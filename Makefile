@@ -128,3 +128,44 @@ equivalence-slice: place-slice
 # ------------------------------------------------------------
 ci:
 	bash .ci/run
+
+# ------------------------------------------------------------
+# Sign-off of every level and the project's own checks
+# ------------------------------------------------------------
+# Every level is rebuilt to GDS and views, each sign-off run gets its own
+# folder, and the target fails if any run or check fails.
+.PHONY: signoff layouts checks
+
+layouts: finish-slice views-slice finish-setup views-setup finish-top views-top
+
+signoff: layouts
+	@failed=0; for level in slice:genet_slice setup:genet_setup top:genet_bin; do \
+	  out=$(BUILD_ROOT)/signoff/$${level%%:*}-full; \
+	  $(SIGNOFF) run signoff/$${level#*:}.toml $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1; \
+	  tail -n 1 $$out.log; \
+	  grep -q "^SIGNOFF PASS" $$out.log || failed=$$((failed + 1)); \
+	done; \
+	$(MAKE) -s checks || failed=$$((failed + 1)); \
+	exit $$failed
+
+FINAL_NETLISTS := $(BUILD_ROOT)/top/final.v $(BUILD_ROOT)/setup/final.v $(BUILD_ROOT)/slice/final.v
+FLAT_SPEFS     := TOP_SPEF=$(BUILD_ROOT)/top/views/genet_bin.spef SETUP_SPEF=$(BUILD_ROOT)/setup/views/genet_setup.spef \
+                  SLICE_SPEF=$(BUILD_ROOT)/slice/views/genet_slice.spef
+
+checks:
+	@failed=0; \
+	bash scripts/xcheck.sh || failed=$$((failed + 1)); \
+	bash scripts/xcheck.sh $(FINAL_NETLISTS) || failed=$$((failed + 1)); \
+	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLISTS) --design design.json || failed=$$((failed + 1)); \
+	$(PYTHON) scripts/vt_share.py $(BUILD_ROOT)/slice/final.v $(BUILD_ROOT)/setup/final.v $(BUILD_ROOT)/top/final.v \
+	  || failed=$$((failed + 1)); \
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(FLAT_SPEFS) sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl \
+	    > $(BUILD_ROOT)/flat_timing_$$mode.log 2>&1 || failed=$$((failed + 1)); \
+	  tail -n 3 $(BUILD_ROOT)/flat_timing_$$mode.log; \
+	done; \
+	for level in slice setup top; do \
+	  $(MAKE) -s check-floorplan-$$level > $(BUILD_ROOT)/check_floorplan_$$level.log 2>&1 || failed=$$((failed + 1)); \
+	  tail -n 1 $(BUILD_ROOT)/check_floorplan_$$level.log; \
+	done; \
+	echo "$$failed checks failed"; exit $$failed

@@ -1,0 +1,29 @@
+name,figure,value
+genet_setup,bench_peak_tile_tests_per_cycle,3.9922
+genet_setup,bench_tile_tests_per_cycle,3.8198
+genet_setup,cell_area_um2,3026.85
+genet_setup,core_area_um2,6276.69
+genet_setup,die_area_um2,6433.34
+genet_setup,excepted_endpoints,0
+genet_setup,exceptions,1
+genet_setup,hold_slack_ns,0.012464
+genet_setup,period_ns,1.111
+genet_setup,power_mw,23.4206
+genet_setup,setup_slack_ns,0.050297
+genet_setup,synth_cells,16822
+genet_setup,timed_endpoints,15140
+genet_setup,wire_length_um,97128.9
+genet_slice,bench_peak_tile_tests_per_cycle,3.9922
+genet_slice,bench_tile_tests_per_cycle,3.8198
+genet_slice,cell_area_um2,2912.87
+genet_slice,core_area_um2,12558.2
+genet_slice,die_area_um2,12762.4
+genet_slice,excepted_endpoints,0
+genet_slice,exceptions,1
+genet_slice,hold_slack_ns,0.011509
+genet_slice,period_ns,1.111
+genet_slice,power_mw,37.2261
+genet_slice,setup_slack_ns,0.079034
+genet_slice,synth_cells,11812
+genet_slice,timed_endpoints,18218
+genet_slice,wire_length_um,153883
