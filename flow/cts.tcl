@@ -20,6 +20,21 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------
+# Unit fences
+# ------------------------------------------------------------
+# The top's fences end with placement. Buffers added from here on join no
+# group, and the legalizer would put them outside the fence, far from the
+# units they serve.
+if {$::env(LEVEL) eq "top"} {
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# ------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------
 # Every port that switches meets one buffer, so that its load and drive

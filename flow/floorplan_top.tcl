@@ -117,8 +117,8 @@ foreach {name patterns} $region_units {
 # ------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------
-# The halo covers the channels and the north margin, so the top's rows
-# lie in the west column and the south strip only.
+# The halo covers the channels, so the top's rows lie in the west column,
+# the south strip and the north margin only.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 

@@ -12,12 +12,11 @@ set repair_corners {slow SS fast FF}
 # ------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------
-# A top port wired only to a partition's pin keeps no buffer of its own.
-# The partition buffers it at its edge, and the triangle budgets leave about
-# 20 ps between the top's pin and setup's. The top has no rows beside those
-# pins, so a buffer there lands far away and costs some 700 ps. Such a port
-# within this reach of its pin is kept free of repair cells too (um).
-set buffer_block_ports  0
+# A top port wired only to a partition's pin gets its buffer too, in the
+# top's rows beside the pin. With buffer_block_ports 0 such a port keeps
+# none, and one within block_port_reach of its pin (um) is kept free of
+# repair cells as well.
+set buffer_block_ports  1
 set block_port_reach    20
 set port_buffer         BUFx3_ASAP7_75t_R
 

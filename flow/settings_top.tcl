@@ -11,13 +11,14 @@ set top_layer     M7
 # Partition row
 # ------------------------------------------------------------
 # West column 12 um, then setup and slices 0 to 3 with 8.208 um channels,
-# each partition 4 um under the north edge, so the south strip is 24 um
-# high under setup and 31 um under the shorter slices. x origins go on a
-# 0.432 um grid, where the M3, M5 and site pitches meet, so the partitions'
-# pins land on the top's tracks. The widths and the channel are multiples
-# of the same grid.
+# each partition 8 um under the north edge, so the south strip is 20 um
+# high under setup and 27 um under the shorter slices. The north margin
+# keeps rows above the halo for the triangle ports' buffers. x origins go
+# on a 0.432 um grid, where the M3, M5 and site pitches meet, so the
+# partitions' pins land on the top's tracks. The widths and the channel
+# are multiples of the same grid.
 set partition_grid    0.432
-set partition_top     126.0
+set partition_top     122.0
 set setup_x           12.0
 set partition_channel 8.208
 set partition_halo    4.0
