@@ -169,3 +169,9 @@ checks:
 	  tail -n 1 $(BUILD_ROOT)/check_floorplan_$$level.log; \
 	done; \
 	echo "$$failed checks failed"; exit $$failed
+
+# The README's picture of the routed top, kept small enough to commit
+doc/layout.png: $(BUILD_ROOT)/top/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.6 PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  EXTRA_LEFS="$(BUILD_ROOT)/slice/views/genet_slice.lef $(BUILD_ROOT)/setup/views/genet_setup.lef" \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/readme_picture.log 2>&1

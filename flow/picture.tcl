@@ -22,5 +22,9 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set span  [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {min(0.1, $span / 2000.0)}] \
+set resolution [expr {min(0.1, $span / 2000.0)}]
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

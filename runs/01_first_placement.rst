@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 01: First placement of every level
-=====================================
+======================================
 
 The first synthesized netlists were placed on the plan's outlines at
 record queue depth 4 (working tree of commit d3922cd with the first flow

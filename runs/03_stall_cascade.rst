@@ -1,6 +1,6 @@
-==============================================
+================================================
 Run 03: Bank stall cascade in the pipeline model
-==============================================
+================================================
 
 The slice pipeline model (model/murphi/genet_slice_pipeline.m) was run
 against the plan's stall rule: a write in WB to the bank that EV reads

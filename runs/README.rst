@@ -18,4 +18,8 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 02    setup     9361eaa      placement          +47.0      0         -          0         -      2,916       02_outlines_from_placed_area.rst
 02    top       9361eaa      placement          +64.0      0         -          0         -      -           02_outlines_from_placed_area.rst
 03    slice     -            pipeline model     -          -         -          -         -      -           03_stall_cascade.rst
+04    slice     e3435e6      sign-off PASS      +79.0      0         +11.5      0         0      2,913       04_first_signoff.rst
+04    setup     e3435e6      sign-off PASS      +50.3      0         +12.5      0         0      3,027       04_first_signoff.rst
+04    top       e3435e6      routed, views      +51.0      0         +3.7       0         0      -           04_first_signoff.rst
+05    top       f10c7f6      sign-off, partial  +82.7      0         +13.8      0         0      2,109       05_top_ports_and_fences.rst
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
