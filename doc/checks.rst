@@ -135,27 +135,25 @@ Results
 Last results
 ------------
 
-The last result of each check is listed below. The placed netlists are
-build/LEVEL/2_place.v of make place-slice, place-setup and place-top,
-which carry the stitched chains but no clock tree yet.
+The last result of each check is listed below, from make checks on the
+routed netlists build/LEVEL/final.v of runs 04 (partitions) and 05
+(top), with the SPEF of each level's views.
 
 ==============  ===========================================  ============================================================
 Check           Run                                          Result
 ==============  ===========================================  ============================================================
-Unknown values  scripts/xcheck.sh (RTL, seed 1)              pass over 4,027 clk_core cycles with 676 triangles, 995 bin
-                                                             words and 465 AHB transfers (build/xcheck/rtl/xcheck.log)
-Unknown values  scripts/xcheck.sh --seed N, N = 2 to 8       pass
-Unknown values  scripts/xcheck.sh build/top/2_place.v        pass, with the same counts as the RTL
-                build/setup/2_place.v build/slice/2_place.v  (build/xcheck/netlist/xcheck.log)
-Scan shift      scripts/scan_shift.py build/top/2_place.v    pass, 12 chains of 22,804 scan flip-flops in all, each
-                build/setup/2_place.v build/slice/2_place.v  shifting 129 bits or more intact (build/scan_shift/genet_bin)
-SLVT share      scripts/vt_share.py build/slice/2_place.v    pass at 12.4% (slice), 15.5% (setup) and 1.8% (top)
-                build/setup/2_place.v build/top/2_place.v
-Flat timing     sta -threads 4 -no_splash -exit              FAIL, not run since build/top/final.v and the final
-                scripts/flat_timing.tcl, func and shift      SPEF files do not exist yet
+Unknown values  scripts/xcheck.sh (RTL, seed 1)              pass (build/xcheck/rtl/xcheck.log)
+Unknown values  scripts/xcheck.sh with the three final.v     pass (build/xcheck/netlist/xcheck.log)
+Scan shift      scripts/scan_shift.py with the three         pass, 12 chains, 2,702 shift cycles, every bit matched
+                final.v
+SLVT share      scripts/vt_share.py with the three final.v   pass at 6.9% (slice), 14.0% (setup) and 15.6% (top)
+Flat timing     sta -threads 4 -no_splash -exit              FAIL in func and shift: 148 drivers of the flat netlist
+                scripts/flat_timing.tcl, func and shift      carry no parasitics from the levels' SPEF files, so no
+                                                             corner gave a result; the cause is not found yet
 ==============  ===========================================  ============================================================
 
-The chains of that scan shift run are listed below.
+An earlier run on the placed netlists build/LEVEL/2_place.v, before the
+clock trees, gave the chains below.
 
 =================  ===========  ==========  ===================
 Chains             Level        Flops each  Inverted at output

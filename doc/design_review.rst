@@ -51,9 +51,9 @@ No.   Failing case                                          Severity  Fix       
 10    Utilization had no measured figure; sign-off's        high      Utilization is defined over the placement rows and      floorplan check at every placed run
       figure counts the macros.                                       measured by the project's own script.
 11    SRAM input hold needs buffer chains that push the     medium    Cells counted again at first placement; macros          placed cell counts per level; FF hold on macro
-      slice far above its planned size.                               clocked about 40 ps early.                              inputs (planned: sign-off of the routed slice)
+      slice far above its planned size.                               clocked about 40 ps early.                              inputs (slice sign-off, run 04)
 12    Forcing bin_valid from the synchronizer in the west   medium    Reset copies registered beside each port at the         top sign-off, port paths and port skew
-      column makes a die-long port path.                              depth of the logic behind it.                           (planned)
+      column makes a die-long port path.                              depth of the logic behind it.                           (top slack and clocks, run 05)
 ====  ====================================================  ========  ======================================================  ==============================================
 
 Lesser points
@@ -67,7 +67,7 @@ Point                                                       Outcome             
 ==========================================================  =================================================================  ===========================
 The victim cannot be stored with the set.                   Found in RD from the read scores.                                  pipeline model; bench
 The ECO needs two gate levels of reserve.                   The TS loop keeps 80 ps of setup slack at SS.                      slice timing report
-A partition's IR drop must be measured from the top's       Sources placed at the M7 strap crossings.                          sign-off ir (planned)
+A partition's IR drop must be measured from the top's       Sources placed at the M7 strap crossings.                          sign-off ir, run 04
 strap crossings.
 Record bus spans.                                           About 300 um, at most 320 um between registers.                    top placement timing
 Frame size above 60 x 34; access during core reset.         Saturated on write; ERROR at once.                                 bench ahb_errors
