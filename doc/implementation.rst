@@ -34,12 +34,13 @@ Region         Extent (um)         Contents
 West column    x 0 to 12           AHB-Lite slave, register file, fabric side
                                    of the crossings, reset synchronizers,
                                    clock and reset entry
-Partition row  y 24 to 126         setup, then slices 0 to 3, 8.208 um
-                                   channels, north edges aligned at y 126
-North margin   y 126 to 130        partition halo only
-South strip    y 0 to 24 under     broadcast and repeater registers, credit
+Partition row  y 20 to 122         setup, then slices 0 to 3, 8.208 um
+                                   channels, north edges aligned at y 122
+North margin   y 122 to 130        partition halo, then rows for the port
+                                   buffers of the triangle link
+South strip    y 0 to 20 under     broadcast and repeater registers, credit
                setup, y 0 to       return, result registers, lane FIFOs, bin
-               31.008 under the    output register, counters, reset pipelines
+               27.008 under the    output register, counters, reset pipelines
                slices
 =============  ==================  ==========================================
 
@@ -51,27 +52,29 @@ channel are multiples of the same grid.
 =========  ===========  ==========  ==========  ==========  ====================
 Instance   Module       x (um)      y (um)      Width (um)  Space to the east (um)
 =========  ===========  ==========  ==========  ==========  ====================
-u_setup    genet_setup  12.096      24.000      63.072      8.208
-u_slice0   genet_slice  83.376      31.008      134.352     8.208
-u_slice1   genet_slice  225.936     31.008      134.352     8.208
-u_slice2   genet_slice  368.496     31.008      134.352     8.208
-u_slice3   genet_slice  511.056     31.008      134.352     4.592 to the die edge
+u_setup    genet_setup  12.096      20.000      63.072      8.208
+u_slice0   genet_slice  83.376      27.008      134.352     8.208
+u_slice1   genet_slice  225.936     27.008      134.352     8.208
+u_slice2   genet_slice  368.496     27.008      134.352     8.208
+u_slice3   genet_slice  511.056     27.008      134.352     4.592 to the die edge
 =========  ===========  ==========  ==========  ==========  ====================
 
 The widths add up to 12.096 + 63.072 + 4 x 134.352 + 4 x 8.208 + 4.592
 = 650 um. Setup is 102 um high and the slices 94.992 um, and both end
-4 um under the north edge. Every partition carries a 4 um halo, which
-fills the channels and the north margin, so the top's own placement rows
-lie only in the west column, at x 0 to 8 um, and in the strip, at y 0 to
-20 um under setup and y 0 to 27 um under the slices.
+8 um under the north edge. Every partition carries a 4 um halo, which
+fills the channels. The top's own placement rows lie in the west column,
+at x 0 to 8 um, in the north margin above the halo, at y 126 to 130 um,
+where the triangle ports' buffers stand, and in the strip, at y 0 to
+16 um under setup and y 0 to 23 um under the slices. The partitions were
+moved 4 um south for the north rows in run 05.
 
-The strip's height is set by its wiring, not by its cells. It is 24 um
+The strip's height is set by its wiring, not by its cells. It is 20 um
 high under setup. Under the slices, which are shorter and end at the
-north margin too, it is 31 um high. There, where the record bus and the
-result lanes run, it holds 646 tracks of M4 (48 nm pitch) and 484 of M6 (64 nm pitch)
-running east and west, 1,130 in all. No cross-section carries more than
+same north edge, it is 27 um high. There, where the record bus and the
+result lanes run, it holds 562 tracks of M4 (48 nm pitch) and 421 of M6 (64 nm pitch)
+running east and west, 983 in all. No cross-section carries more than
 the record bus (366 wires), three result lanes of 29 wires and about 25
-credit and event wires, about 480 wires or 42% of the tracks (plan
+credit and event wires, about 480 wires or 49% of the tracks (plan
 figure). The top's global route estimate of the depth-6 placement has
 no overflowing gcell edge.
 
