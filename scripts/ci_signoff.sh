@@ -16,6 +16,10 @@ for level in slice setup top; do
     top)   config=signoff/genet_bin.toml ;;
   esac
 
+  # Coverage is held from RTL freeze on; the top's bench covers every module
+  bench_checks=lock,design,bench
+  [ $level = top ] && bench_checks=lock,design,bench,coverage
+
   # CI places the partitions, so their early runs read the placed layout;
   # the top's reads its synthesized netlist
   layout=build/$level/2_place.def
@@ -29,7 +33,7 @@ for level in slice setup top; do
   out=build/signoff/$level-$kind
   mkdir -p build/signoff
   case $kind in
-    bench) make -s signoff-run CONFIG=$config OUT=$out ONLY=lock,design,bench ;;
+    bench) make -s signoff-run CONFIG=$config OUT=$out ONLY=$bench_checks ;;
     early) make -s signoff-run CONFIG=$config OUT=$out EARLY=$layout VARS="$vars" ;;
   esac > build/signoff/$level-$kind.log 2>&1
   grep "^SIGNOFF" build/signoff/$level-$kind.log || tail -n 5 build/signoff/$level-$kind.log
