@@ -147,10 +147,16 @@ Unknown values  scripts/xcheck.sh with the three final.v     pass (build/xcheck/
 Scan shift      scripts/scan_shift.py with the three         pass, 12 chains, 2,702 shift cycles, every bit matched
                 final.v
 SLVT share      scripts/vt_share.py with the three final.v   pass at 6.9% (slice), 14.0% (setup) and 15.6% (top)
-Flat timing     sta -threads 4 -no_splash -exit              FAIL in func and shift: 148 drivers of the flat netlist
-                scripts/flat_timing.tcl, func and shift      carry no parasitics from the levels' SPEF files, so no
-                                                             corner gave a result; the cause is not found yet
+Flat timing     sta -threads 4 -no_splash -exit              FAIL in func at SS: setup -399.37 ps, hold -436.72 ps at
+                scripts/flat_timing.tcl, func, SS            u_setup/u_queue.evt_triangle, whose data arrives at 124 ps
+                                                             against 561 ps required; the cause is not found yet, and
+                                                             shift and FF were not run after the fix below
 ==============  ===========================================  ============================================================
+
+The first flat run counted 148 drivers without parasitics and gave no
+slack. They were outputs that drive no load, such as unused adder
+carries, which have no wire to annotate; the script now leaves such
+outputs out and says how many.
 
 An earlier run on the placed netlists build/LEVEL/2_place.v, before the
 clock trees, gave the chains below.

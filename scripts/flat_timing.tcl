@@ -186,7 +186,7 @@ foreach {level module instances} $levels {
 }
 
 # Every driver must have its wire from one of the files
-report_parasitic_annotation > $out_dir/annotation_$corner.txt
+report_parasitic_annotation -report_unannotated > $out_dir/annotation_$corner.txt
 set handle [open $out_dir/annotation_$corner.txt]
 set annotation [read $handle]
 close $handle
@@ -194,7 +194,31 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "unreadable annotation report $out_dir/annotation_$corner.txt"
 }
-puts "annotation: $unannotated unannotated drivers, $partial partially unannotated"
+
+# An output that drives no net, such as an adder's unused carry, has no
+# wire to annotate and is not counted
+set dangling 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> pin_name]} {
+    continue
+  }
+  set pins [get_pins -quiet $pin_name]
+  if {[llength $pins] != 1} {
+    continue
+  }
+  set nets [get_nets -quiet -of_objects $pins]
+  if {[llength $nets] == 0} {
+    incr dangling
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $nets -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $nets -filter "direction == output"]
+  if {[llength $loads] == 0 && [llength $ports] == 0} {
+    incr dangling
+  }
+}
+set unannotated [expr {$unannotated - $dangling}]
+puts "annotation: $unannotated unannotated drivers, $partial partially unannotated, $dangling outputs driving no net left out"
 
 # ------------------------------------------------------------
 # Constraints of the mode
