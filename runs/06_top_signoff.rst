@@ -29,5 +29,5 @@ Lines and branches covered           100%, 100%
 Router and DRC markers               0, 0
 ===================================  ==================
 
-A second run with --record writes the row; its verdict is given in the
-README.
+A second whole run with --record, on the same files, wrote the row and
+gave SIGNOFF PASS genet_bin with 29 checks passed (runs/signoff/).
