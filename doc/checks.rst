@@ -103,8 +103,9 @@ netlists of the three levels, links genet_bin and checks that every
 cell has a Liberty view and that u_setup and u_slice0 to u_slice3 stand
 in the top. It then reads the top's SPEF, and each partition's SPEF once
 for every instance with read_spef -path, and fails on any driver left
-without parasitics. The top's constraints follow with the mode given,
-with clocks propagated, and the worst slack of every path group gives
+without parasitics. The top's constraints follow with the mode given
+and with the trees taken as built, so that the port budgets count from
+the registers' mean clock arrival, and the worst slack of every path group gives
 the figures. Setup is judged at SS and hold at every corner, as the
 specification's section Levels and clocks asks. Each run covers one
 mode, so func and shift are two runs.
@@ -147,11 +148,19 @@ Unknown values  scripts/xcheck.sh with the three final.v     pass (build/xcheck/
 Scan shift      scripts/scan_shift.py with the three         pass, 12 chains, 2,702 shift cycles, every bit matched
                 final.v
 SLVT share      scripts/vt_share.py with the three final.v   pass at 6.9% (slice), 14.0% (setup) and 15.6% (top)
-Flat timing     sta -threads 4 -no_splash -exit              FAIL in func at SS: setup -399.37 ps, hold -436.72 ps at
-                scripts/flat_timing.tcl, func, SS            u_setup/u_queue.evt_triangle, whose data arrives at 124 ps
-                                                             against 561 ps required; the cause is not found yet, and
-                                                             shift and FF were not run after the fix below
+Flat timing     sta -threads 4 -no_splash -exit              pass: func setup +39.27 ps (SS), hold +31.62 ps (SS) and
+                scripts/flat_timing.tcl, func and shift,     +12.61 ps (FF); shift setup +541.47 ps (SS), hold
+                SS and FF                                    +42.77 ps (SS) and +16.36 ps (FF)
 ==============  ===========================================  ============================================================
+
+The flat run before this one read the top's constraints as if no clock
+tree had been built, so every port budget counted from the ideal clock
+edge while the registers behind the ports were clocked about 550 ps
+later. It read hold -436.72 ps at u_setup/u_queue.evt_triangle, fed
+from tri_valid, and setup -399.37 ps. The constraints find the
+registers' mean clock arrival only once the flag clock_tree_built is
+set, as in the layout flow and in sign-off, and the script now sets it
+before it reads them.
 
 The first flat run counted 148 drivers without parasitics and gave no
 slack. They were outputs that drive no load, such as unused adder

@@ -223,6 +223,9 @@ puts "annotation: $unannotated unannotated drivers, $partial partially unannotat
 # ------------------------------------------------------------
 # Constraints of the mode
 # ------------------------------------------------------------
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find only once they know the trees are built.
+set ::clock_tree_built 1
 if {[catch {read_sdc constraints/genet_bin.sdc} message]} {
   fail "read_sdc constraints/genet_bin.sdc: $message"
 }
