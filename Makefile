@@ -7,6 +7,7 @@ BUILD_ROOT ?= build
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -132,18 +133,20 @@ ci:
 # ------------------------------------------------------------
 # Sign-off of every level and the project's own checks
 # ------------------------------------------------------------
-# Every level is rebuilt to GDS and views, each sign-off run gets its own
-# folder, and the target fails if any run or check fails.
+# Every level is rebuilt to GDS and views, and the target fails if any run
+# or check fails. Each level's run stays in its default folder,
+# build/signoff/NAME, where the top's levels check reads the partitions'.
 .PHONY: signoff layouts checks
 
 layouts: finish-slice views-slice finish-setup views-setup finish-top views-top
 
 signoff: layouts
-	@failed=0; for level in slice:genet_slice setup:genet_setup top:genet_bin; do \
-	  out=$(BUILD_ROOT)/signoff/$${level%%:*}-full; \
-	  $(SIGNOFF) run signoff/$${level#*:}.toml $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1; \
-	  tail -n 1 $$out.log; \
-	  grep -q "^SIGNOFF PASS" $$out.log || failed=$$((failed + 1)); \
+	@mkdir -p $(BUILD_ROOT)/signoff
+	@failed=0; for design in genet_slice genet_setup genet_bin; do \
+	  log=$(BUILD_ROOT)/signoff/$$design.log; \
+	  $(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
+	  tail -n 1 $$log; \
+	  grep -q "^SIGNOFF PASS" $$log || failed=$$((failed + 1)); \
 	done; \
 	$(MAKE) -s checks || failed=$$((failed + 1)); \
 	exit $$failed

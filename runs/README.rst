@@ -23,5 +23,5 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 04    top       e3435e6      routed, views      +51.0      0         +3.7       0         0      -           04_first_signoff.rst
 05    top       f10c7f6      sign-off, partial  +82.7      0         +13.8      0         0      2,109       05_top_ports_and_fences.rst
 06    top       f10c7f6      sign-off PASS      +82.7      0         +13.8      0         0      2,109       06_top_signoff.rst
-07    flat      e414cb7      flat timing pass   +39.3      0         +12.6      -         -      -           07_flat_timing.rst
+07    flat      3e74c3e      flat timing pass   +39.3      0         +12.6      -         -      -           07_flat_timing.rst
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
