@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/eco.mk
+include flow/eco_bench.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -138,7 +139,11 @@ ci:
 # build/signoff/NAME, where the top's levels check reads the partitions'.
 .PHONY: signoff layouts checks
 
-layouts: finish-slice views-slice finish-setup views-setup finish-top views-top
+# The top reads the partitions' final views only where they exist when make
+# starts, so it is made in a second pass, after the partitions.
+layouts:
+	$(MAKE) finish-slice views-slice finish-setup views-setup
+	$(MAKE) finish-top views-top
 
 signoff: layouts
 	@mkdir -p $(BUILD_ROOT)/signoff

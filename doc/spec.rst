@@ -97,7 +97,10 @@ Bits          Field      Meaning
 
 The base revision carries both flags to the occluder test and ignores
 them there. The functional ECO gates the replace term with no_store and
-the cull term with no_cull.
+the cull term with no_cull, each on its own. A no_cull triangle that a
+slot hides is therefore emitted but never stored, since the replace
+term still asks that no slot hides the triangle. Leaving an occluder
+out is always safe.
 
 Edge functions
 --------------
@@ -259,7 +262,7 @@ last written for that tile:
 - victim = the slot with the largest score, the lowest index on a tie;
 - score_t = the largest far_c;
 - replace = cull_en and not steep (and, after the ECO, not no_store)
-  and fully covered and not culled and score_t < score[victim];
+  and fully covered and no slot hides it and score_t < score[victim];
 - on replace, the victim slot takes far_0 to far_3 and score_t.
 
 A later triangle on the same tile sees the set after every earlier

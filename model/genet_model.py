@@ -363,7 +363,7 @@ def test_tile(record, occluders, tx, ty, eco=False):
     victim = victim_slot(occluders)
     score = max(far)
     store_ok = record.cull_en and not record.steep and not (eco and record.no_store)
-    replaced = bool(store_ok and covered and not culled and score < occluders[victim].score)
+    replaced = bool(store_ok and covered and not hidden and score < occluders[victim].score)
     if replaced:
         occluders[victim] = Slot(tuple(far), score)
 
