@@ -154,11 +154,43 @@ signoff: layouts
 	  grep -q "^SIGNOFF PASS" $$log || failed=$$((failed + 1)); \
 	done; \
 	$(MAKE) -s checks || failed=$$((failed + 1)); \
+	$(MAKE) eco || failed=$$((failed + 1)); \
+	for design in genet_slice_eco genet_bin_eco; do \
+	  log=$(BUILD_ROOT)/signoff/$$design.log; \
+	  $(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
+	  tail -n 1 $$log; \
+	  grep -q "^SIGNOFF PASS" $$log || failed=$$((failed + 1)); \
+	done; \
+	$(MAKE) -s checks-eco || failed=$$((failed + 1)); \
 	exit $$failed
 
 FINAL_NETLISTS := $(BUILD_ROOT)/top/final.v $(BUILD_ROOT)/setup/final.v $(BUILD_ROOT)/slice/final.v
 FLAT_SPEFS     := TOP_SPEF=$(BUILD_ROOT)/top/views/genet_bin.spef SETUP_SPEF=$(BUILD_ROOT)/setup/views/genet_setup.spef \
                   SLICE_SPEF=$(BUILD_ROOT)/slice/views/genet_slice.spef
+
+# The project's own checks of the hierarchy with the ECO revision's slices
+ECO_NETLISTS := $(BUILD_ROOT)/top/final.v $(BUILD_ROOT)/setup/final.v $(BUILD_ROOT)/eco/slice/final.v
+ECO_SPEFS    := TOP_SPEF=$(BUILD_ROOT)/top/views/genet_bin.spef SETUP_SPEF=$(BUILD_ROOT)/setup/views/genet_setup.spef \
+                SLICE_SPEF=$(BUILD_ROOT)/eco/slice/views/genet_slice.spef SLICE_NETLIST=$(BUILD_ROOT)/eco/slice/final.v
+ECO_CHECKS   := $(BUILD_ROOT)/eco/checks
+
+.PHONY: checks-eco
+
+checks-eco:
+	@mkdir -p $(ECO_CHECKS)
+	@failed=0; \
+	bash scripts/xcheck.sh --rtl $(ECO_SOURCE)/rtl --out $(ECO_CHECKS)/xcheck_rtl || failed=$$((failed + 1)); \
+	bash scripts/xcheck.sh --out $(ECO_CHECKS)/xcheck $(ECO_NETLISTS) || failed=$$((failed + 1)); \
+	$(PYTHON) scripts/scan_shift.py $(ECO_NETLISTS) --design design.json --out $(ECO_CHECKS)/scan_shift \
+	  || failed=$$((failed + 1)); \
+	$(PYTHON) scripts/vt_share.py $(BUILD_ROOT)/eco/slice/final.v || failed=$$((failed + 1)); \
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode FLAT_OUT=$(ECO_CHECKS)/flat_timing/$$mode $(ECO_SPEFS) \
+	    sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(ECO_CHECKS)/flat_timing_$$mode.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  tail -n 3 $(ECO_CHECKS)/flat_timing_$$mode.log; \
+	done; \
+	echo "$$failed checks of the ECO revision failed"; exit $$failed
 
 checks:
 	@failed=0; \

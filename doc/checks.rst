@@ -130,6 +130,18 @@ FLAT_UNANNOTATED_LIMIT    0                                    drivers allowed w
 FLAT_OUT                  build/flat_timing/MODE               logs, slack summaries and worst paths
 ========================  ===================================  ==============================================
 
+ECO revision
+============
+
+The same scripts run on the hierarchy with the revision's slice netlist
+and SPEF (make checks-eco, results under build/eco/checks). The bench
+runs the revision's RTL with its own cases in both simulators (make
+bench-eco). make bench-eco-crossed runs each revision's RTL with the
+other revision's cases in the two-state simulator and passes only when
+edge_cases, the one case with flagged triangles, fails there and every
+other run passes, so the cases are shown to tell the two revisions
+apart.
+
 Results
 =======
 
@@ -151,6 +163,46 @@ SLVT share      scripts/vt_share.py with the three final.v   pass at 6.9% (slice
 Flat timing     sta -threads 4 -no_splash -exit              pass: func setup +39.27 ps (SS), hold +31.62 ps (SS) and
                 scripts/flat_timing.tcl, func and shift,     +12.61 ps (FF); shift setup +541.47 ps (SS), hold
                 SS and FF                                    +42.77 ps (SS) and +16.36 ps (FF)
+==============  ===========================================  ============================================================
+
+Flat timing also reports each clock's insertion delay and skew over
+every register, clock gate and macro pin of the hierarchy. The levels'
+own figures come from their sign-off runs, which count only each
+level's own registers. Both are listed below for clk_core, mean or
+spread of the rising-edge arrivals at SS.
+
+==================  =====================  ================  ============================
+Scope               Insertion delay (ps)   Skew (ps)         Run
+==================  =====================  ================  ============================
+genet_slice         222.5 (mean)           26.9              04, sign-off
+genet_setup         188.6 (mean)           13.0              04, sign-off
+genet_bin, own      538.4 (mean)           26.9              06, sign-off
+Flat, clk_core      414.1 to 579.4         165.3             07, flat timing, func
+Flat, clk_fabric    105.3 to 126.1         20.8              07, flat timing, func
+==================  =====================  ================  ============================
+
+The flat spread of clk_core holds the macros, clocked about 40 ps ahead
+of their registers by design, and the clock gates, which sit a buffer
+level above their registers. At FF the flat figures are 266.0 to
+361.3 ps for clk_core and 59.4 to 72.2 ps for clk_fabric.
+
+The checks of the ECO revision (make checks-eco, run 08) read the same
+top and setup netlists with the revision's slice, and gave the results
+below.
+
+==============  ===========================================  ============================================================
+Check           Run                                          Result
+==============  ===========================================  ============================================================
+Unknown values  scripts/xcheck.sh on the revision's RTL and  pass, both
+                on the three final.v
+Scan shift      scripts/scan_shift.py                        pass, 12 chains, 2,702 shift cycles, every bit matched
+SLVT share      scripts/vt_share.py, revision's slice        pass at 6.9%
+Flat timing     func and shift, SS and FF                    pass: func setup +39.27 ps (SS), hold +31.62 ps (SS) and
+                                                             +12.61 ps (FF); shift setup +541.47 ps, hold +42.77 ps
+                                                             (SS) and +16.36 ps (FF)
+ECO bench       make bench-eco                               24 of 24 runs pass, FIGURE lines as the base's
+Crossed cases   make bench-eco-crossed                       pass: edge_cases fails in both crossed pairings, the other
+                                                             22 runs pass
 ==============  ===========================================  ============================================================
 
 The flat run before this one read the top's constraints as if no clock
@@ -207,4 +259,7 @@ Flat timing     the same, with a file without genet_slice in place     ``4 cells
                 of the slice's netlist                                 exit 1
 Flat timing     the same SPEF files with the netlists of a later       8,519 drivers without parasitics and 62,957 with part of
                 placement, whose net names differ                      them, FAIL, exit 1
+ECO cases       make bench-eco-crossed ECO_CASES=tests/cases, so the   ``base-rtl-eco-cases +test=edge_cases: pass, FAIL wanted``,
+                base RTL runs the base cases where the revision's      exit 2
+                belong
 ==============  =====================================================  ===============================================================

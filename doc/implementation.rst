@@ -596,6 +596,44 @@ leaves and scan chains. The TS loop keeps the slack given in section
 Internal paths, and the central column region, sized at 50% and held
 below 60%, leaves rows beside the loop logic for the added cells.
 
+Functional ECO
+==============
+
+The ECO revision differs from the base in two lines of the occluder
+test, held as a patch in eco/. The cull term takes not no_cull and the
+replace term not no_store. make eco-source copies the RTL, the reference
+model and the case generator, applies every patch in eco/ to the copy
+and writes the revision's cases there. The base RTL, scripts and
+database stay as they are, so make still rebuilds the base revision.
+
+The layout change is made on the routed base slice by flow/eco.tcl. In
+the netlist, ts_cull_ok reaches the WB registers through two groups of
+loads. One group feeds only wb_culled and wb_push, the cull term, and
+the other only wb_replace, wb_set and wb_ranks, the replace term. The
+script finds ts_cull_ok and the two kept flag registers by name, sorts
+each load of ts_cull_ok by the registers its cone reaches, and stops if
+a load feeds both groups. The scan flip-flops have QN only, so each
+group is given ~cull_ok | flag from an inverter and an OR2, four cells
+in all. No flip-flop is added, because the flags already reach TS in
+registers of their own. The new cells are legalized with every other
+cell locked, the seven changed nets are routed incrementally, and
+finishing, stream and views then run as for the base. The top keeps its
+database, and only its stream takes the revision's slice layout.
+
+The revision's figures are listed below beside the base's, from the
+sign-off runs of both (run 08).
+
+==============================  ===============  ===============
+Figure                          Base             ECO revision
+==============================  ===============  ===============
+Placed cells                    17,952           17,956
+Cells added or moved            -                4 and 0 (0.02%)
+Setup slack at SS               +79.0 ps         +79.8 ps
+Hold slack at FF                +11.5 ps         +11.5 ps
+Router violations               0                0
+Cell area                       2,912.9 um²      2,913.1 um²
+==============================  ===============  ===============
+
 Measured figures
 ================
 

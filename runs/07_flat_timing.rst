@@ -34,3 +34,9 @@ sign-off), and the worst hold in func is a scan input inside setup at
 SS. Setup is judged at SS only and hold at SS and FF; TT was not run.
 The SPEF of each level is the one its finishing stage wrote, not the
 sign-off command's own extraction.
+
+A later run of the same script on the same layouts, extended to report
+each clock's insertion delay and skew over the whole hierarchy, read
+the same slacks and, at SS, clk_core arrivals from 414.1 ps (an SRAM's
+clock pin in slice 0) to 579.4 ps (a walker register in slice 3) and
+clk_fabric arrivals from 105.3 to 126.1 ps.

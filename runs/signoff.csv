@@ -42,3 +42,18 @@ genet_slice,setup_slack_ns,0.079034
 genet_slice,synth_cells,11812
 genet_slice,timed_endpoints,18218
 genet_slice,wire_length_um,153883
+genet_slice_eco,bench_peak_tile_tests_per_cycle,3.9922
+genet_slice_eco,bench_tile_tests_per_cycle,3.8198
+genet_slice_eco,cell_area_um2,2913.13
+genet_slice_eco,core_area_um2,12558.2
+genet_slice_eco,die_area_um2,12762.4
+genet_slice_eco,eco_changed_cells_pct,0.0222767
+genet_slice_eco,excepted_endpoints,0
+genet_slice_eco,exceptions,1
+genet_slice_eco,hold_slack_ns,0.011509
+genet_slice_eco,period_ns,1.111
+genet_slice_eco,power_mw,37.2262
+genet_slice_eco,setup_slack_ns,0.079818
+genet_slice_eco,synth_cells,11459
+genet_slice_eco,timed_endpoints,18218
+genet_slice_eco,wire_length_um,154008

@@ -75,6 +75,9 @@ if {$corner eq ""} {
       incr missed
     }
     puts [format "%-6s %-6s %12.2f %12.2f  %s" $mode $corner $setup $hold $verdict]
+    foreach line [regexp -all -inline -line {^CLOCK .*$} $text] {
+      puts "       $line"
+    }
   }
   if {$missed > 0} {
     puts "flat_timing: FAIL ($out_dir)"
@@ -257,6 +260,26 @@ set setup [worst_slack max $out_dir/setup_$corner.txt]
 set hold  [worst_slack min $out_dir/hold_$corner.txt]
 report_checks -path_delay max -group_path_count 5 -format end > $out_dir/setup_${corner}_paths.txt
 report_checks -path_delay min -group_path_count 5 -format end > $out_dir/hold_${corner}_paths.txt
+# Insertion delay and skew of each clock over every register and macro of
+# the hierarchy, rising edges
+report_clock_latency -digits 1 > $out_dir/latency_$corner.txt
+report_clock_skew -setup -digits 1 > $out_dir/skew_$corner.txt
+set handle [open $out_dir/latency_$corner.txt]
+set clock ""
+set edge ""
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^Clock (\S+)} $line -> clock]} {
+    continue
+  }
+  if {[regexp {^(\S+) -> } $line -> edge]} {
+    continue
+  }
+  if {$edge eq "rise" && [regexp {^\s+(-?[0-9.]+)\s+(-?[0-9.]+) latency} $line -> early late]} {
+    puts "CLOCK $corner $clock insertion $early to $late ps, skew [format %.1f [expr {$late - $early}]] ps"
+  }
+}
+close $handle
+
 if {$unannotated + $partial > $unannotated_limit} {
   fail "$unannotated drivers without parasitics and $partial with part of them ($out_dir/annotation_$corner.txt)"
 }

@@ -11,7 +11,8 @@ slice_views = "build/eco/slice/views"
 # ------------------------------------------------------------
 # Files
 # ------------------------------------------------------------
-# The top's layout is the base one; its stream holds the revision's slices
+# The top's layout is the base one, the same file, so it needs no [frozen]
+# table; only its stream holds the revision's slices
 [files]
 synth = "build/top/synth.v"
 def = "build/top/final.def"
@@ -26,10 +27,3 @@ lef = "$slice_views/genet_slice.lef"
 gds = "build/eco/slice/final.gds"
 lib = { slow = "$slice_views/genet_slice_ss.lib", typical = "$slice_views/genet_slice_tt.lib", fast = "$slice_views/genet_slice_ff.lib" }
 report = "build/signoff/genet_slice_eco/report.json"
-
-# ------------------------------------------------------------
-# Frozen top
-# ------------------------------------------------------------
-[frozen]
-start = "build/top/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
