@@ -251,6 +251,13 @@ module genet_bin_tb;
   bit           case_count_given [COUNTER_COUNT];
   int unsigned  case_walked      = 0;
   bit           case_walked_given = 1'b0;
+  int           window_first     [$];
+  int           window_last      [$];
+  int unsigned  window_stalls    [$];
+  int           hold_first       [$];
+  int           hold_last        [$];
+  int           hold_reference   = -1;
+  int           hold_number      = 0;
 
   function automatic int counter_index(input string name);
     case (name)
@@ -299,6 +306,7 @@ module genet_bin_tb;
     int           fields;
     int           first;
     int           second;
+    int           stalls;
     int           lane;
     logic [185:0] triangle;
     bit           ended;
@@ -314,6 +322,13 @@ module genet_bin_tb;
       case_count_given[i] = 1'b0;
     end
     case_walked_given = 1'b0;
+    window_first.delete();
+    window_last.delete();
+    window_stalls.delete();
+    hold_first.delete();
+    hold_last.delete();
+    hold_reference = -1;
+    hold_number    = 0;
 
     // commands
     path = {case_dir, "/", name, ".cmd"};
@@ -409,6 +424,15 @@ module genet_bin_tb;
       else if (word == "WALKED" && fields == 2) begin
         case_walked       = first;
         case_walked_given = 1'b1;
+      end else if (word == "STALL_WINDOW" && $sscanf(line, "%s %d %d %d", word, first, second, stalls) == 4 &&
+                   first <= second && second < command_kind.size() && stalls >= 0) begin
+        window_first.push_back(first);
+        window_last.push_back(second);
+        window_stalls.push_back(stalls);
+      end else if (word == "HOLD" && $sscanf(line, "%s %d %d", word, first, second) == 3 &&
+                   first <= second && second < command_kind.size()) begin
+        hold_first.push_back(first);
+        hold_last.push_back(second);
       end else if (fields == 2 && counter_index(word) >= 0) begin
         case_count[counter_index(word)]       = first;
         case_count_given[counter_index(word)] = 1'b1;
@@ -1180,9 +1204,128 @@ module genet_bin_tb;
     tri_data  = random_word();
   endtask
 
+  // ------------------------------------------------------------
+  // Stall windows and holds
+  // ------------------------------------------------------------
+  // A stall window runs with bin_ready high and no gaps from an idle block, and STALLS must rise by the case's
+  // count. A hold keeps bin_ready low from an idle block until tri_ready has stayed low for 200 cycles with a
+  // triangle waiting, and every hold of a case must take the same number of triangles. The input queue's 63
+  // triangles, the record queue's 6 records and the 17 pairs of the output FIFO, the lane FIFO and the output
+  // register are a lower bound.
+  localparam int HOLD_LOW_CYCLES = 200;
+  localparam int HOLD_AT_LEAST   = 63 + 6 + 8 + 8 + 1;
+  localparam int IDLE_CYCLES     = 600;
+
+  int          saved_ready_mode  = READY_ALWAYS;
+  int          saved_gap_percent = 0;
+  int unsigned window_base       = 0;
+  bit          hold_active       = 1'b0;
+  int          hold_base         = 0;
+  int          hold_low_run      = 0;
+
+  function automatic int position_of(input int values [$], input int value);
+    for (int i = 0; i < values.size(); i++) begin
+      if (values[i] == value)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Idle once no triangle or pair has passed for IDLE_CYCLES, counted from now at the earliest
+  task automatic wait_idle();
+    longint start;
+    start = core_cycle;
+    while (core_cycle - start < IDLE_CYCLES || core_cycle - last_traffic < IDLE_CYCLES)
+      @(negedge clk_core);
+  endtask
+
+  // The run's bin_ready pattern and gaps return after the window or hold
+  task automatic override_traffic(input int mode);
+    saved_ready_mode  = ready_mode;
+    saved_gap_percent = gap_percent;
+    ready_mode        = mode;
+    gap_percent       = 0;
+  endtask
+
+  task automatic open_stall_window();
+    override_traffic(READY_ALWAYS);
+    wait_idle();
+    ahb_acquire();
+    take_snapshot();
+    ahb_release();
+    window_base = counter_value[STALLS];
+    @(negedge clk_core);
+  endtask
+
+  task automatic close_stall_window(input int first, input int last, input int unsigned expected);
+    int unsigned stalls;
+
+    wait_idle();
+    ahb_acquire();
+    take_snapshot();
+    ahb_release();
+    stalls = counter_value[STALLS] - window_base;
+    $display("stall window of commands %0d to %0d: %0d stall cycles, %0d expected", first, last, stalls, expected);
+    if (stalls != expected)
+      fail($sformatf("commands %0d to %0d with bin_ready high: STALLS rose by %0d, expected %0d", first, last,
+                     stalls, expected));
+    ready_mode  = saved_ready_mode;
+    gap_percent = saved_gap_percent;
+    @(negedge clk_core);
+  endtask
+
+  task automatic open_hold();
+    override_traffic(READY_ALWAYS);
+    wait_idle();
+    hold_base    = accepted_count;
+    hold_low_run = 0;
+    ready_mode   = READY_LOW;
+    hold_active  = 1'b1;
+  endtask
+
+  always @(posedge clk_core) begin
+    int taken;
+
+    if (hold_active) begin
+      hold_low_run = tri_valid === 1'b1 && tri_ready === 1'b0 ? hold_low_run + 1 : 0;
+      if (hold_low_run >= HOLD_LOW_CYCLES) begin
+        hold_active = 1'b0;
+        ready_mode  = saved_ready_mode;
+        taken       = accepted_count - hold_base;
+        hold_number++;
+        $display("hold %0d: %0d triangles taken with bin_ready low", hold_number, taken);
+        if (taken < HOLD_AT_LEAST)
+          fail($sformatf("hold %0d took %0d triangles, fewer than the %0d the queues and FIFOs hold", hold_number,
+                         taken, HOLD_AT_LEAST));
+        if (hold_reference < 0)
+          hold_reference = taken;
+        else if (taken != hold_reference)
+          fail($sformatf("hold %0d took %0d triangles, the first hold of the case %0d", hold_number, taken,
+                         hold_reference));
+      end
+    end
+  end
+
+  task automatic close_hold(input int first, input int last);
+    if (hold_active) begin
+      hold_active = 1'b0;
+      ready_mode  = saved_ready_mode;
+      fail($sformatf("hold of commands %0d to %0d: every triangle was taken with bin_ready low", first, last));
+    end
+    gap_percent = saved_gap_percent;
+  endtask
+
   task automatic run_commands();
+    int window;
+    int hold;
+
     @(negedge clk_core);
     for (int i = 0; i < command_kind.size() && !driver_stop; i++) begin
+      if (position_of(window_first, i) >= 0)
+        open_stall_window();
+      if (position_of(hold_first, i) >= 0)
+        open_hold();
+
       case (command_kind[i])
         "T": begin
           if (gap_percent > 0 && $urandom_range(0, 99) < gap_percent)
@@ -1213,6 +1356,13 @@ module genet_bin_tb;
         end
         default: ;
       endcase
+
+      window = position_of(window_last, i);
+      if (window >= 0)
+        close_stall_window(window_first[window], i, window_stalls[window]);
+      hold = position_of(hold_last, i);
+      if (hold >= 0)
+        close_hold(hold_first[hold], i);
     end
   endtask
 

@@ -36,6 +36,8 @@ class Case:
         self.spread_ids = spread_ids
         self.count = 0
         self.expected = []
+        self.windows = []
+        self.holds = []
 
     def next_id(self):
         while True:
@@ -68,6 +70,17 @@ class Case:
 
     def expect(self, tx, ty, triangle_id, emitted):
         self.expected.append((tx, ty, triangle_id, emitted))
+
+    def mark(self):
+        return len(self.commands)
+
+    def stall_window(self, first):
+        """Commands from `first` to the last one so far are sent with bin_ready high and without gaps."""
+        self.windows.append((first, len(self.commands) - 1))
+
+    def hold(self, first):
+        """Commands from `first` to the last one so far are sent with bin_ready low until the block is full."""
+        self.holds.append((first, len(self.commands) - 1))
 
 
 def flat(points, depth):
@@ -165,6 +178,13 @@ def write_case(case, run, walked=False):
     lines += [f"{name} {run.block.counters[name]}" for name in model.COUNTER_NAMES]
     if walked:
         lines.append(f"WALKED {run.walked()}")
+    if case.windows:
+        lines.append("# first and last command of a stall window, bank stall cycles of all slices within it")
+        for first, last in case.windows:
+            lines.append(f"STALL_WINDOW {first} {last} {stall_cycles(case, run, first, last)}")
+    if case.holds:
+        lines.append("# first and last command of a hold, every hold taking the same number of triangles")
+        lines += [f"HOLD {first} {last}" for first, last in case.holds]
     lines.append("END")
     (HERE / f"{case.name}.cnt").write_text("\n".join(lines) + "\n")
 
@@ -243,7 +263,7 @@ def warm_up(case, number):
 
 
 def case_same_tile():
-    case = Case("same_tile", "back-to-back triangles on one tile per slice, bypass and memory paths")
+    case = Case("same_tile", "back-to-back triangles on one tile per slice, bypass and memory paths, bank stalls")
     case.frame(60, 34)
     case.clear()
     warm = 0
@@ -300,7 +320,113 @@ def case_same_tile():
         case.wait(100)
         case.expect(column, row, case.triangle(tilted(points, 0x540000, 0xA00000, column)), True)
         case.expect(column, row, case.triangle(flat(points, 0x840000)), False)
+    bank_stall_rounds(case)
     return case
+
+
+# ------------------------------------------------------------
+# Bank stalls
+# ------------------------------------------------------------
+# In a 30 x 32 frame the whole-frame triangle fully covers every tile of its
+# clipped box, so it replaces every tile it walks. Each of the four rounds
+# sends a whole-frame triangle behind every slot, which writes nothing, then
+# a small triangle that replaces one tile of slice k in bank 1 as its last
+# tile but one, then a nearer whole-frame triangle. The small triangle's
+# write meets the second tile of the next record and leaves a single bubble
+# after that record's first tile, so the next write is to the tile two ahead
+# of EV's in the same record with the tile between them in RD. Without the
+# second cycle of that stall, the stall would repeat on every tile of the
+# record.
+STALL_FRAME  = (30, 32)
+STALL_ROUNDS = 4
+
+
+def whole_frame():
+    return [(0, 0), (TOP, 0), (0, TOP)]
+
+
+def stall_trigger(k):
+    """Triangle over three columns and two rows whose only replaced tile is slice k's first own tile."""
+    tx = 20 + k % 2
+    ty = 10 + k // 2
+    x = TILE * tx
+    y = TILE * ty
+    return (tx, ty), [(x, y), (x + 3 * TILE - 1, y), (x, y + 2 * TILE - 1)]
+
+
+def frame_record(points):
+    triangle = model.Triangle(*[value for vertex in flat(points, 0x800000) for value in vertex])
+    return model.setup(triangle, 1, *STALL_FRAME)
+
+
+def bank_stall_rounds(case):
+    whole = frame_record(whole_frame())
+    width, height = STALL_FRAME
+    assert all(model.coverage(whole, tx, ty)[1] for tx in range(width) for ty in range(height))
+
+    case.frame(width, height)
+    case.clear()
+    first = case.mark()
+    case.triangle(flat(whole_frame(), 0xC00000))
+    for k in range(STALL_ROUNDS):
+        tile, points = stall_trigger(k)
+        trigger = frame_record(points)
+        walked = model.walk(trigger, k)
+        assert walked[-2] == tile and model.coverage(trigger, *tile)[1], (k, walked)
+        assert model.bank_and_address(*tile)[0] == model.bank_and_address(*model.walk(whole, k)[1])[0], k
+        assert not any(model.coverage(trigger, tx, ty)[1] for j in range(model.SLICE_COUNT)
+                       for tx, ty in model.walk(trigger, j) if (tx, ty) != tile), k
+
+        case.triangle(flat(whole_frame(), 0xF00000))
+        case.expect(*tile, case.triangle(flat(points, 0xB00000 - 0x200000 * k)), True)
+        case.triangle(flat(whole_frame(), 0xA00000 - 0x200000 * k))
+    case.stall_window(first)
+
+
+# The slice stages of the specification, one tile a cycle: EV, RD, TS, WB.
+# EV holds while WB writes the bank it reads, and for a second cycle when
+# that write is to the tile two ahead of EV's in the same record with the
+# tile between them in RD. The records follow each other without a gap, a
+# record with no own tile takes one cycle, and bin_ready stays high.
+def slice_stalls(records):
+    stream = []
+    for number, results in enumerate(records):
+        if not results:
+            stream.append(None)
+        for position, result in enumerate(results):
+            bank = model.bank_and_address(result.tx, result.ty)[0]
+            stream.append((number, position, bank, result.replaced))
+    stream.reverse()
+
+    ev = stream.pop() if stream else None
+    rd = ts = wb = None
+    second = False
+    stalls = 0
+    while stream or ev or rd or ts or wb:
+        conflict = ev is not None and wb is not None and wb[3] and wb[2] == ev[2]
+        stall = conflict or second
+        second = (conflict and rd is not None and wb[0] == ev[0] == rd[0]
+                  and wb[1] == ev[1] - 2 and rd[1] == ev[1] - 1)
+        stalls += stall
+        wb, ts = ts, rd
+        if stall:
+            rd = None
+        else:
+            rd = ev
+            ev = stream.pop() if stream else None
+    return stalls
+
+
+def stall_cycles(case, run, first, last):
+    entry = sum(1 for command in case.commands[:first] if command[0] in "TC")
+    records = []
+    for command in case.commands[first:last + 1]:
+        assert command[0] == "T", (case.name, command)
+        kind, record, results = run.entries[entry]
+        entry += 1
+        if record is not None:
+            records.append(results)
+    return sum(slice_stalls([results[k] for results in records]) for k in range(model.SLICE_COUNT))
 
 
 # ------------------------------------------------------------
@@ -705,8 +831,27 @@ def rounding_steps(case, rng, first_column):
 # ------------------------------------------------------------
 # Backpressure and reset
 # ------------------------------------------------------------
+# Each hold sends small triangles of one lane's tile with culling off, so
+# that every triangle gives one pair. The slices have equal record queues and
+# credits and the lanes equal FIFOs, so with bin_ready low each hold fills the
+# block after the same number of triangles, whichever lane it blocks.
+HOLD_TRIANGLES = 160
+
+
+def lane_holds(case):
+    case.cull(0)
+    for lane in range(model.SLICE_COUNT):
+        x = TILE * (10 + lane % 2)
+        y = TILE * (12 + lane // 2)
+        first = case.mark()
+        for number in range(HOLD_TRIANGLES):
+            case.triangle(flat([(x + 100, y + 100), (x + 900, y + 100), (x + 100, y + 900)], 0x100000 + number))
+        case.hold(first)
+    case.cull(1)
+
+
 def case_backpressure():
-    case = Case("backpressure", "large triangles after a clear, for long bin_ready stalls")
+    case = Case("backpressure", "large triangles after a clear, for long bin_ready stalls, then each lane held")
     case.frame(60, 34)
     case.clear()
     for number in range(10):
@@ -715,6 +860,7 @@ def case_backpressure():
         half = upper_half if number % 2 == 0 else lower_half
         depth = 0x300000 + 0x100000 * ((number * 7) % 10)
         case.triangle(flat(half(x, y, TILE * 40, TILE * 26), depth))
+    lane_holds(case)
     return case
 
 
