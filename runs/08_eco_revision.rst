@@ -44,3 +44,22 @@ netlists, the scan shift through all twelve chains, the SLVT share
 (6.9%) and flat timing, whose figures equal the base's to within
 0.7 ps. The revision's bench passes all 24 runs in both simulators, and
 the crossed runs show that edge_cases tells the revisions apart.
+
+The top of the revision keeps the base's database and views of setup,
+and takes the revision's slice views and layout, whose stream
+build/eco/top/final.gds was merged from the top's DEF. Its sign-off
+with --record gave SIGNOFF PASS genet_bin_eco, 29 checks passed, with
+the levels check reading the revision's slice run
+(runs/signoff/genet_bin_eco.txt). Its figures equal the base top's of
+run 06: setup +82.7 ps, hold +13.8 ps, IR drop 1.47% and 175.6 mW.
+Both runs of the revision used the bench as it stood before the stall
+window and lane holds of commit b56a8a3, so their mutant counts (29 of
+30 in the slice, 27 of 30 and 19 of 20 at the top) predate those
+tests.
+
+The new slice survivor shifts the first tile's local index of every
+record by two, and every later tile of the record follows from it. Each
+tile then keeps a consistent place two index steps further on, in the
+same bank, and the largest local index, 509, moves to address 255 of
+the 256. No port can show that remapping, so the mutant is taken as
+equivalent by this reasoning; no test was run for it.
