@@ -91,8 +91,8 @@ No.   Failing case                                          Severity  Fix       
       triangle behind it once culling is on again, and                triangle sampled with it 0 is neither culled nor
       triangles still queued are processed under the                  stored.
       new setting.
-2     A later draw with depth test other than less or       medium    None in hardware: a correct occluder set cannot be      interface specification, driver rules
-      less-equal overwrites depth with a farther value,               kept without the depth buffer. The interface
+2     A later draw with depth test other than less or       medium    None in hardware: a correct occluder set cannot be      interface specification, driver rules; bench
+      less-equal overwrites depth with a farther value,               kept without the depth buffer. The interface            cull_off shows the stale occluder and the clear
       but the earlier occluder keeps its slot and culls               specification requires a clear before the next
       a visible triangle.                                             triangle that may be culled, in both revisions.
 3     Frame size and clear writes take effect at no         high      The frame size travels in the clear's queue entry and   bench frame, clear_mid

@@ -583,7 +583,7 @@ def case_clear_mid():
 # Cull enable off
 # ------------------------------------------------------------
 def case_cull_off():
-    case = Case("cull_off", "triangles sent with culling off are neither culled nor stored")
+    case = Case("cull_off", "culling off neither culls nor stores, a stale occluder culls until a clear")
     case.frame(60, 34)
     case.clear()
     region = covering(TILE * 4, TILE * 4, TILE * 16, TILE * 12)
@@ -605,6 +605,21 @@ def case_cull_off():
     case.cull(1)
     case.expect(9, 9, case.triangle(flat(behind, 0xA00000)), False)
     case.triangle(flat(upper_half(TILE * 30, TILE * 10, TILE * 20, TILE * 20), 0x700000))
+
+    # stale occluder until a clear
+    # The far triangle stands for a draw that writes depth with depth test always. It is sent with culling off,
+    # so the near occluder stays stored and culls the middle triangle, which the depth buffer shows. A clear
+    # after such a draw lets the copy of the middle triangle through.
+    column = 50
+    row = 1
+    points = small_cover(column, row)
+    case.expect(column, row, case.triangle(flat(points, 0x100000)), True)
+    case.cull(0)
+    case.expect(column, row, case.triangle(flat(points, 0x800000)), True)
+    case.cull(1)
+    case.expect(column, row, case.triangle(flat(points, 0x400000)), False)
+    case.clear()
+    case.expect(column, row, case.triangle(flat(points, 0x400000)), True)
     return case
 
 
