@@ -150,7 +150,8 @@ Last results
 
 The last result of each check is listed below, from make checks on the
 routed netlists build/LEVEL/final.v of runs 04 (partitions) and 05
-(top), with the SPEF of each level's views.
+(top), with the SPEF of each level's views. The clean rebuild of run 09
+gave the same results for both revisions (runs/signoff/make_signoff.txt).
 
 ==============  ===========================================  ============================================================
 Check           Run                                          Result

@@ -26,4 +26,5 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 07    flat      3e74c3e      flat timing pass   +39.3      0         +12.6      -         -      -           07_flat_timing.rst
 08    slice     3984646      ECO sign-off PASS  +79.8      0         +11.5      0         0      2,913       08_eco_revision.rst
 08    top       3984646      ECO sign-off PASS  +82.7      0         +13.8      0         0      2,109       08_eco_revision.rst
+09    all       5377b55      make signoff PASS  +50.3      0         +11.5      0         0      -           09_clean_signoff.rst
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
