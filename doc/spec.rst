@@ -47,6 +47,13 @@ Setup partition    genet_setup  u_setup                    19,000          3 fak
 Slice partition    genet_slice  u_slice0 to u_slice3       22,000 each     4 fakeram_256x128, 2 fakeram_256x64
 =================  ===========  =========================  ==============  =========================================
 
+The planned cells are placed standard cells, counted at the first
+placement. The sign-off's size check uses a ceiling of twice the
+planned count at each level (slice 44,000, setup 38,000, top 22,000),
+because synthesis settings alone move a count by about half. The
+ceiling does not restate the planned size, and the measured counts are
+compared with the planned sizes above.
+
 The clocks and modes are listed below. Uncertainty is 35 ps for setup
 and 8 ps for hold on every clock in both modes, with 5% on-chip
 variation. Setup is met at SS (0.63 V, 100 C) and hold at SS, TT and FF.
@@ -597,7 +604,8 @@ Uncertainty                              35 ps setup, 8 ps hold
 Triangle input and tri_ready output      0.500 ns
 Bin output and bin_ready input           0.445 ns
 AHB-Lite, each way                       1.100 ns
-Outline                                  5:1
+Outline                                  5:1, top 650 x 130 um
+Level outlines                           slice 134.352 x 94.992 um, setup 63.072 x 102 um
 Utilization                              slice 52%, setup 54%
 Channels between partitions              at most 12 um
 Layers                                   partitions M1 to M6, top M1 to M7

@@ -85,3 +85,7 @@ min = 3.2
 [[goal]]
 figure = "bench_peak_tile_tests_per_cycle"
 min = 3.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 84500

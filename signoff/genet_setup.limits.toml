@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeregfile_64x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 6434
