@@ -104,7 +104,7 @@ scheme = "other"
 from = ["rst_fabric_n"]
 to = ["u_ahb_slave.*"]
 modes = ["func"]
-reason = "HRESETn, whose release AMBA AHB makes synchronous to HCLK, clears the address-phase registers directly; the data phase waits with ahb_hreadyout low until the register file leaves its synchronized reset"
+reason = "HRESETn, which AHB-Lite releases synchronously to HCLK, clears the address-phase registers directly; the constraints time its recovery and removal there against clk_fabric, and the data phase waits with ahb_hreadyout low until the register file leaves its synchronized reset"
 
 [[crossing]]
 scheme = "other"
