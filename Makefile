@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/eco.mk
 include flow/eco_bench.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -145,11 +146,14 @@ layouts:
 	$(MAKE) finish-slice views-slice finish-setup views-setup
 	$(MAKE) finish-top views-top
 
+# A release run takes the release bars, under which nothing may stand open
+RELEASE_FLAGS ?= --release
+
 signoff: layouts
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@failed=0; for design in genet_slice genet_setup genet_bin; do \
 	  log=$(BUILD_ROOT)/signoff/$$design.log; \
-	  $(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
+	  $(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) > $$log 2>&1; \
 	  tail -n 1 $$log; \
 	  grep -q "^SIGNOFF PASS" $$log || failed=$$((failed + 1)); \
 	done; \
@@ -157,7 +161,7 @@ signoff: layouts
 	$(MAKE) eco || failed=$$((failed + 1)); \
 	for design in genet_slice_eco genet_bin_eco; do \
 	  log=$(BUILD_ROOT)/signoff/$$design.log; \
-	  $(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
+	  $(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) > $$log 2>&1; \
 	  tail -n 1 $$log; \
 	  grep -q "^SIGNOFF PASS" $$log || failed=$$((failed + 1)); \
 	done; \
@@ -209,6 +213,11 @@ checks:
 	  tail -n 1 $(BUILD_ROOT)/check_floorplan_$$level.log; \
 	done; \
 	echo "$$failed checks failed"; exit $$failed
+
+# The specification's pictures of the routed partitions, small enough to commit
+doc/slice_layout.png doc/setup_layout.png: doc/%_layout.png: $(BUILD_ROOT)/%/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.3 PICTURE_DEF=$< PICTURE_PNG=$@ EXTRA_LEFS= \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/$*_doc_picture.log 2>&1
 
 # The README's picture of the routed top, kept small enough to commit
 doc/layout.png: $(BUILD_ROOT)/top/final.def flow/picture.tcl

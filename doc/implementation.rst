@@ -150,6 +150,13 @@ Channel 2       12.96 x 85.05        1,102.3
 Total                                4,874.6
 ==============  ===================  ===========
 
+The routed slice is shown below, north up, from the flow's picture
+script at 0.3 um a pixel (run 09's layout; M1 to M6, supply nets
+hidden).
+
+.. image:: slice_layout.png
+   :alt: Routed genet_slice
+
 Slice congestion
 ----------------
 
@@ -191,6 +198,13 @@ the broadcast register in the strip.
 The placement rows of setup are 61.99 um wide by 72.09 um below the
 macros (4,469 um²) and 31.75 um wide in three parts by 29.16 um between
 and beside them (926 um²), 5,395 um² in all.
+
+The routed setup partition is shown below at the same scale, from the
+same run. The register-file macros have no drawn obstructions in their
+abstracts, so they show only as their outlines along the north edge.
+
+.. image:: setup_layout.png
+   :alt: Routed genet_setup
 
 Sizes and margins
 -----------------
