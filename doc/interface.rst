@@ -199,18 +199,28 @@ rst_core_n alone         Empties every core-side queue and pipeline, clears the 
                          tri_ready rises only once that clear entry is in the input queue. Register
                          values are kept, and the counter registers read the last snapshot until a new
                          SNAPSHOT.
-rst_fabric_n alone       Returns the registers to their reset values and abandons a control or snapshot
-                         transfer in flight. The core keeps binning with the control word it holds.
+rst_fabric_n alone       Returns the registers to their reset values and withdraws a control or snapshot
+                         transfer in flight. The core keeps binning with the control word it holds, unless
+                         it had already taken the withdrawn one.
 Both                     Both of the above. The register file sends its reset values once both have
                          ended.
 =======================  ===================================================================================
 
 rst_core_n must stay low for at least four clk_core cycles and
-rst_fabric_n for at least four clk_fabric cycles, with both clocks
-running. The first triangle after a core reset can be accepted in the
-first cycle in which tri_ready is high. An AHB access in the first
-clk_fabric cycle after rst_fabric_n rises is captured and completes
-once the register file runs, as section Access timing describes.
+rst_fabric_n for at least four clk_fabric cycles, each with its own
+clock running. Both minimums hold at any ratio of the two clock
+periods. A core reset shorter than about two clk_fabric cycles may not
+show in STATUS.core_in_reset. The first triangle after a core reset can
+be accepted in the first cycle in which tri_ready is high. An AHB
+access in the first clk_fabric cycle after rst_fabric_n rises is
+captured and completes once the register file runs, as section Access
+timing describes.
+
+For about three cycles of each clock after the register file starts to
+run, the crossings check that the core has seen their withdrawn
+requests. In that time STATUS.snapshot_busy reads 1 and the counters
+answer ERROR, and a control or SNAPSHOT write is held and sent after
+it.
 
 Conflicts
 =========
@@ -235,7 +245,8 @@ SNAPSHOT write during a snapshot in flight                Held and sent after it
 Control write during a core reset                         Sent when the core asks for its control word.
 Counter or SNAPSHOT access during a core reset            ERROR at once, from when STATUS.core_in_reset is 1.
 Snapshot in flight when a core reset starts               The transfer completes after the reset, with the counters at
-                                                          their reset value.
+                                                          their reset value, unless the core had already copied them,
+                                                          in which case it completes with that copy.
 Access in the cycles after rst_fabric_n rises             Held with OKAY wait states until the register file runs,
                                                           then decided.
 Fabric reset during a control transfer                    The transfer is abandoned. The core keeps its previous word

@@ -31,6 +31,8 @@ module genet_bin_control_crossing (
 
   logic       request;
   logic       acknowledge_fabric;
+  logic       flush;
+  logic       flush_acknowledge_fabric;
   logic       load;
   logic       hold_clk;
   logic       hold_cull_enable;
@@ -39,8 +41,11 @@ module genet_bin_control_crossing (
   logic       hold_clear;
 
   logic       request_core;
+  logic       flush_core;
+  logic       flush_acknowledge;
   logic       acknowledge;
   logic       clearing;
+  logic       withdrawn;
   logic       capture;
   logic       config_needed;
   logic       core_out_of_reset;
@@ -49,17 +54,26 @@ module genet_bin_control_crossing (
   // ------------------------------------------------------------
   // Fabric side
   // ------------------------------------------------------------
-  assign busy    = request | acknowledge_fabric;
+  assign busy    = request | acknowledge_fabric | flush | flush_acknowledge_fabric;
   assign waiting = request & ~acknowledge_fabric;
-  assign load    = send & ~busy;
+  assign load    = fabric_rst_n & send & ~busy;
 
+  // A fabric reset withdraws the request before the core may have seen it. The flush
+  // round trip then keeps the hold register closed until the core has seen the request low.
   always_ff @(posedge clk_fabric) begin
     if (!fabric_rst_n) begin
       request <= 1'b0;
-    end else if (load) begin
-      request <= 1'b1;
-    end else if (acknowledge_fabric) begin
-      request <= 1'b0;
+      flush   <= 1'b1;
+    end else begin
+      if (load) begin
+        request <= 1'b1;
+      end else if (acknowledge_fabric) begin
+        request <= 1'b0;
+      end
+
+      if (flush_acknowledge_fabric) begin
+        flush <= 1'b0;
+      end
     end
   end
 
@@ -83,6 +97,12 @@ module genet_bin_control_crossing (
     .clk (clk_fabric),
     .d   (acknowledge),
     .q   (acknowledge_fabric)
+  );
+
+  genet_sync u_flush_acknowledge_sync (
+    .clk (clk_fabric),
+    .d   (flush_acknowledge),
+    .q   (flush_acknowledge_fabric)
   );
 
   genet_sync u_config_needed_sync (
@@ -109,27 +129,37 @@ module genet_bin_control_crossing (
     .q   (request_core)
   );
 
-  assign capture = request_core & ~acknowledge & ~clearing;
+  genet_sync u_flush_sync (
+    .clk (clk_core),
+    .d   (flush),
+    .q   (flush_core)
+  );
 
-  // A clear is acknowledged once setup has written its entry
+  always_ff @(posedge clk_core) begin
+    flush_acknowledge <= flush_core & ~request_core;
+  end
+
+  assign capture = core_rst_n & request_core & ~acknowledge & ~clearing;
+
+  // A clear is acknowledged once setup has written its entry, unless a fabric reset withdrew its request
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      acknowledge     <= 1'b0;
       clearing        <= 1'b0;
+      withdrawn       <= 1'b0;
       config_needed   <= 1'b1;
       cfg_cull_enable <= 1'b1;
       cfg_clear       <= 1'b0;
     end else begin
-      if ((capture & ~hold_clear) | (clearing & evt_clear)) begin
-        acknowledge <= 1'b1;
-      end else if (~request_core) begin
-        acknowledge <= 1'b0;
-      end
-
       if (capture) begin
         clearing <= hold_clear;
       end else if (evt_clear) begin
         clearing <= 1'b0;
+      end
+
+      if (capture) begin
+        withdrawn <= 1'b0;
+      end else if (clearing & ~request_core) begin
+        withdrawn <= 1'b1;
       end
 
       if (evt_clear) begin
@@ -140,6 +170,15 @@ module genet_bin_control_crossing (
         cfg_cull_enable <= hold_cull_enable;
       end
       cfg_clear <= capture & hold_clear;
+    end
+  end
+
+  // No reset, so a core reset never drops the acknowledge before the request has fallen
+  always_ff @(posedge clk_core) begin
+    if ((capture & ~hold_clear) | (core_rst_n & clearing & evt_clear & request_core & ~withdrawn)) begin
+      acknowledge <= 1'b1;
+    end else if (~request_core) begin
+      acknowledge <= 1'b0;
     end
   end
 

@@ -20,23 +20,35 @@ module genet_bin_snapshot_crossing (
 
   logic request;
   logic acknowledge_fabric;
+  logic flush;
+  logic flush_acknowledge_fabric;
   logic request_core;
   logic acknowledge;
+  logic flush_core;
+  logic flush_acknowledge;
   logic load;
   logic hold_clk;
 
   // ------------------------------------------------------------
   // Fabric side
   // ------------------------------------------------------------
-  assign busy = request | acknowledge_fabric;
+  assign busy = request | acknowledge_fabric | flush | flush_acknowledge_fabric;
 
+  // After a fabric reset the counters stay refused until the core has seen the request low
   always_ff @(posedge clk_fabric) begin
     if (!fabric_rst_n) begin
       request <= 1'b0;
-    end else if (start & ~busy) begin
-      request <= 1'b1;
-    end else if (acknowledge_fabric) begin
-      request <= 1'b0;
+      flush   <= 1'b1;
+    end else begin
+      if (start & ~busy) begin
+        request <= 1'b1;
+      end else if (acknowledge_fabric) begin
+        request <= 1'b0;
+      end
+
+      if (flush_acknowledge_fabric) begin
+        flush <= 1'b0;
+      end
     end
   end
 
@@ -44,6 +56,12 @@ module genet_bin_snapshot_crossing (
     .clk (clk_fabric),
     .d   (acknowledge),
     .q   (acknowledge_fabric)
+  );
+
+  genet_sync u_flush_acknowledge_sync (
+    .clk (clk_fabric),
+    .d   (flush_acknowledge),
+    .q   (flush_acknowledge_fabric)
   );
 
   // ------------------------------------------------------------
@@ -55,12 +73,21 @@ module genet_bin_snapshot_crossing (
     .q   (request_core)
   );
 
-  assign load = core_rst_n & request_core & ~acknowledge;
+  genet_sync u_flush_sync (
+    .clk (clk_core),
+    .d   (flush),
+    .q   (flush_core)
+  );
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      acknowledge <= 1'b0;
-    end else if (load) begin
+    flush_acknowledge <= flush_core & ~request_core;
+  end
+
+  assign load = core_rst_n & request_core & ~acknowledge;
+
+  // No reset, so a core reset never drops the acknowledge before the request has fallen
+  always_ff @(posedge clk_core) begin
+    if (load) begin
       acknowledge <= 1'b1;
     end else if (~request_core) begin
       acknowledge <= 1'b0;

@@ -42,6 +42,13 @@ output_ns = [0.0, 1.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# HRESETn is released synchronously to HCLK, so it takes the AHB-Lite budget
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func", "shift"]
+input_ns = [0.1, 1.1]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -117,13 +124,13 @@ reason = "both resets are held inactive while the chains shift"
 # ------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control_crossing.request", "u_snapshot_crossing.request"]
-reason = "request levels of the control and snapshot handshakes, clk_fabric to clk_core"
+from = ["u_control_crossing.request", "u_snapshot_crossing.request", "u_control_crossing.flush", "u_snapshot_crossing.flush"]
+reason = "request and flush levels of the control and snapshot handshakes, clk_fabric to clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control_crossing.acknowledge", "u_snapshot_crossing.acknowledge", "u_control_crossing.config_needed", "u_reset_pipe_core.rst_out_n"]
-reason = "acknowledge levels, the config-needed level and the core's reset state, clk_core to clk_fabric"
+from = ["u_control_crossing.acknowledge", "u_snapshot_crossing.acknowledge", "u_control_crossing.flush_acknowledge", "u_snapshot_crossing.flush_acknowledge", "u_control_crossing.config_needed", "u_reset_pipe_core.rst_out_n"]
+reason = "acknowledge and flush-acknowledge levels, the config-needed level and the core's reset state, clk_core to clk_fabric"
 
 [[crossing]]
 scheme = "qualified"
