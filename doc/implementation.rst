@@ -370,11 +370,20 @@ Scan chains
 -----------
 
 Scan is full. After the floorplan every plain flip-flop is replaced by
-its scan twin, with scan enable on scan_en. After the first global
-placement the scan flip-flops of each level are split by x into its
-chains and stitched by location, each chain running up and down columns
-5.4 um wide. In shift mode scan_en is 1 and both clocks run at 10 ns.
-The chains are listed below.
+its scan twin, with scan enable on scan_en. The kit has no scan twin for
+a flip-flop with an asynchronous set or reset, so such a flip-flop keeps
+its cell and gets a scan multiplexer ahead of its D pin. The
+multiplexer is an AO22x1 (Y = A1 & A2 | B1 & B2) with the functional D
+on A1 and the scan input on B1, selected by scan_en on B2 and by its
+inverse on A2, from one INVx1 that every multiplexer of the level
+shares. It is named after its flip-flop with _scan_mux appended, so the
+top's unit patterns put it in its flip-flop's region.
+
+After the first global placement the scan flip-flops of each level,
+together with the multiplexed ones, are split by x into its chains and
+stitched by location, each chain running up and down columns 5.4 um
+wide. The top makes one chain for each clock instead. In shift mode
+scan_en is 1 and both clocks run at 10 ns. The chains are listed below.
 
 ============  =========  ===========  ==========================================
 Chain         Level      Clock        Scan ports
@@ -385,12 +394,19 @@ Chain         Level      Clock        Scan ports
 11            top        clk_fabric   scan_in[11], scan_out[11]
 ============  =========  ===========  ==========================================
 
-The reset synchronizer flip-flops are not scanned. The AHB slave's
-address-phase registers are reset directly by rst_fabric_n, and the kit
-has no scan twin for a flip-flop with an asynchronous reset, so these 14
-flip-flops stay out of the chains as well. Together with the four
-synchronizer flip-flops they are the 18 flip-flops with asynchronous
-reset in the top's first synthesis, and scan does not cover them.
+The AHB slave's 14 address-phase flip-flops (state[1:0], access_write,
+access_index[9:0] and bad_access) are cleared or set directly by
+rst_fabric_n, the bus's HRESETn. They are the multiplexed flip-flops of
+chain 11, which holds 86 flip-flops at placement, and the tester must
+hold rst_fabric_n high, as well as rst_core_n, during shift.
+
+The four flip-flops of the two reset synchronizers (u_core_reset_sync
+and u_fabric_reset_sync, the patterns of scan_exclude) are the only
+flip-flops off the chains. Their outputs are the synchronized resets of
+both domains, which must follow the reset ports during test rather than
+the shifted data, and their first stages sample an asynchronous input.
+The project's scan shift check and the floorplan check fail on any other
+flip-flop that no chain reaches.
 
 Clock gating
 ------------

@@ -2,7 +2,7 @@
 # scan_stitch.tcl  Scan chains stitched by placed location
 # ============================================================
 
-# A level either splits its scan flops by location into chains on
+# A level either splits its scan elements by location into chains on
 # scan_in[i] and scan_out[i] for each i of scan_chain_ports, or, where
 # scan_chain_clocks is set, makes one chain per clock on the index given.
 if {![info exists scan_chain_clocks]} {
@@ -16,8 +16,26 @@ set scan_column_width 5.4
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A scan element is a scan flop, or a flop whose D is fed by its scan mux
+# from scan_replace, which takes the chain on B1
+proc scan_mux {inst} {
+  global block
+  return [$block findInst "[$inst getName]_scan_mux"]
+}
+
 proc is_scan_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
+  return [expr {[string match SDFH* [[$inst getMaster] getName]] || [scan_mux $inst] ne "NULL"}]
+}
+
+proc scan_data_pin {inst} {
+  set mux [scan_mux $inst]
+  if {$mux eq "NULL"} {
+    return [$inst findITerm SI]
+  }
+  if {[[$mux findITerm Y] getNet] ne [[$inst findITerm D] getNet]} {
+    error "scan_stitch: [$mux getName] does not drive D of [$inst getName]"
+  }
+  return [$mux findITerm B1]
 }
 
 # ------------------------------------------------------------
@@ -83,7 +101,7 @@ proc stitch_chain {flops index} {
   set previous [port_net "scan_in\[$index\]"]
   set count 0
   foreach flop $flops {
-    [$flop findITerm SI] connect $previous
+    [scan_data_pin $flop] connect $previous
     set output [$flop findITerm QN]
     set previous [$output getNet]
     if {$previous eq "NULL"} {

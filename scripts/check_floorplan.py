@@ -496,6 +496,45 @@ def check_scan(design, masters, settings, level, report):
         inputs = [pin for pin, direction in master["pins"].items() if direction == "INPUT"]
         return len(inputs) == 1 and not master["class"].startswith("BLOCK")
 
+    def is_flop(inst):
+        return re.match(r"(SDF|DFF|ASYNC_DFF)", design["components"][inst]["master"]) is not None
+
+    def repeated(net):
+        """The net and those it drives through buffers and inverters."""
+        found = set()
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current in found:
+                continue
+            found.add(current)
+            for inst, pin in loads[current]:
+                if inst != "PIN" and is_repeater(inst):
+                    master = masters[design["components"][inst]["master"]]
+                    for output, direction in master["pins"].items():
+                        if direction == "OUTPUT" and (inst, output) in net_of:
+                            pending.append(net_of[(inst, output)])
+        return found
+
+    # A flop without a scan twin takes the chain through its scan mux, named
+    # after it, whose output reaches its D and whose select is on scan_en
+    enable_nets = repeated(net_of[("PIN", "scan_en")]) if ("PIN", "scan_en") in net_of else set()
+    mux_suffix = "_scan_mux"
+
+    def muxed_flop(inst, pin):
+        if not inst.endswith(mux_suffix):
+            return None
+        flop = inst[:-len(mux_suffix)]
+        if flop not in design["components"] or not is_flop(flop) or is_scan_flop(flop):
+            return None
+        master = masters[design["components"][inst]["master"]]
+        inputs = [name for name, direction in master["pins"].items() if direction == "INPUT" and name != pin]
+        outputs = [name for name, direction in master["pins"].items() if direction == "OUTPUT"]
+        selected = any(net_of.get((inst, name)) in enable_nets for name in inputs)
+        feeds = any(net_of.get((flop, "D")) in repeated(net_of[(inst, output)])
+                    for output in outputs if (inst, output) in net_of)
+        return flop if selected and feeds else None
+
     def scan_loads(net):
         """Scan inputs and scan_out ports that a net reaches through buffers and inverters."""
         found = []
@@ -511,6 +550,8 @@ def check_scan(design, masters, settings, level, report):
                     found.append(("PIN", pin))
                 elif pin == "SI" and is_scan_flop(inst):
                     found.append((inst, pin))
+                elif muxed_flop(inst, pin) is not None and current not in enable_nets:
+                    found.append((muxed_flop(inst, pin), "SI"))
                 elif masters[design["components"][inst]["master"]]["class"].startswith("BLOCK"):
                     if pin.startswith("scan_in"):
                         found.append((inst, pin))
@@ -559,7 +600,6 @@ def check_scan(design, masters, settings, level, report):
             net = net_of.get((driver, follow))
         return None
 
-    scan_flops = {name for name in design["components"] if is_scan_flop(name)}
     stitched = set()
     complete = 0
     problems = []
@@ -584,9 +624,21 @@ def check_scan(design, masters, settings, level, report):
         stitched.update(flops)
         complete += 1
         print(f"      chain {index}: {len(flops)} flops" + (f" on {clock}" if clock else ""))
-    unstitched = scan_flops - stitched
+    # Every flop is on a chain, but for those of scan_exclude
+    exceptions = tcl_words(settings.get("scan_exclude", ""))
+
+    def excepted(inst):
+        return any(fnmatch.fnmatchcase(inst.replace("\\", ""), pattern) for pattern in exceptions)
+
+    flops = {name for name in design["components"] if is_flop(name)}
+    unstitched = sorted(name for name in flops - stitched if not excepted(name))
     if unstitched:
-        problems.append(f"{len(unstitched)} scan flops on no chain, such as {sorted(unstitched)[0]}")
+        problems.append(f"{len(unstitched)} flops on no chain, such as {unstitched[0]}")
+    scanned_exceptions = sorted(name for name in stitched if excepted(name))
+    if scanned_exceptions:
+        problems.append(f"{len(scanned_exceptions)} flops of scan_exclude on a chain, such as {scanned_exceptions[0]}")
+    print(f"      {len(flops & stitched)} flops on chains, {len(flops - stitched)} off chains, "
+          f"{sum(1 for name in flops - stitched if excepted(name))} of them under scan_exclude {{{' '.join(exceptions)}}}")
     if level == "top":
         for index in range(10):
             reached = scan_loads(net_of.get(("PIN", f"scan_in[{index}]"), ""))

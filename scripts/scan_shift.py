@@ -5,6 +5,7 @@
 """Traces every scan chain of a flat netlist and shifts a pattern through it."""
 
 import argparse
+import fnmatch
 import glob
 import json
 import os
@@ -273,13 +274,13 @@ def write_cell_models(out, masters):
     return models, extra
 
 
-def single_input_function(body, input_pin, output_pin, value):
-    """Output of a one-input cell model for one input value, or None."""
+def output_function(body, output_pin, values):
+    """Value of a combinational cell model's output for the given input values, or None."""
     assigns = dict(re.findall(r"^\s*assign (\w+) = ([^;]+);", body, re.M))
 
     def evaluate(name, depth):
-        if name == input_pin:
-            return value
+        if name in values:
+            return values[name]
         if name not in assigns or depth > 50:
             return None
         text = assigns[name]
@@ -316,15 +317,17 @@ def read_cell_kinds(models, extra):
             kind = "logic"
             if "SI" in directions and "SE" in directions and "posedge" in body:
                 kind = "scan_flop"
+            elif "CLK" in directions and re.search(r"always @\((pos|neg)edge", body):
+                kind = "flop"
             elif len(inputs) == 1 and len(outputs) == 1 and "always" not in body:
-                values = [single_input_function(body, inputs[0], outputs[0], value) for value in (0, 1)]
+                values = [output_function(body, outputs[0], {inputs[0]: value}) for value in (0, 1)]
                 if values == [0, 1]:
                     kind = "buffer"
                 elif values == [1, 0]:
                     kind = "inverter"
             elif set(directions) == {"CLK", "D", "Q"} and "always @*" in body:
                 kind = "latch"
-            cells[name] = {"directions": directions, "kind": kind}
+            cells[name] = {"directions": directions, "kind": kind, "body": body}
     return cells
 
 
@@ -404,7 +407,7 @@ def flatten(modules, top, cells):
 # ------------------------------------------------------------
 # Chain trace
 # ------------------------------------------------------------
-def trace_chains(modules, top, cells, nets, flat_cells):
+def trace_chains(modules, top, cells, nets, flat_cells, exceptions):
     module = modules[top]
     scan_in = port_bits(module, "scan_in")
     scan_out = port_bits(module, "scan_out")
@@ -442,7 +445,64 @@ def trace_chains(modules, top, cells, nets, flat_cells):
         outputs = [pin for pin, d in cells[master]["directions"].items() if d == "output"]
         return outputs[0], connections.get(outputs[0])
 
-    # Forward through buffers, inverters and lockup latches to the next SI or scan output
+    # Nets of the scan_en tree, with the inversions from the port
+    scan_enable = nets.find(port_bits(module, "scan_en")[0]) if "scan_en" in module.directions else None
+    enable_tree = {}
+    pending = [(scan_enable, 0)] if scan_enable is not None else []
+    while pending:
+        net, parity = pending.pop()
+        if net in enable_tree:
+            continue
+        enable_tree[net] = parity
+        for index, pin in loads[net]:
+            kind = cells[flat_cells[index][1]]["kind"]
+            if kind in ("buffer", "inverter"):
+                output_bit = cell_output(index)[1]
+                if output_bit is not None:
+                    pending.append((nets.find(output_bit), parity ^ (kind == "inverter")))
+
+    # A scan mux is a gate with a select from the scan_en tree that passes the
+    # chain's pin whatever its other inputs while scan_en is 1, and whose
+    # output reaches the D pin of exactly one flop through buffers
+    def scan_mux_flop(index, pin):
+        name, master, connections = flat_cells[index]
+        cell = cells[master]
+        inputs = [p for p, d in cell["directions"].items() if d == "input"]
+        outputs = [p for p, d in cell["directions"].items() if d == "output"]
+        selects = {p: 1 ^ enable_tree[nets.find(connections[p])] for p in inputs
+                   if p != pin and p in connections and nets.find(connections[p]) in enable_tree}
+        others = [p for p in inputs if p != pin and p not in selects]
+        if not selects or len(outputs) != 1 or outputs[0] not in connections or len(others) > 4:
+            return None
+        passed = set()
+        for value in (0, 1):
+            for combination in range(1 << len(others)):
+                values = dict(selects)
+                values[pin] = value
+                values.update({p: (combination >> i) & 1 for i, p in enumerate(others)})
+                result = output_function(cell["body"], outputs[0], values)
+                if result is None:
+                    return None
+                passed.add(result ^ value)
+        if len(passed) != 1:
+            return None
+        targets = []
+        frontier = [nets.find(connections[outputs[0]])]
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, load_pin in loads[net]:
+                kind = cells[flat_cells[load][1]]["kind"]
+                if kind == "flop" and load_pin == "D":
+                    targets.append(load)
+                elif kind == "buffer":
+                    frontier.append(nets.find(cell_output(load)[1]))
+        return (targets[0], passed.pop()) if len(targets) == 1 else None
+
+    # Forward through buffers, inverters, lockup latches and scan muxes to the next scan input or scan output
     def next_stops(net, parity):
         stops = []
         frontier = [(net, parity)]
@@ -462,10 +522,13 @@ def trace_chains(modules, top, cells, nets, flat_cells):
                     output_pin, output_bit = cell_output(index)
                     if output_bit is not None:
                         frontier.append((nets.find(output_bit), parity ^ (kind == "inverter")))
+                elif kind == "logic" and net not in enable_tree:
+                    target = scan_mux_flop(index, pin)
+                    if target is not None:
+                        stops.append(("flop", target[0], parity ^ target[1]))
         return stops
 
     # Back from an SE pin through buffers to scan_en
-    scan_enable = nets.find(port_bits(module, "scan_en")[0]) if "scan_en" in module.directions else None
 
     def enable_reaches_port(net):
         parity = 0
@@ -513,7 +576,8 @@ def trace_chains(modules, top, cells, nets, flat_cells):
                 chained.add(index)
                 flops.append(index)
                 name, master, connections = flat_cells[index]
-                if "SE" not in connections or not enable_reaches_port(nets.find(connections["SE"])):
+                if cells[master]["kind"] == "scan_flop" and (
+                        "SE" not in connections or not enable_reaches_port(nets.find(connections["SE"]))):
                     unenabled.append(name)
                 output_pin = "QN" if "QN" in connections else "Q"
                 if output_pin not in connections:
@@ -535,11 +599,21 @@ def trace_chains(modules, top, cells, nets, flat_cells):
             problems.append(f"chain {chain}: {len(unenabled)} flops have SE not driven from scan_en, "
                             f"first {unenabled[0]}")
 
-    scan_flops = [index for index, (_, master, _) in enumerate(flat_cells) if cells[master]["kind"] == "scan_flop"]
-    unchained = [flat_cells[index][0] for index in scan_flops if index not in chained]
+    # Every flop is on a chain, but for the exceptions of scan_exclude
+    def excepted(index):
+        local = flat_cells[index][0].rsplit("/", 1)[-1]
+        return any(fnmatch.fnmatchcase(local, pattern) for pattern in exceptions)
+
+    flops = [index for index, (_, master, _) in enumerate(flat_cells) if cells[master]["kind"] in ("scan_flop", "flop")]
+    unchained = [flat_cells[index][0] for index in flops if index not in chained and not excepted(index)]
     if unchained:
-        problems.append(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
-    return chains, problems, len(scan_flops), chain_count
+        problems.append(f"{len(unchained)} flops on no chain, first {unchained[0]}")
+    scanned_exceptions = [flat_cells[index][0] for index in chained if excepted(index)]
+    if scanned_exceptions:
+        problems.append(f"{len(scanned_exceptions)} flops of scan_exclude on a chain, first {scanned_exceptions[0]}")
+    counts = {"flops": len(flops), "chained": len(chained),
+              "excepted": sum(1 for index in flops if index not in chained and excepted(index))}
+    return chains, problems, counts, chain_count
 
 
 # ------------------------------------------------------------
@@ -666,6 +740,18 @@ def simulate(out, netlists, models, macro_models, harness):
 # ------------------------------------------------------------
 # Main
 # ------------------------------------------------------------
+def scan_exceptions(flow):
+    """Patterns of scan_exclude over every level's settings: the flops the flow leaves off the chains."""
+    paths = sorted(glob.glob(os.path.join(flow, "settings_*.tcl")))
+    if not paths:
+        raise CheckError(f"no settings in {flow}")
+    patterns = []
+    for path in paths:
+        for value in re.findall(r"^\s*set\s+scan_exclude\s+\{([^}]*)\}", open(path).read(), re.M):
+            patterns.extend(value.split())
+    return patterns
+
+
 def find_design(top):
     for path in ["design.json"] + sorted(glob.glob("designs/*.json")):
         if os.path.exists(path) and json.load(open(path)).get("top") == top:
@@ -679,10 +765,11 @@ def main():
     parser.add_argument("--top", help="top module; default the module no other instantiates")
     parser.add_argument("--design", help="design description giving the clocks and resets")
     parser.add_argument("--out", help="folder of the generated harness and logs")
+    parser.add_argument("--flow", help="folder of the flow's settings, which give scan_exclude; default flow")
     parser.add_argument("--trace-only", action="store_true", help="trace the chains without simulating")
     arguments = parser.parse_args()
     arguments.netlists = [os.path.abspath(path) for path in arguments.netlists]
-    for name in ("design", "out"):
+    for name in ("design", "out", "flow"):
         if getattr(arguments, name):
             setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -712,9 +799,12 @@ def main():
             for name in re.findall(r"^module\s+(\w+)", open(path).read(), re.M):
                 cells[name] = {"directions": {}, "kind": "macro"}
 
+        exceptions = scan_exceptions(arguments.flow or "flow")
         nets, flat_cells = flatten(modules, top, cells)
-        chains, problems, scan_flops, chain_count = trace_chains(modules, top, cells, nets, flat_cells)
-        print(f"{top}: {len(flat_cells)} cells, {scan_flops} scan flops, {chain_count} chains")
+        chains, problems, counts, chain_count = trace_chains(modules, top, cells, nets, flat_cells, exceptions)
+        print(f"{top}: {len(flat_cells)} cells, {counts['flops']} flops, {chain_count} chains")
+        print(f"{counts['chained']} flops on chains, {counts['flops'] - counts['chained']} off chains, "
+              f"{counts['excepted']} of them under scan_exclude {{{' '.join(exceptions)}}}")
         for chain in chains:
             print(f"chain {chain['index']:2d}: {len(chain['flops']):5d} flops, "
                   f"{'inverted' if chain['inverted'] else 'not inverted'} at scan_out")
