@@ -80,15 +80,15 @@
       "+test=workload",
       "+test=peak",
       "+test=same_tile",
-      "+test=clear_mid",
-      "+test=cull_off",
+      "+test=clear_mid,cull_off",
       "+test=frame",
       "+test=edge_cases",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=ahb_errors"
+      "+test=ahb_errors",
+      "+test=ratio"
     ]
   },
   "spec": "doc/spec.rst",

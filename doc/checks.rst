@@ -68,16 +68,29 @@ Scan shift
 scripts/scan_shift.py reads the netlists, links the partitions into the
 top and traces each chain from scan_in[i]. A chain passes from one scan
 flip-flop's QN (or Q) to the next one's SI, through buffers, inverters
-and lockup latches only, and ends at scan_out[i]. The trace fails on a
-chain that stops, forks, reaches a flip-flop twice or ends on another
-scan output, on a chain flip-flop whose SE is not driven from scan_en
-through buffers, and on any scan flip-flop that no chain reaches.
+and lockup latches only, and ends at scan_out[i]. A flip-flop without a
+scan twin joins a chain through its scan multiplexer. The trace takes a
+gate as one when an input other than the chain's comes from the scan_en
+tree, the gate passes the chain's input whatever its other inputs while
+scan_en is 1, as the cell's Liberty function gives it, and its output
+reaches the D pin of exactly one flip-flop through buffers.
+
+The trace fails on a chain that stops, forks, reaches a flip-flop twice
+or ends on another scan output, on a chain flip-flop whose SE is not
+driven from scan_en through buffers, and on any flip-flop of the netlist
+that no chain reaches. The only flip-flops allowed off the chains are
+those that match the patterns of scan_exclude in the flow's settings,
+which are the reset synchronizers. A flip-flop that matches them and is
+on a chain fails as well.
 
 The script then writes a harness into build/scan_shift/TOP and runs it
 in Verilator, with cell models that yosys writes from the kit's TT
 Liberty and a clock gate model of its own, since Liberty leaves the
-clock gates out. scan_en is held at 1 and the resets inactive, and every
-clock of the level's design description runs from one 10 ns clock.
+clock gates out. scan_en is held at 1, and every reset of the level's
+design description is held inactive (rst_core_n and rst_fabric_n at 1
+in the top). rst_fabric_n must stay high because it clears the AHB
+slave's address-phase flip-flops directly, which are on chain 11. Every
+clock of the design description runs from one 10 ns clock.
 Each chain shifts eight zeros, eight ones and a random pattern, one
 chain length plus 128 cycles in all, and every bit that leaves scan_out
 is compared with the bit that entered the chain length earlier,
@@ -141,6 +154,17 @@ other revision's cases in the two-state simulator and passes only when
 edge_cases, the one case with flagged triangles, fails there and every
 other run passes, so the cases are shown to tell the two revisions
 apart.
+
+Probe bench
+===========
+
+The probe bench genet_bin_probe_tb runs the top-level testbench
+unchanged and adds checkers on the RTL's internal signals: the two
+hold-register crossings, the slice macros' and the input queue's
+enables against the specification's access rules, and the macros'
+access counts of the workload against the reference model. The
+testbench's description, section Probe bench, gives the rules. Its
+paths exist only in the RTL, so it never runs on a netlist.
 
 Results
 =======
@@ -250,6 +274,16 @@ Scan shift      copy of build/slice/2_place.v with the SI of           ``chain 1
                 u_evaluator.depth_far[11] moved to its own D net       350 flops``, 1,736 scan flops on no chain, exit 1
 Scan shift      copy of build/slice/2_place.v with the CLK of          the trace passes, then ``chain 1: 65 of 129 bits wrong at
                 u_evaluator.depth_far[11] tied low                     scan_out``, exit 1
+Scan shift      the top placed without the scan multiplexers, with     ``14 flops on no chain, first
+                the partitions' final.v                                u_ahb_slave.access_index[0]$_DFFE_PN0P_``, exit 1
+Scan shift      copy of the placed top with B1 of                      ``chain 11: stops at u_control_crossing.hold_width[1]$_DFF_P_
+                u_ahb_slave.state[1]$_DFFE_PN0P__scan_mux left open    after 32 flops``, 54 flops on no chain, exit 1
+Scan shift      the placed top with a design description that lacks    the trace passes, then ``chain 11: 1325 of 2617 bits wrong at
+                rst_fabric_n, so the harness ties it low               scan_out``, exit 1
+Floorplan       DEF of the top placed without the scan multiplexers    ``FAIL scan chains ... 14 flops on no chain, such as
+                                                                       u_ahb_slave.access_index\[0\]$_DFFE_PN0P_``, exit 1
+Floorplan       copy of the placed top's DEF with B1 of                ``chain 11 forks or stops after 32 flops; 86 flops on no
+                u_ahb_slave.state[1]$_DFFE_PN0P__scan_mux left open    chain``, exit 1
 SLVT share      copy of build/slice/2_place.v with every RVT buffer    slice 29.2%, FAIL over 25%, exit 1
                 and inverter renamed to SLVT
 Flat timing     the placed netlists, with parasitics estimated from    func at SS setup -2,722.71 ps and hold -2,851.80 ps, at FF
@@ -263,4 +297,23 @@ Flat timing     the same SPEF files with the netlists of a later       8,519 dri
 ECO cases       make bench-eco-crossed ECO_CASES=tests/cases, so the   ``base-rtl-eco-cases +test=edge_cases: pass, FAIL wanted``,
                 base RTL runs the base cases where the revision's      exit 2
                 belong
+Control word    copy of rtl/ of the last commit with cfg_frame_width   ``control word changed from 1f22 to 17a2 outside its capture
+                loaded on ~capture (mutant 103), probe bench,          cycle`` at 192.932 ns, BENCH FAIL; genet_bin_tb passes
+                +test=reset_both                                       workload, frame, reset_both and ahb_errors on the same copy
+Control hold    that copy with the hold register's clock gate enable   ``control hold register changed from 3f22 to 1f22 with a
+                tied to 1, +test=ahb_errors                            transfer in flight`` at 49.123 ns, BENCH FAIL
+Snapshot        that copy with the snapshot loaded whenever            ``snapshot changed outside its capture cycle`` at
+                request_core is high, +test=ahb_errors                 1,432.812 ns, BENCH FAIL
+Counter reads   that copy without the snapshot_busy term of the        ``counter 0 read with the snapshot crossing busy`` at
+                register file's access_error, +test=ahb_errors         926.623 ns, BENCH FAIL
+Counter reads   that copy with the register file reading snapshot      ``counter 6 reads 00000001, the snapshot held 00000000 when its
+                word index + 1, +test=ahb_errors                       acknowledge arrived`` at 169.123 ns, BENCH FAIL
+Slice macros    that copy with score_enable tied to 1 in               ``slice 0 score bank 0 enable 1 write 0, the rule gives 0 0``
+                genet_slice_write_back.sv (mutant 27), probe bench,    at 1.668 ns, BENCH FAIL; genet_bin_tb passes workload, frame,
+                +test=workload                                         reset_both and ahb_errors on the same copy
+Input queue     that copy with the queue macros' read_enable tied      ``input queue read at 0, with entry 0 next to read early (0
+                to 1, +test=workload                                   written) and 0 next to read late`` at 31.692 ns, BENCH FAIL
+Access counts   copy of tests/cases with SCORE reads of slice 2 in     ``SCORE macros of slice 2: 12566 reads, the model gives 12567``,
+                workload.cnt raised by one, +test=workload             BENCH FAIL
+                +cases=COPY
 ==============  =====================================================  ===============================================================

@@ -302,6 +302,19 @@ multipliers and one divider between the two cycles of a triangle. A
 clear entry sets the frame size used for clipping from its own bits and
 leaves as a clear record. Records leave on rec_valid and rec_ready.
 
+Input queue access
+~~~~~~~~~~~~~~~~~~
+
+The three macros of the input queue share their enables and addresses,
+and each holds one 64-bit third of every entry. An entry is written at
+the write pointer in the cycle in which its triangle is accepted or its
+clear entry is written. Every entry, clear entries and dropped triangles
+included, is read twice and in order on the one read port: early, when
+the pipeline starts it, and late, 19 advancing cycles later. Reads come
+only in cycles in which the pipeline advances. The enables are low in
+every other cycle, so each macro is written once and read twice per
+entry.
+
 Broadcast and credits
 ---------------------
 
@@ -358,6 +371,30 @@ previous one.
 A clear record waits until the pipeline is empty and then writes empty
 sets to all 256 addresses of both banks, one address a cycle.
 
+Memory access
+~~~~~~~~~~~~~
+
+The three macros of a bank share one address. They are enabled only in
+the cycles listed below, and all six enables are low in every other
+cycle.
+
+=======  ===================================  =====================================  ======================
+Access   Cycle                                Macros of the bank                     Address
+=======  ===================================  =====================================  ======================
+Read     a tile leaves EV, that is, EV holds  depth A, depth C and score of the      the tile's
+         it and does not stall                tile's bank                            address
+Write    WB holds a tile that replaces a      score, and depth A for slots 0 and 1   the tile's address
+         slot                                 or depth C for slots 2 and 3
+Clear    every cycle of a clear               all six, written                       0 to 255
+=======  ===================================  =====================================  ======================
+
+A write to the bank that EV reads stalls EV, so a read and a write
+never meet in one bank. Each own tile is read once, and the read data
+stays at the macro's output until the next read of that macro. Per
+slice, each macro kind is therefore read once for every tile walked and
+written once for every replace of one of its slots, plus 512 times for
+every clear.
+
 Surviving pairs enter an output FIFO of 8 entries and leave on res_valid
 and res_data, one per cycle, against credits that the top's lane FIFO
 returns on res_credit. The walker issues a tile only while the FIFO's
@@ -391,6 +428,11 @@ triangles. The acknowledge returns once the control word has taken
 effect at the triangle port, and STATUS.pending is set from the write
 until then.
 
+Only levels cross between the two domains, each through a two-flop
+synchronizer, and each handshake is a full round trip in which every
+step waits for the other side's answer. Neither crossing relies on one
+clock being faster than the other.
+
 Resets
 ======
 
@@ -410,18 +452,52 @@ and no transfer is in flight, also after its own reset. Its arrival
 inserts a clear entry, so the occluders are cleared before the first
 record after every core reset.
 
+The acknowledge of each crossing has no reset. It falls only once the
+core has seen the request fall, so a core reset never ends a handshake
+early. A request still high after the core reset is taken again, and a
+snapshot that the core had copied before the reset completes with the
+counters of that copy.
+
 A fabric reset alone returns the register file to its defaults and
-abandons a handshake in flight. The core keeps binning with the
-configuration it holds. The AHB address-phase registers are reset
-directly by rst_fabric_n, whose release AMBA AHB requires to be
-synchronous to HCLK, so an access in the first cycle after it is
-captured. Its data phase is held with ahb_hreadyout low until the
-register file has left reset.
+withdraws a request in flight. The core keeps binning with the
+configuration it holds, or takes the withdrawn word if its synchronizer
+had already passed the request. A clear taken that way is written but
+not acknowledged. Because the core can see a withdrawn request only
+after the fabric reset has ended, each crossing sets a flush level
+during the reset. The core returns it once it has seen the request low,
+and the fabric clears it on that answer. Until the returned level has
+fallen again, no control word loads into the hold register,
+STATUS.snapshot_busy reads 1 and the counters are refused. This lasts
+about three cycles of each clock after the register file leaves reset.
+
+The AHB address-phase registers are reset directly by rst_fabric_n,
+whose release AMBA AHB requires to be synchronous to HCLK, so an access
+in the first cycle after it is captured. Its data phase is held with
+ahb_hreadyout low until the register file has left reset.
 
 The minimum reset lengths are four clk_core cycles for rst_core_n and
-four clk_fabric cycles for rst_fabric_n, both with both clocks running.
-Each covers the two-flop synchronizer, the two-stage pipeline and one
-active edge at the reset registers, with one cycle of margin.
+four clk_fabric cycles for rst_fabric_n, each with its own clock
+running. Each covers the two-flop synchronizer, the two-stage pipeline
+of the core reset and one active edge at the reset registers, with one
+cycle of margin. Neither length depends on the other clock, since no
+crossing needs the other domain to see a reset, so both hold at any
+ratio of the two periods. A core reset shorter than about two clk_fabric
+cycles can pass without STATUS.core_in_reset rising. The clear is sent
+all the same, because the config-needed level stays high until its
+entry is written.
+
+The supported clock periods are listed below.
+
+===========  ==========  ==========  ==========================================
+Clock        Minimum     Maximum     Limited by
+===========  ==========  ==========  ==========================================
+clk_core     1.111 ns    none        setup timing of the core paths
+clk_fabric   2.5 ns      none        setup timing of the AHB-Lite paths
+===========  ==========  ==========  ==========================================
+
+Any ratio of the two periods is supported, including the equal periods
+of shift and a slow clk_core at bring-up. A slower clock only lengthens
+a transfer, which takes about three cycles of each clock each way.
 
 Ports
 =====

@@ -22,6 +22,8 @@ GRADIENT_SCALE = 1 << 18
 TRI_WIDTH      = 186
 RECORD_WIDTH   = 365
 COUNTER_NAMES  = ("TRIANGLES", "DROPPED", "TILES", "PAIRS", "CULLED", "REPLACED", "CLEARS")
+BANK_WORDS     = 256
+MACRO_KINDS    = ("DEPTH_A", "DEPTH_C", "SCORE")
 
 # ------------------------------------------------------------
 # Bit fields
@@ -347,6 +349,7 @@ class TileResult:
     culled: bool
     replaced: bool
     emitted: bool
+    slot: int = -1
 
 
 def test_tile(record, occluders, tx, ty, eco=False):
@@ -368,7 +371,7 @@ def test_tile(record, occluders, tx, ty, eco=False):
         occluders[victim] = Slot(tuple(far), score)
 
     emitted = touched and not culled
-    return TileResult(tx, ty, touched, covered, culled, replaced, emitted)
+    return TileResult(tx, ty, touched, covered, culled, replaced, emitted, victim if replaced else -1)
 
 
 class Slice:
@@ -405,6 +408,7 @@ class GenetBin:
     def core_reset(self):
         self.slices = [Slice(k, self.eco) for k in range(SLICE_COUNT)]
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+        self.reset_accesses()
         self.lanes = [[] for _ in range(SLICE_COUNT)]
         self.records = []
         self.last_results = []
@@ -418,16 +422,30 @@ class GenetBin:
         self.cull_register = enable
         self.cull_enable = enable
 
+    # Reads and writes of each macro kind, summed over a slice's two banks. Every
+    # input queue entry is written once and read twice, into all three macros.
+    def reset_accesses(self):
+        self.accesses = {(kind, k): [0, 0] for kind in MACRO_KINDS for k in range(SLICE_COUNT)}
+        self.accesses[("QUEUE", 0)] = [0, 0]
+
+    def queue_entry(self):
+        self.accesses[("QUEUE", 0)][0] += 2
+        self.accesses[("QUEUE", 0)][1] += 1
+
     def clear(self):
         self.counters["CLEARS"] += 1
         self.frame = self.frame_register
         self.records.append(clear_record())
+        self.queue_entry()
         for unit in self.slices:
             unit.clear()
+            for kind in MACRO_KINDS:
+                self.accesses[(kind, unit.index)][1] += 2 * BANK_WORDS
 
     def send(self, word):
         triangle = unpack_triangle(word)
         self.counters["TRIANGLES"] += 1
+        self.queue_entry()
         record = setup(triangle, self.cull_enable, *self.frame)
         if record is None:
             self.counters["DROPPED"] += 1
@@ -437,6 +455,11 @@ class GenetBin:
         self.last_results = [unit.process(record) for unit in self.slices]
         for unit, results in zip(self.slices, self.last_results):
             for result in results:
+                for kind in MACRO_KINDS:
+                    self.accesses[(kind, unit.index)][0] += 1
+                if result.replaced:
+                    self.accesses[("DEPTH_A" if result.slot < 2 else "DEPTH_C", unit.index)][1] += 1
+                    self.accesses[("SCORE", unit.index)][1] += 1
                 self.counters["TILES"] += 1
                 self.counters["CULLED"] += result.culled
                 self.counters["REPLACED"] += result.replaced

@@ -86,6 +86,7 @@ module genet_bin_tb;
   logic   clk_fabric = 1'b0;
   longint core_cycle = 0;
 
+  // The ratio run changes core_period between its parts, so each cycle reads it again
   initial begin
     real high_ns;
     real low_ns;
@@ -93,10 +94,10 @@ module genet_bin_tb;
 
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.111;
-    period_ps = longint'(core_period * 1000.0 + 0.5);
-    high_ns   = (period_ps / 2) / 1000.0;
-    low_ns    = (period_ps - period_ps / 2) / 1000.0;
     forever begin
+      period_ps = longint'(core_period * 1000.0 + 0.5);
+      high_ns   = (period_ps / 2) / 1000.0;
+      low_ns    = (period_ps - period_ps / 2) / 1000.0;
       #(low_ns) clk_core = 1'b1;
       #(high_ns) clk_core = 1'b0;
     end
@@ -179,6 +180,9 @@ module genet_bin_tb;
 
   int port_errors;
 
+  // Errors of the internal checkers that the probe bench adds around this one
+  int probe_errors;
+
   genet_bin_tb_port_check u_port_check (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
@@ -200,7 +204,7 @@ module genet_bin_tb;
     if (finishing)
       return;
     finishing = 1'b1;
-    total = error_count + port_errors;
+    total = error_count + port_errors + probe_errors;
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -214,7 +218,7 @@ module genet_bin_tb;
   endtask
 
   always @(negedge clk_core) begin
-    if (port_errors + error_count >= ERROR_LIMIT)
+    if (port_errors + error_count + probe_errors >= ERROR_LIMIT)
       finish_run();
   end
 
@@ -224,9 +228,13 @@ module genet_bin_tb;
   longint last_progress = 0;
   longint last_traffic  = 0;
 
+  // The ratio run spends most of its time with clk_core at 25 ns
   initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
-      watchdog_ns = 400000.0;
+      watchdog_ns = name == "ratio" ? 2000000.0 : 400000.0;
     #(watchdog_ns);
     fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
     finish_run();
@@ -258,6 +266,9 @@ module genet_bin_tb;
   int           hold_last        [$];
   int           hold_reference   = -1;
   int           hold_number      = 0;
+  int unsigned  case_reads       [4][4];
+  int unsigned  case_writes      [4][4];
+  bit           case_access_given = 1'b0;
 
   function automatic int counter_index(input string name);
     case (name)
@@ -270,6 +281,17 @@ module genet_bin_tb;
       "STALLS":    return STALLS;
       "CLEARS":    return CLEARS;
       default:     return -1;
+    endcase
+  endfunction
+
+  // Macro kinds of the ACCESS lines, read by the probe bench
+  function automatic int macro_kind(input string name);
+    case (name)
+      "DEPTH_A": return 0;
+      "DEPTH_C": return 1;
+      "SCORE":   return 2;
+      "QUEUE":   return 3;
+      default:   return -1;
     endcase
   endfunction
 
@@ -308,6 +330,9 @@ module genet_bin_tb;
     int           second;
     int           stalls;
     int           lane;
+    int unsigned  reads;
+    int unsigned  writes;
+    string        kind;
     logic [185:0] triangle;
     bit           ended;
 
@@ -329,6 +354,7 @@ module genet_bin_tb;
     hold_last.delete();
     hold_reference = -1;
     hold_number    = 0;
+    case_access_given = 1'b0;
 
     // commands
     path = {case_dir, "/", name, ".cmd"};
@@ -433,6 +459,11 @@ module genet_bin_tb;
                    first <= second && second < command_kind.size()) begin
         hold_first.push_back(first);
         hold_last.push_back(second);
+      end else if (word == "ACCESS" && $sscanf(line, "%s %s %d %d %d", word, kind, first, reads, writes) == 5 &&
+                   macro_kind(kind) >= 0 && first >= 0 && first < 4) begin
+        case_reads[macro_kind(kind)][first]  = reads;
+        case_writes[macro_kind(kind)][first] = writes;
+        case_access_given = 1'b1;
       end else if (fields == 2 && counter_index(word) >= 0) begin
         case_count[counter_index(word)]       = first;
         case_count_given[counter_index(word)] = 1'b1;
@@ -1446,20 +1477,29 @@ module genet_bin_tb;
     #(core_period * random_fraction());
   endtask
 
-  // rst_core_n low for exactly the specification's minimum of four clk_core cycles, at a random phase
+  // The specification's minimum reset lengths, four cycles of the reset's own clock
+  function automatic real core_reset_ns();
+    return 4.0 * core_period;
+  endfunction
+
+  function automatic real fabric_reset_ns();
+    return 4.0 * FABRIC_PERIOD;
+  endfunction
+
+  // rst_core_n low for exactly the minimum, at a random phase
   task automatic pulse_core_reset();
     core_phase();
     rst_core_n = 1'b0;
-    #(4.0 * core_period);
+    #(core_reset_ns());
     rst_core_n = 1'b1;
     core_released();
   endtask
 
-  // rst_fabric_n low for four clk_fabric cycles, released just after a rising edge as AMBA requires
+  // rst_fabric_n low for the minimum, released just after a rising edge as AMBA requires
   task automatic pulse_fabric_reset();
     #(FABRIC_PERIOD * random_fraction());
     rst_fabric_n = 1'b0;
-    #(4.0 * FABRIC_PERIOD);
+    #(fabric_reset_ns());
     @(posedge clk_fabric);
     #0.05;
     rst_fabric_n = 1'b1;
@@ -1473,12 +1513,12 @@ module genet_bin_tb;
     fabric_released();
     fork
       begin
-        #(4.0 * core_period);
+        #(core_reset_ns());
         rst_core_n = 1'b1;
         core_released();
       end
       begin
-        #(4.0 * FABRIC_PERIOD);
+        #(fabric_reset_ns());
         @(posedge clk_fabric);
         #0.05;
         rst_fabric_n = 1'b1;
@@ -1518,6 +1558,28 @@ module genet_bin_tb;
       if (counter_value[i] != (i == CLEARS ? 1 : 0))
         fail($sformatf("%s is %0d after power-on", counter_name(i), counter_value[i]));
     end
+  endtask
+
+  // Both resets again before the next test of a run, held for ten cycles of each clock, with clk_core changed to
+  // the given period while they are low
+  task automatic restart(input real period);
+    while (driver_busy)
+      @(negedge clk_core);
+    tri_valid     = 1'b0;
+    ready_mode    = READY_ALWAYS;
+    gap_percent   = 0;
+    compare_pairs = 1'b1;
+    repeat (20) @(negedge clk_core);
+    rst_core_n    = 1'b0;
+    rst_fabric_n  = 1'b0;
+    fabric_released();
+    wanted_width  = MAX_WIDTH;
+    wanted_height = MAX_HEIGHT;
+    wanted_cull   = 1'b1;
+    repeat (10) @(negedge clk_core);
+    core_period = period;
+    repeat (10) @(negedge clk_core);
+    power_on();
   endtask
 
   // ------------------------------------------------------------
@@ -2033,6 +2095,35 @@ module genet_bin_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Clock ratios
+  // ------------------------------------------------------------
+  // The rounds of reset_both with clk_core as fast as clk_fabric and then slower, each part from both resets.
+  // The 4.1 ns part comes last, so that its errors cannot end the run before the other parts.
+  localparam real RATIO_PERIODS [3] = '{2.5, 25.0, 4.1};
+
+  task automatic test_ratio();
+    real periods [$];
+    real single;
+    int  errors_before;
+
+    if ($value$plusargs("ratio_period_ns=%f", single))
+      periods.push_back(single);
+    else begin
+      foreach (RATIO_PERIODS[i])
+        periods.push_back(RATIO_PERIODS[i]);
+    end
+    foreach (periods[i]) begin
+      if (finishing)
+        break;
+      errors_before = error_count + port_errors + probe_errors;
+      restart(periods[i]);
+      test_reset_both();
+      $display("ratio: clk_core %0.3f ns, clk_fabric %0.3f ns, %0d rounds, %0d errors", periods[i], FABRIC_PERIOD,
+               iterations, error_count + port_errors + probe_errors - errors_before);
+    end
+  endtask
+
+  // ------------------------------------------------------------
   // Register access rules
   // ------------------------------------------------------------
   task automatic check_saturation(input int width, input int height);
@@ -2257,32 +2348,20 @@ module genet_bin_tb;
   // ------------------------------------------------------------
   // Main
   // ------------------------------------------------------------
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", case_dir));
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("iterations=%d", iterations));
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    $display("test %s seed %0d clk_core %0.3f ns", test_name, seed, core_period);
+  // Set once the last test's traffic is over; the probe bench compares its totals then
+  bit traffic_done = 1'b0;
 
-    if (case_name == "") begin
-      case (test_name)
-        "reset_core", "reset_both": case_name = "reset_after";
-        "reset_fabric":             case_name = "workload";
-        "ahb_errors":               case_name = "clear_mid";
-        default:                    case_name = test_name;
-      endcase
-    end
-    load_case(case_name);
+  function automatic string default_case(input string name);
+    case (name)
+      "reset_core", "reset_both", "ratio": return "reset_after";
+      "reset_fabric":                      return "workload";
+      "ahb_errors":                        return "clear_mid";
+      default:                             return name;
+    endcase
+  endfunction
 
-    fork
-      drive_bin_ready();
-    join_none
-    power_on();
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload":     test_workload();
       "peak":         test_peak();
       "same_tile":    test_same_tile();
@@ -2294,12 +2373,50 @@ module genet_bin_tb;
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both":   test_reset_both();
+      "ratio":        test_ratio();
       "ahb_errors":   test_ahb_errors();
-      default:        fail({"unknown test ", test_name});
+      default:        fail({"unknown test ", name});
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas, each started from both resets
+  initial begin
+    string tests [$];
+    int    start;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("case=%s", case_name));
+    if (!$value$plusargs("iterations=%d", iterations))
+      iterations = test_name == "ratio" ? 12 : 36;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("test %s seed %0d clk_core %0.3f ns", test_name, seed, core_period);
+
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    fork
+      drive_bin_ready();
+    join_none
+    for (int i = 0; i < tests.size() && !finishing; i++) begin
+      load_case(case_name == "" ? default_case(tests[i]) : case_name);
+      if (i == 0)
+        power_on();
+      else
+        restart(core_period);
+      run_test(tests[i]);
+    end
 
     // nothing extra may follow
-    ready_mode = READY_ALWAYS;
+    ready_mode   = READY_ALWAYS;
+    traffic_done = 1'b1;
     repeat (200) @(negedge clk_core);
     if (expected_left() != 0)
       fail($sformatf("%0d pairs never arrived", expected_left()));

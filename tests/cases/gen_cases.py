@@ -158,7 +158,7 @@ class Run:
         return self.block.counters["TILES"]
 
 
-def write_case(case, run, walked=False):
+def write_case(case, run, walked=False, accesses=False):
     lines = [HEADER, f"# {case.description}"]
     for command in case.commands:
         if command[0] == "T":
@@ -178,6 +178,11 @@ def write_case(case, run, walked=False):
     lines += [f"{name} {run.block.counters[name]}" for name in model.COUNTER_NAMES]
     if walked:
         lines.append(f"WALKED {run.walked()}")
+    if accesses:
+        lines.append("# macro kind, slice, reads and writes of each macro of the kind, a slice's two banks summed;")
+        lines.append("# QUEUE is each of the input queue's three macros")
+        for (kind, index), (reads, writes) in run.block.accesses.items():
+            lines.append(f"ACCESS {kind} {index} {reads} {writes}")
     if case.windows:
         lines.append("# first and last command of a stall window, bank stall cycles of all slices within it")
         for first, last in case.windows:
@@ -969,7 +974,7 @@ def main():
         case = builder()
         run = Run(case)
         figures = case.name in ("workload", "peak")
-        write_case(case, run, walked=figures)
+        write_case(case, run, walked=figures, accesses=case.name == "workload")
         counters = " ".join(f"{name}={value}" for name, value in run.block.counters.items())
         print(f"{case.name}: {counters}")
         if figures:
