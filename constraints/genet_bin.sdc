@@ -123,16 +123,16 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_input_delay {*}$fabric -min 100  [get_ports rst_fabric_n]
 set_input_delay {*}$fabric -max 1100 [get_ports rst_fabric_n]
 
-# rst_core_n reaches nothing but its two-flop synchronizer, so it is an
-# asynchronous input, bounded like a crossing with no removal check.
-set core_reset_sync [get_pins {u_core_reset_sync.*/RESETN}]
-
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n] -to $core_reset_sync
-set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_sync
-
-# rst_fabric_n also enters its own synchronizer, whose release is taken in
-# whatever cycle it comes, so removal is not checked there. Recovery stays
-# timed by the input delay above, which is the tighter bound.
+set core_reset_sync   [get_pins {u_core_reset_sync.*/RESETN}]
 set fabric_reset_sync [get_pins {u_fabric_reset_sync.*/RESETN}]
 
+# rst_core_n reaches nothing but its two-flop synchronizer, so it is an
+# asynchronous input, bounded like a crossing with no removal check.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n] -to $core_reset_sync
+# No removal check: the core synchronizer absorbs a release near the edge
+set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_sync
+
+# rst_fabric_n also enters its own synchronizer, which takes a release in
+# whatever cycle it comes, so removal is not checked there. Recovery stays
+# timed by the input delay above, which is the tighter bound.
 set_false_path -hold -from [get_ports rst_fabric_n] -to $fabric_reset_sync
