@@ -13,7 +13,7 @@ include flow/handoff.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth synth-slice synth-setup synth-top bench bench-two-state bench-four-state bench-depth4 model
+.PHONY: synth synth-slice synth-setup synth-top bench bench-two-state bench-four-state bench-depth4 bench-probe model
 .PHONY: signoff-early signoff-bench signoff-mutants signoff-run equivalence-slice ci
 
 # ------------------------------------------------------------
@@ -61,7 +61,7 @@ $(BUILD_ROOT)/top/synth.v: $(TOP_FILES) $(PARTITION_LIBS) constraints/genet_bin.
 # Each run passes when its last line is BENCH PASS, as sign-off reads it
 PERIOD_ARG := +period_ns=1.111
 
-bench: bench-two-state bench-four-state
+bench: bench-two-state bench-four-state bench-probe
 
 bench-two-state:
 	$(call two_state_build,$(BENCH_TOP),$(TOP_FILES) $(MACRO_MODELS) $(BENCH_FILES),$(BUILD_ROOT)/bench/two-state)
@@ -70,6 +70,22 @@ bench-two-state:
 	  timeout 300 $(BUILD_ROOT)/bench/two-state/$(BENCH_TOP) $$run $(PERIOD_ARG) > $$log 2>&1; \
 	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "two-state $$run: pass"; else echo "two-state $$run: FAIL"; failed=$$((failed + 1)); fi; \
+	done; exit $$failed
+
+# The port bench again with checkers inside the design: the crossings' hold
+# registers and every macro enable. Sign-off's mutant runs flatten the RTL,
+# so this bench runs here and in CI, not under the sign-off command.
+PROBE_FILES := $(BENCH_FILES) tb/genet_bin_tb_crossing_check.sv tb/genet_bin_tb_slice_access_check.sv \
+               tb/genet_bin_tb_queue_access_check.sv tb/genet_bin_probe_tb.sv
+PROBE_RUNS  := workload reset_both ahb_errors ratio
+
+bench-probe:
+	$(call two_state_build,genet_bin_probe_tb,$(TOP_FILES) $(MACRO_MODELS) $(PROBE_FILES),$(BUILD_ROOT)/bench/probe)
+	@failed=0; for run in $(PROBE_RUNS); do \
+	  log=$(BUILD_ROOT)/bench/probe/$$run.log; \
+	  timeout 300 $(BUILD_ROOT)/bench/probe/genet_bin_probe_tb +test=$$run $(PERIOD_ARG) > $$log 2>&1; \
+	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "probe +test=$$run: pass"; else echo "probe +test=$$run: FAIL"; failed=$$((failed + 1)); fi; \
 	done; exit $$failed
 
 # The throughput figures at the planned record queue depth of 4, from a copy

@@ -164,7 +164,15 @@ hold-register crossings, the slice macros' and the input queue's
 enables against the specification's access rules, and the macros'
 access counts of the workload against the reference model. The
 testbench's description, section Probe bench, gives the rules. Its
-paths exist only in the RTL, so it never runs on a netlist.
+paths exist only in the hierarchical RTL, so it never runs on a
+netlist. The sign-off command's mutant runs flatten the RTL, where the
+paths do not exist either, so the probe bench is not among the
+sign-off's benches. make bench-probe runs it (workload, reset_both,
+ahb_errors and ratio), and so does CI. The two mutants that only it
+catches (the control crossing's capture and a score macro's enable)
+therefore still count as survivors in the sign-off's mutant tally,
+and the section Seen to fail below shows the probe bench
+failing on each.
 
 Results
 =======

@@ -27,13 +27,3 @@ lef = "$slice_views/genet_slice.lef"
 gds = "build/slice/final.gds"
 lib = { slow = "$slice_views/genet_slice_ss.lib", typical = "$slice_views/genet_slice_tt.lib", fast = "$slice_views/genet_slice_ff.lib" }
 
-# ------------------------------------------------------------
-# Probe bench
-# ------------------------------------------------------------
-# The port bench run again with checkers on the crossings' hold registers
-# and on every macro enable, which reach inside the design
-[[extra_bench]]
-top = "genet_bin_probe_tb"
-files = ["tb/genet_bin_tb_port_check.sv", "tb/genet_bin_tb.sv", "tb/genet_bin_tb_crossing_check.sv",
-         "tb/genet_bin_tb_slice_access_check.sv", "tb/genet_bin_tb_queue_access_check.sv", "tb/genet_bin_probe_tb.sv"]
-plusargs = ["+test=workload", "+test=reset_both", "+test=ahb_errors", "+test=ratio"]
