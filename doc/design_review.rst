@@ -122,3 +122,42 @@ No.   Failing case                                          Severity  Fix       
       replacing tile stalls the next and the slice runs
       at one tile every two cycles.
 ====  ====================================================  ========  ======================================================  ==============================================
+
+Closure review
+==============
+
+After the first complete sign-off, the design, its constraints, reports
+and records were read again for cases that no check had failed. The
+cases that held are listed below. The figures before and after each fix
+are in runs/10_closure.rst.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+1     The locked cell counts, twice the planned sizes,      low       The specification states that the counts are a          size check at every level; README sizes
+      read as a restatement of the planned sizes and                  ceiling for the size check, and compares the placed     table (run 10)
+      stood open in the pending list.                                 counts with the planned sizes.
+2     The 14 AHB address-phase flops with HRESETn on        medium    A scan mux ahead of each asynchronous-reset flop,       scan shift (chain 11, 92 flops with the 14);  
+      their reset pins map to a cell with no scan twin,               stitched into the clk_fabric chain. The tester holds    placed-design check, which fails on any flop
+      so they were on no chain and scan was not full.                 both resets high during shift.                          off a chain (run 10)
+3     HRESETn clears those flops with no synchronizer,      medium    rst_fabric_n takes an input delay against clk_fabric    top sign-off slack items recovery and removal
+      but it was bounded by a 1.0 ns maximum delay with               within the AHB-Lite budget. Only the synchronizers      at SS and FF; flat timing (run 10)
+      no clock, so neither recovery nor removal was                   keep the asynchronous treatment. rst_core_n reaches
+      timed.                                                          nothing but its synchronizer.
+4     With clk_core at 4.1 ns, a fabric reset during a      high      The hold register loads only outside fabric reset, a    bench ratio (clk_core at 2.5, 25 and 4.1 ns);
+      control transfer reloads the hold register with                 flush round trip follows every fabric reset, a          reset_both at those periods; probe bench
+      the reset values while the core still sees the                  withdrawn clear is written but not acknowledged, the    crossing checker
+      request, so the core captures a 60 x 34 clear in                acknowledges have no reset, and the core captures
+      place of the programmed frame. Reading the                      nothing in its own reset.
+      crossings found three more cases: a clear's
+      acknowledge completing a newer, uncaptured word,
+      a core reset dropping an acknowledge before the
+      request fell (a torn snapshot), and the frame
+      registers loading in core reset.
+5     Two mutants survived: the control crossing's          medium    A probe bench checks that each crossing's destination   probe bench runs workload, reset_both,
+      capture inverted for the frame width, and a score               loads only in its capture cycle and its source hold     ahb_errors and ratio; each check seen to
+      macro's enable held at 1. The ports show neither,               register stays still from request to acknowledge, and   fail on a broken copy (doc/checks.rst)
+      and the crossings check leaves data stability to                checks every macro enable against the access rule
+      the bench.                                                      now in the specification. The workload compares each
+                                                                      macro kind's access counts with the model's.
+====  ====================================================  ========  ======================================================  ==============================================

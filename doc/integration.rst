@@ -1,0 +1,359 @@
+==============================
+Genet-BIN Integration
+==============================
+
+.. sectnum::
+
+Block
+=====
+
+Genet-BIN is delivered as one hard block, genet_bin, of 650 x 130 um in
+ASAP7. It contains one setup partition (genet_setup, u_setup), four
+slice partitions (genet_slice, u_slice0 to u_slice3) and 27 SRAM macros,
+all inside the outline. It is delivered in two revisions, the base
+revision and the functional ECO revision, with the same abstract and
+ports. Both were signed off in run 09, a rebuild of every level from a
+clean checkout, and every figure below comes from that run's layouts
+unless a section names another source.
+
+The chip sees two clocks, two resets, the triangle link on the north
+edge, the bin link on the south edge, an AHB-Lite slave and twelve scan
+chains on the west edge, and the supply straps on M7. Formats of the
+triangle word, the bin word and the registers are those of the
+specification. The protocols are those of the Genet-BIN Interface.
+
+Abstract
+========
+
+Outline and pins
+----------------
+
+The abstract (genet_bin.lef) is a CLASS BLOCK macro of 650 x 130 um
+with its origin at the south-west corner. Every signal pin is a shape
+0.024 um wide and 0.084 um deep at the die edge. The pins of run 09's abstract
+are listed below, x and y in um from the origin.
+
+================================================  =====  =====  ================================
+Pins                                              Edge   Layer  Position (um)
+================================================  =====  =====  ================================
+tri_data[185:0], tri_ready, tri_valid             north  M5     x 30.576 to 48.552
+bin_data[111:0], bin_ready, bin_valid             south  M5     x 451.392 to 462.264
+clk_core, rst_core_n                              west   M4     y 19.872 to 19.992
+ahb\_* (all AHB-Lite pins), clk_fabric,           west   M4     y 28.032 to 38.808
+rst_fabric_n, scan_en, scan_in[11:0],
+scan_out[11:0]
+================================================  =====  =====  ================================
+
+The exact shape of every pin is in genet_bin.lef. The two revisions'
+abstracts are identical.
+
+Layers and routing over the block
+---------------------------------
+
+The block owns M1 to M7 over its whole outline, and its abstract
+obstructs those layers and the threshold-voltage implant layers from
+(0, 0) to (650, 130). The partitions route on M1 to M6 and the top on
+M1 to M7, crossing the partitions on M7 only. The chip may route over
+the block on M8 and M9 only, and must reach every signal pin at the die
+edge on the pin's own layer.
+
+Supply pins
+-----------
+
+VDD and VSS are brought out as vertical straps on M7 over the whole
+height of the block. Each supply has 60 straps, listed below.
+
+======  =======  ==========  =========================  ==========  =========================
+Pin     Straps   Width (um)  y (um)                     Pitch (um)  x of the first and last
+======  =======  ==========  =========================  ==========  =========================
+VSS     60       0.544       0.261 to 129.609           10.8        2.268 and 629.468
+VDD     60       0.544       0.261 to 129.609           10.8        3.068 and 640.268
+======  =======  ==========  =========================  ==========  =========================
+
+The chip's grid must connect to every strap from M8. The block's IR
+drop figures assume ideal supplies at these straps (section Power).
+
+Clocks
+======
+
+Entry points and frequencies
+----------------------------
+
+clk_core enters on the west edge at y 19.872 um, at the south strip,
+and its tree runs east along the strip to the partitions. clk_fabric
+enters on the west edge at y 36.288 um, and its tree stays in the west
+column, which holds the whole fabric domain. The two clocks are
+asynchronous to each other. The supported clocks are listed below.
+
+===========  ====================  ====================  =================================
+Clock        func                  shift (scan_en 1)     Domain
+===========  ====================  ====================  =================================
+clk_core     900 MHz (1.111 ns)    100 MHz (10 ns)       partitions and the top's datapath
+clk_fabric   400 MHz (2.5 ns)      100 MHz (10 ns)       AHB-Lite slave and register file
+===========  ====================  ====================  =================================
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS, TT and FF, with
+35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation.
+
+Either clock may run slower than listed, at any ratio of the two
+periods, including the equal periods of shift and a slow clk_core at
+bring-up. Only levels cross between the domains, through two-flop
+synchronizers and full request and acknowledge round trips, so a slower
+clock only lengthens a transfer (the specification, section Resets). The
+bench runs the control, clear and snapshot transfers and both resets
+with clk_core at 1.111, 2.5, 4.1 and 25 ns against clk_fabric at 2.5 ns.
+
+Insertion delay
+---------------
+
+The chip balances each clock pin against the block's insertion delay.
+The figures below are the block's clock tree paths in the hand-off
+Liberty of run 09 at a 20 ps transition on the clock pin, and the clock
+arrival at the register that the port budgets refer to (section Port
+budgets), the mean of its early and late arrival.
+
+======  ==========  ===================  ===========  =====================
+Corner  Clock       Min to max (ps)      Spread (ps)  Budget reference (ps)
+======  ==========  ===================  ===========  =====================
+SS      clk_core    435.9 to 551.1       115.1        509.0
+TT      clk_core    340.5 to 421.6       81.1         384.3
+FF      clk_core    282.2 to 345.9       63.6         312.5
+SS      clk_fabric  104.7 to 113.1       8.4          103.5
+TT      clk_fabric  78.0 to 84.5         6.6          75.4
+FF      clk_fabric  62.1 to 68.0         5.9          59.6
+======  ==========  ===================  ===========  =====================
+
+The flat timing of run 09, with every partition's own tree, measured a
+clk_core insertion delay of 414.1 to 579.4 ps at SS, a skew of 165.3
+ps, and 105.3 to 126.1 ps for clk_fabric, a skew of 20.8 ps. The ECO
+revision's figures differ from these by less than 0.2 ps.
+
+Port budgets
+------------
+
+The port budgets are external delays against the mean clock arrival at
+the block's registers. The reverse signal of each link has the link's
+budget. They are listed below.
+
+=============  ==========================  ==============================
+Ports          Input delay min, max (ns)   Output delay max (ns)
+=============  ==========================  ==============================
+tri\_          0.05, 0.500                 0.500
+bin\_          0.05, 0.445                 0.445
+ahb\_          0.10, 1.100                 1.100
+scan\_, shift  0.20, 4.000                 4.000
+=============  ==========================  ==============================
+
+The hand-off SDC states each budget as a number against the clock
+source, with the reference arrival of its corner added to an input
+delay and taken from an output delay. Both reset inputs are bounded to
+1.0 ns into the block, without a hold check, like the paths between the
+two clocks.
+
+Resets
+======
+
+rst_core_n and rst_fabric_n assert asynchronously and are released
+through two-flop synchronizers in the top. rst_fabric_n is the bus's
+HRESETn and must be released synchronously to clk_fabric, as AMBA
+AHB-Lite requires. rst_core_n may be released at any time.
+
+The reset sequence is as follows:
+
+1. Both clocks run.
+2. rst_core_n is held low for at least four clk_core cycles and
+   rst_fabric_n for at least four clk_fabric cycles.
+3. The resets are released in either order.
+4. The register file leaves reset two clk_fabric cycles after
+   rst_fabric_n rises. Once both resets have ended, it sends its control
+   word with clear set, and tri_ready rises once that clear has entered
+   the input queue.
+
+An AHB access in the first clk_fabric cycle after rst_fabric_n rises is
+captured and held with ahb_hreadyout low until the register file runs.
+The effect of each reset is listed below.
+
+=======================  ===================================================================
+Reset                    Effect
+=======================  ===================================================================
+rst_core_n alone         Empties every core-side queue and pipeline and clears the counters
+                         and the core's control state. tri_ready and bin_valid are low
+                         during the reset. After it, the core asks for the control word,
+                         which the register file sends with clear set. Register values are
+                         kept, and the counter registers read the last snapshot until a new
+                         SNAPSHOT.
+rst_fabric_n alone       Returns the registers to their reset values and abandons a control
+                         or snapshot transfer in flight. The core keeps binning with the
+                         control word it holds.
+Both                     Both of the above. The register file sends its reset values once
+                         both have ended.
+=======================  ===================================================================
+
+Scan
+====
+
+Scan is full, with twelve chains and one scan enable, scan_en. In shift
+scan_en is 1 and both clocks run at 10 ns (100 MHz). The tester holds
+rst_core_n and rst_fabric_n high and scan_en high throughout the shift.
+The chains of run 09's layout are listed below, with the lengths that
+the project's scan shift check traced in the flat netlist.
+
+=======  ===========  ===========  ==============================  ============
+Chain    Level        Clock        Ports                           Flip-flops
+=======  ===========  ===========  ==============================  ============
+0, 1     setup        clk_core     scan_in[1:0], scan_out[1:0]     1,735 each
+2k+2     slice k      clk_core     scan_in[2k+2], scan_out[2k+2]   2,088
+2k+3     slice k      clk_core     scan_in[2k+3], scan_out[2k+3]   2,087
+10       top          clk_core     scan_in[10], scan_out[10]       2,574
+11       top          clk_fabric   scan_in[11], scan_out[11]       72
+=======  ===========  ===========  ==============================  ============
+
+The chains hold 22,816 flip-flops, and the longest needs 2,574 shift
+cycles. The four flip-flops of the two reset synchronizers and the 14
+AHB address-phase flip-flops, which rst_fabric_n clears directly, are
+not on a chain in run 09's layout. In shift the flat timing of run 09
+has +541 ps of setup slack at SS and +16.4 ps of hold slack at FF.
+
+Power
+=====
+
+The power of each level comes from the workload run of the
+specification at TT (0.70 V, 25 C), with clk_core at 1.112 ns and
+clk_fabric at 2.5 ns, from run 09's sign-off. The figures are listed
+below.
+
+===============  =========  ===============  ===============
+Level            Instances  Each (mW)        In the block (mW)
+===============  =========  ===============  ===============
+genet_slice      4          37.2             148.9
+genet_setup      1          23.4             23.4
+top's own cells  1          3.2              3.2
+genet_bin                                    175.6
+===============  =========  ===============  ===============
+
+The activity comes from a run without cell delays, so glitch power is
+left out. Both revisions give the same figures.
+
+The static IR drop limit is 3% of the supply on each rail within the
+block, shared as 1.5% in each partition and 1.5% in the top. Each
+partition is measured from its M6 supply pins, and the top from its M7
+straps down to the partitions' pins. The measured drops are listed
+below.
+
+===============  ==============  ==============
+Level            VDD             VSS
+===============  ==============  ==============
+genet_slice      0.86%, 6.0 mV   0.69%, 4.8 mV
+genet_setup      1.45%, 10.1 mV  1.48%, 10.4 mV
+genet_bin top    1.47%, 10.3 mV  1.34%, 9.4 mV
+===============  ==============  ==============
+
+These drops assume ideal supplies at the block's M7 straps. The chip
+grid's own drop to those straps comes on top of them.
+
+Driver rules
+============
+
+The driver must follow these rules in both revisions:
+
+- Draws with discard or with depth writes off are sent with
+  CTRL.cull_enable at 0. In the ECO revision the triangle flags can do
+  the same per triangle (section Revisions).
+- After a draw that writes depth with any depth test other than less or
+  less-equal, the driver must write CLEAR before the next triangle that
+  may be culled, because a stored occluder cannot be withdrawn when a
+  later draw writes a farther depth.
+- A change of frame size takes effect with the next clear.
+- Before relying on a control write (CTRL or CLEAR), the driver polls
+  STATUS until pending is 0.
+- Before reading the counters, the driver writes SNAPSHOT and polls
+  STATUS until snapshot_busy is 0.
+
+Estimates
+=========
+
+The fakeram_256x128, fakeram_256x64 and fakeregfile_64x64 macros have
+typical-only Liberty, which stands in at SS and FF as well. Every figure
+that rests on them is an estimate. These are listed below.
+
+================================================  =============================================
+Figure                                            Why it is an estimate
+================================================  =============================================
+Power of every level                              SRAM power is what the typical Liberty
+                                                  and a fixed figure per macro state
+IR drop of every level                            it follows from that power
+Setup and hold slack of paths to or from an       SRAM timing is typical at every corner
+SRAM, at SS and FF
+Setup and hold arcs of tri_valid and              these pins feed the input queue's macros
+tri_data[185:0] in genet_bin's Liberty            directly in genet_setup
+Setup and hold arcs of tri_valid,                 the same, and rec_ready and cfg_cull_enable
+tri_data[185:0], rec_ready and cfg_cull_enable    reach the macros' enables
+in genet_setup's Liberty
+minimum_period of clk_core in genet_setup's       the worst register-to-register path starts at
+Liberty at TT and FF                              an input queue macro
+================================================  =============================================
+
+No arc of genet_slice's Liberty rests on the SRAM views. Each Liberty
+file of the hand-off names its own such arcs in its header comment,
+judged from the paths of its ports and from the worst
+register-to-register path of each clock at its corner.
+
+Revisions
+=========
+
+The ECO revision changes two terms of the slice's occluder test, with
+four cells added to the routed slice. The setup partition and the top's
+database are those of the base revision. The differences seen by the
+chip are listed below.
+
+=================================  ====================================  ====================================
+Item                               Base revision                         ECO revision
+=================================  ====================================  ====================================
+Ports, pins and abstract           as in section Abstract                identical
+Registers, map and reset values    as in the specification               identical
+tri_data[184], no_store            carried, ignored                      a triangle with it set is never
+                                                                         stored as an occluder
+tri_data[185], no_cull             carried, ignored                      a triangle with it set is never
+                                                                         culled
+Slice cells                        17,952                                17,956
+Top setup slack (SS), hold slack   +82.7 ps, +13.8 ps                    +82.7 ps, +13.8 ps
+=================================  ====================================  ====================================
+
+A no_cull triangle that a stored occluder hides is emitted but never
+stored. The hand-off's genet_bin.lef, genet_bin.v and the setup views
+are identical in both revisions. The Liberty and the GDS of genet_slice
+and genet_bin differ.
+
+Hand-off files
+==============
+
+``make handoff`` gathers the views of both revisions into
+build/handoff/base and build/handoff/eco (HANDOFF_DIR sets the folder),
+with its logs in build/handoff/logs.
+Each folder holds the files listed below for each of genet_bin,
+genet_setup and genet_slice, 30 files in all, and a manifest.
+
+===========================  ==================================================================
+File                         Content
+===========================  ==================================================================
+NAME.gds                     layout; genet_bin's includes the partitions' layouts, and the
+                             SRAM macros' cells are empty, since the kit has no layout for them
+NAME.lef                     abstract
+NAME_ss.lib, _tt.lib,        timing view of the finished level at SS, TT and FF; the library
+_ff.lib                      name (NAME_ss) and a header comment name the corner, and the
+                             header lists the arcs that rest on the SRAM views
+NAME.v                       netlist without fillers
+NAME.spef                    parasitics of the level's own nets
+NAME_ss.sdc, _tt.sdc,        func-mode constraints of the level, with every port budget as a
+_ff.sdc                      number for that corner
+manifest.txt                 file names, sizes and SHA-256 sums, the commit and whether the
+                             checkout was clean
+===========================  ==================================================================
+
+Every SDC reads in a plain OpenSTA session from its folder alone, with
+the folder's netlist, SPEF and Liberty and the kit's cell Liberty, and
+sources no other file. ``make handoff`` loads each one so and fails on
+any message of the reading, and on a worst slack that differs from that
+of the same budgets against the reference registers. The SDCs set no
+driving cells, which the chip's own constraints provide. Shift-mode
+constraints are not part of the hand-off.
