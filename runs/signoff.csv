@@ -1,34 +1,34 @@
 name,figure,value
 genet_bin,bench_peak_tile_tests_per_cycle,3.9922
 genet_bin,bench_tile_tests_per_cycle,3.8198
-genet_bin,cell_area_um2,2108.81
+genet_bin,cell_area_um2,2103.3
 genet_bin,core_area_um2,83924.6
 genet_bin,die_area_um2,84500
-genet_bin,excepted_endpoints,288
-genet_bin,exceptions,7
-genet_bin,hold_slack_ns,0.013752
+genet_bin,excepted_endpoints,244
+genet_bin,exceptions,8
+genet_bin,hold_slack_ns,0.015573
 genet_bin,max_delays_ns,1
 genet_bin,period_ns,1.111
-genet_bin,power_mw,175.557
-genet_bin,setup_slack_ns,0.082736
-genet_bin,synth_cells,5868
-genet_bin,timed_endpoints,14204
-genet_bin,wire_length_um,324520
+genet_bin,power_mw,175.616
+genet_bin,setup_slack_ns,0.08837
+genet_bin,synth_cells,5893
+genet_bin,timed_endpoints,14256
+genet_bin,wire_length_um,320032
 genet_bin_eco,bench_peak_tile_tests_per_cycle,3.9922
 genet_bin_eco,bench_tile_tests_per_cycle,3.8198
-genet_bin_eco,cell_area_um2,2108.81
+genet_bin_eco,cell_area_um2,2103.3
 genet_bin_eco,core_area_um2,83924.6
 genet_bin_eco,die_area_um2,84500
-genet_bin_eco,excepted_endpoints,288
-genet_bin_eco,exceptions,7
-genet_bin_eco,hold_slack_ns,0.013752
+genet_bin_eco,excepted_endpoints,244
+genet_bin_eco,exceptions,8
+genet_bin_eco,hold_slack_ns,0.015573
 genet_bin_eco,max_delays_ns,1
 genet_bin_eco,period_ns,1.111
-genet_bin_eco,power_mw,175.558
-genet_bin_eco,setup_slack_ns,0.082746
-genet_bin_eco,synth_cells,5868
-genet_bin_eco,timed_endpoints,14204
-genet_bin_eco,wire_length_um,324520
+genet_bin_eco,power_mw,175.617
+genet_bin_eco,setup_slack_ns,0.08837
+genet_bin_eco,synth_cells,5893
+genet_bin_eco,timed_endpoints,14256
+genet_bin_eco,wire_length_um,320032
 genet_setup,bench_peak_tile_tests_per_cycle,3.9922
 genet_setup,bench_tile_tests_per_cycle,3.8198
 genet_setup,cell_area_um2,3026.85
