@@ -12,7 +12,8 @@ resets and twelve scan chains that the layout stitches by location. The
 sign-off command judges each level on its own and does not trace the
 chains. Four checks of the project's own cover unknown values after
 reset, the scan chains of the flat netlist, the SLVT share of each
-level and flat timing of the whole hierarchy. Each check exits with status 0 only when it passes. A check
+level and flat timing of the whole hierarchy, and a fifth reads every
+hand-off SDC in plain OpenSTA. Each check exits with status 0 only when it passes. A check
 that cannot read one of its inputs, or whose tool stops early, fails.
 
 The checks are listed below. Every command runs from the repository's
@@ -31,6 +32,9 @@ SLVT share       scripts/vt_share.py FILE...   each level's netlist (.v) or DEF 
 Flat timing      sta -threads 4 -no_splash     each level's final netlist and one     worst setup slack at SS and worst hold
                  -exit                         SPEF a level and corner                slack at SS and FF are 0 or more
                  scripts/flat_timing.tcl
+Hand-off SDC     make handoff                  each hand-off SDC with its folder's    the SDC reads with no message, sources no
+                 (scripts/handoff_sdc_check    netlist, SPEF and Liberty, in plain    file, sets no reference pin, and gives the
+                 .tcl)                         OpenSTA                                worst slacks of the sign-off's budgets
 ===============  ============================  =====================================  ==========================================
 
 Unknown values after reset
@@ -324,4 +328,12 @@ Input queue     that copy with the queue macros' read_enable tied      ``input q
 Access counts   copy of tests/cases with SCORE reads of slice 2 in     ``SCORE macros of slice 2: 12566 reads, the model gives 12567``,
                 workload.cnt raised by one, +test=workload             BENCH FAIL
                 +cases=COPY
+Hand-off SDC    copy of genet_slice_ss.sdc with one port renamed       ``Warning 366: ... port 'res_datum[3]' not found``, ``FAIL
+                (res_datum[3])                                         read_sdc printed 3 lines``, SDC CHECK FAIL
+Hand-off SDC    copy of genet_slice_ss.sdc with a ``source             ``FAIL ... genet_slice_ss.sdc sources a file``, SDC CHECK FAIL
+                /opt/signoff/sdc.tcl`` line
+Hand-off SDC    the views' SDC as written, with budgets against        ``FAIL ... still has a budget against a reference pin``, SDC
+                reference pins                                         CHECK FAIL
+Hand-off SDC    genet_slice_ss.sdc loaded at FF as genet_slice_ff.sdc  ``FAIL worst max slack 237.082 ps differs from 332.188 ps``,
+                                                                       SDC CHECK FAIL
 ==============  =====================================================  ===============================================================

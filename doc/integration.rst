@@ -142,13 +142,16 @@ tri\_          0.05, 0.500                 0.500
 bin\_          0.05, 0.445                 0.445
 ahb\_          0.10, 1.100                 1.100
 scan\_, shift  0.20, 4.000                 4.000
+rst_fabric_n   0.10, 1.100                 -
 =============  ==========================  ==============================
 
 The hand-off SDC states each budget as a number against the clock
 source, with the reference arrival of its corner added to an input
-delay and taken from an output delay. Both reset inputs are bounded to
-1.0 ns into the block, without a hold check, like the paths between the
-two clocks.
+delay and taken from an output delay. rst_fabric_n takes the AHB-Lite
+budget against clk_fabric, so its recovery and removal at the 14
+address-phase flip-flops that it clears directly are timed. rst_core_n
+reaches only its synchronizer and is bounded to 1.0 ns into the block,
+without a hold check, like the paths between the two clocks.
 
 Resets
 ======
@@ -182,9 +185,11 @@ rst_core_n alone         Empties every core-side queue and pipeline and clears t
                          which the register file sends with clear set. Register values are
                          kept, and the counter registers read the last snapshot until a new
                          SNAPSHOT.
-rst_fabric_n alone       Returns the registers to their reset values and abandons a control
+rst_fabric_n alone       Returns the registers to their reset values and withdraws a control
                          or snapshot transfer in flight. The core keeps binning with the
-                         control word it holds.
+                         control word it holds. For about three cycles of each clock after
+                         the register file leaves reset, control writes are held,
+                         STATUS.snapshot_busy reads 1 and counter reads answer ERROR.
 Both                     Both of the above. The register file sends its reset values once
                          both have ended.
 =======================  ===================================================================
@@ -204,15 +209,16 @@ Chain    Level        Clock        Ports                           Flip-flops
 0, 1     setup        clk_core     scan_in[1:0], scan_out[1:0]     1,735 each
 2k+2     slice k      clk_core     scan_in[2k+2], scan_out[2k+2]   2,088
 2k+3     slice k      clk_core     scan_in[2k+3], scan_out[2k+3]   2,087
-10       top          clk_core     scan_in[10], scan_out[10]       2,574
-11       top          clk_fabric   scan_in[11], scan_out[11]       72
+10       top          clk_core     scan_in[10], scan_out[10]       2,581
+11       top          clk_fabric   scan_in[11], scan_out[11]       92
 =======  ===========  ===========  ==============================  ============
 
-The chains hold 22,816 flip-flops, and the longest needs 2,574 shift
-cycles. The four flip-flops of the two reset synchronizers and the 14
-AHB address-phase flip-flops, which rst_fabric_n clears directly, are
-not on a chain in run 09's layout. In shift the flat timing of run 09
-has +541 ps of setup slack at SS and +16.4 ps of hold slack at FF.
+The chains hold 22,843 flip-flops, and the longest needs 2,581 shift
+cycles. Only the four flip-flops of the two reset synchronizers are on
+no chain. The 14 AHB address-phase flip-flops, which rst_fabric_n
+clears directly, are on chain 11 behind scan multiplexers, so
+rst_fabric_n must stay high during shift. In shift the flat timing has
++520 ps of setup slack at SS and +17.1 ps of hold slack at FF.
 
 Power
 =====
@@ -316,7 +322,7 @@ tri_data[184], no_store            carried, ignored                      a trian
 tri_data[185], no_cull             carried, ignored                      a triangle with it set is never
                                                                          culled
 Slice cells                        17,952                                17,956
-Top setup slack (SS), hold slack   +82.7 ps, +13.8 ps                    +82.7 ps, +13.8 ps
+Top setup slack (SS), hold slack   +88.4 ps, +15.6 ps                    +88.4 ps, +15.6 ps
 =================================  ====================================  ====================================
 
 A no_cull triangle that a stored occluder hides is emitted but never
