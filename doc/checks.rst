@@ -184,22 +184,23 @@ Results
 Last results
 ------------
 
-The last result of each check is listed below, from make checks on the
-routed netlists build/LEVEL/final.v of runs 04 (partitions) and 05
-(top), with the SPEF of each level's views. The clean rebuild of run 09
-gave the same results for both revisions (runs/signoff/make_signoff.txt).
+The last result of each check is listed below, from make checks in
+run 11, the release rebuild of commit 9516cba, on the routed netlists
+build/LEVEL/final.v with the SPEF of each level's views
+(runs/signoff/make_signoff.txt).
 
 ==============  ===========================================  ============================================================
 Check           Run                                          Result
 ==============  ===========================================  ============================================================
 Unknown values  scripts/xcheck.sh (RTL, seed 1)              pass (build/xcheck/rtl/xcheck.log)
 Unknown values  scripts/xcheck.sh with the three final.v     pass (build/xcheck/netlist/xcheck.log)
-Scan shift      scripts/scan_shift.py with the three         pass, 12 chains, 2,702 shift cycles, every bit matched
+Scan shift      scripts/scan_shift.py with the three         pass, 12 chains, 22,843 flops on chains, 4 reset synchronizer
+                                                             flops off them, 2,709 shift cycles, every bit matched
                 final.v
-SLVT share      scripts/vt_share.py with the three final.v   pass at 6.9% (slice), 14.0% (setup) and 15.6% (top)
+SLVT share      scripts/vt_share.py with the three final.v   pass at 6.9% (slice), 14.0% (setup) and 19.2% (top)
 Flat timing     sta -threads 4 -no_splash -exit              pass: func setup +39.27 ps (SS), hold +31.62 ps (SS) and
-                scripts/flat_timing.tcl, func and shift,     +12.61 ps (FF); shift setup +541.47 ps (SS), hold
-                SS and FF                                    +42.77 ps (SS) and +16.36 ps (FF)
+                scripts/flat_timing.tcl, func and shift,     +12.61 ps (FF); shift setup +520.15 ps (SS), hold
+                SS and FF                                    +37.28 ps (SS) and +17.07 ps (FF)
 ==============  ===========================================  ============================================================
 
 Flat timing also reports each clock's insertion delay and skew over
@@ -211,19 +212,19 @@ spread of the rising-edge arrivals at SS.
 ==================  =====================  ================  ============================
 Scope               Insertion delay (ps)   Skew (ps)         Run
 ==================  =====================  ================  ============================
-genet_slice         222.5 (mean)           26.9              04, sign-off
-genet_setup         188.6 (mean)           13.0              04, sign-off
-genet_bin, own      538.4 (mean)           26.9              06, sign-off
-Flat, clk_core      414.1 to 579.4         165.3             07, flat timing, func
-Flat, clk_fabric    105.3 to 126.1         20.8              07, flat timing, func
+genet_slice         222.5 (mean)           26.9              11, sign-off
+genet_setup         188.6 (mean)           13.0              11, sign-off
+genet_bin, own      584.2 (mean)           34.2              11, sign-off
+Flat, clk_core      452.6 to 618.6         166.0             11, flat timing, func
+Flat, clk_fabric    105.0 to 126.4         21.4              11, flat timing, func
 ==================  =====================  ================  ============================
 
 The flat spread of clk_core holds the macros, clocked about 40 ps ahead
 of their registers by design, and the clock gates, which sit a buffer
-level above their registers. At FF the flat figures are 266.0 to
-361.3 ps for clk_core and 59.4 to 72.2 ps for clk_fabric.
+level above their registers. At FF the flat figures are 289.1 to
+378.9 ps for clk_core and 59.6 to 72.2 ps for clk_fabric.
 
-The checks of the ECO revision (make checks-eco, run 08) read the same
+The checks of the ECO revision (make checks-eco, run 11) read the same
 top and setup netlists with the revision's slice, and gave the results
 below.
 
@@ -232,13 +233,13 @@ Check           Run                                          Result
 ==============  ===========================================  ============================================================
 Unknown values  scripts/xcheck.sh on the revision's RTL and  pass, both
                 on the three final.v
-Scan shift      scripts/scan_shift.py                        pass, 12 chains, 2,702 shift cycles, every bit matched
+Scan shift      scripts/scan_shift.py                        pass, 12 chains, 2,709 shift cycles, every bit matched
 SLVT share      scripts/vt_share.py, revision's slice        pass at 6.9%
 Flat timing     func and shift, SS and FF                    pass: func setup +39.27 ps (SS), hold +31.62 ps (SS) and
-                                                             +12.61 ps (FF); shift setup +541.47 ps, hold +42.77 ps
-                                                             (SS) and +16.36 ps (FF)
-ECO bench       make bench-eco                               24 of 24 runs pass, FIGURE lines as the base's
-Crossed cases   make bench-eco-crossed                       pass: edge_cases fails in both crossed pairings, the other
+                                                             +12.61 ps (FF); shift setup +520.15 ps, hold +37.28 ps
+                                                             (SS) and +17.07 ps (FF)
+ECO bench       make bench-eco, at commit 7ff4ab7            24 of 24 runs pass, FIGURE lines as the base's
+Crossed cases   make bench-eco-crossed, run 08               pass: edge_cases fails in both crossed pairings, the other
                                                              22 runs pass
 ==============  ===========================================  ============================================================
 

@@ -151,7 +151,7 @@ Total                                4,874.6
 ==============  ===================  ===========
 
 The routed slice is shown below, north up, from the flow's picture
-script at 0.3 um a pixel (run 09's layout; M1 to M6, supply nets
+script at 0.3 um a pixel (run 11's layout; M1 to M6, supply nets
 hidden).
 
 .. image:: slice_layout.png

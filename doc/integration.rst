@@ -12,9 +12,9 @@ ASAP7. It contains one setup partition (genet_setup, u_setup), four
 slice partitions (genet_slice, u_slice0 to u_slice3) and 27 SRAM macros,
 all inside the outline. It is delivered in two revisions, the base
 revision and the functional ECO revision, with the same abstract and
-ports. Both were signed off in run 09, a rebuild of every level from a
-clean checkout, and every figure below comes from that run's layouts
-unless a section names another source.
+ports. Both were signed off in run 11, the release 1.0 rebuild of every
+level from a clean checkout of commit 9516cba, and every figure below
+comes from that run unless a section names another source.
 
 The chip sees two clocks, two resets, the triangle link on the north
 edge, the bin link on the south edge, an AHB-Lite slave and twelve scan
@@ -30,7 +30,7 @@ Outline and pins
 
 The abstract (genet_bin.lef) is a CLASS BLOCK macro of 650 x 130 um
 with its origin at the south-west corner. Every signal pin is a shape
-0.024 um wide and 0.084 um deep at the die edge. The pins of run 09's abstract
+0.024 um wide and 0.084 um deep at the die edge. The pins of run 11's abstract
 are listed below, x and y in um from the origin.
 
 ================================================  =====  =====  ================================
@@ -107,26 +107,25 @@ Insertion delay
 ---------------
 
 The chip balances each clock pin against the block's insertion delay.
-The figures below are the block's clock tree paths in the hand-off
-Liberty of run 09 at a 20 ps transition on the clock pin, and the clock
-arrival at the register that the port budgets refer to (section Port
-budgets), the mean of its early and late arrival.
+The figures below are from run 11: the mean clk_core arrival at each
+level's own registers and its skew, from each level's sign-off at SS,
+and the spread over every register, clock gate and macro pin of the
+flat hierarchy, from the flat timing.
 
-======  ==========  ===================  ===========  =====================
-Corner  Clock       Min to max (ps)      Spread (ps)  Budget reference (ps)
-======  ==========  ===================  ===========  =====================
-SS      clk_core    435.9 to 551.1       115.1        509.0
-TT      clk_core    340.5 to 421.6       81.1         384.3
-FF      clk_core    282.2 to 345.9       63.6         312.5
-SS      clk_fabric  104.7 to 113.1       8.4          103.5
-TT      clk_fabric  78.0 to 84.5         6.6          75.4
-FF      clk_fabric  62.1 to 68.0         5.9          59.6
-======  ==========  ===================  ===========  =====================
+==================  =====================  ==========  ======
+Scope               Insertion delay (ps)   Skew (ps)   Corner
+==================  =====================  ==========  ======
+genet_slice         222.5 (mean)           26.9        SS
+genet_setup         188.6 (mean)           13.0        SS
+genet_bin, own      584.2 (mean)           34.2        SS
+Flat, clk_core      452.6 to 618.6         166.0       SS
+Flat, clk_fabric    105.0 to 126.4         21.4        SS
+Flat, clk_core      289.1 to 378.9         89.8        FF
+Flat, clk_fabric    59.6 to 72.2           12.6        FF
+==================  =====================  ==========  ======
 
-The flat timing of run 09, with every partition's own tree, measured a
-clk_core insertion delay of 414.1 to 579.4 ps at SS, a skew of 165.3
-ps, and 105.3 to 126.1 ps for clk_fabric, a skew of 20.8 ps. The ECO
-revision's figures differ from these by less than 0.2 ps.
+The flat spread of clk_core holds the macros, clocked about 40 ps ahead
+of their registers by design. The ECO revision's figures equal these.
 
 Port budgets
 ------------
@@ -200,7 +199,7 @@ Scan
 Scan is full, with twelve chains and one scan enable, scan_en. In shift
 scan_en is 1 and both clocks run at 10 ns (100 MHz). The tester holds
 rst_core_n and rst_fabric_n high and scan_en high throughout the shift.
-The chains of run 09's layout are listed below, with the lengths that
+The chains of run 11's layout are listed below, with the lengths that
 the project's scan shift check traced in the flat netlist.
 
 =======  ===========  ===========  ==============================  ============
@@ -225,7 +224,7 @@ Power
 
 The power of each level comes from the workload run of the
 specification at TT (0.70 V, 25 C), with clk_core at 1.112 ns and
-clk_fabric at 2.5 ns, from run 09's sign-off. The figures are listed
+clk_fabric at 2.5 ns, from run 11's sign-off. The figures are listed
 below.
 
 ===============  =========  ===============  ===============

@@ -28,4 +28,5 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 08    top       3984646      ECO sign-off PASS  +82.7      0         +13.8      0         0      2,109       08_eco_revision.rst
 09    all       5377b55      make signoff PASS  +50.3      0         +11.5      0         0      -           09_clean_signoff.rst
 10    top       d5c687e      sign-off, partial  +88.4      0         +15.6      0         0      2,103       10_closure.rst
+11    all       9516cba      release PASS       +50.3      0         +11.5      0         0      -           11_release.rst
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
