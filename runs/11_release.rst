@@ -1,6 +1,6 @@
-=======================================
+===========================================
 Run 11: Release 1.0 from a clean checkout
-=======================================
+===========================================
 
 make signoff ran from a clean checkout of commit 9516cba with an empty
 build folder, at four threads, under the release bars (signoff run
