@@ -437,7 +437,11 @@ Resets
 ======
 
 rst_core_n and rst_fabric_n assert asynchronously and release through
-two-flop synchronizers in the top. The core reset then passes two
+two-flop synchronizers in the top. rst_core_n reaches no register other
+than its synchronizer. rst_fabric_n, which AHB-Lite releases
+synchronously to HCLK, also clears the 14 address-phase registers of
+the AHB-Lite slave directly, so its recovery and removal there are timed
+against clk_fabric. The core reset then passes two
 register stages to every partition and to the top's own clk_core logic,
 equal in depth. tri_ready and bin_valid are registers reset by copies at
 that depth, so they are low while the logic behind them is in reset.
@@ -603,7 +607,11 @@ scan_out                           out    2
 =================================  =====  ===========  ===================================================
 
 In the RTL, scan_out is driven low. Scan chains are stitched in the
-layout.
+layout, and scan is full. A flip-flop with an asynchronous reset gets a
+scan multiplexer ahead of its D input, so the tester holds both resets
+high during shift. Only the four flip-flops of the two reset
+synchronizers stay off the chains, because a chain through them would
+release a domain's reset while the chain shifts.
 
 Register map
 ============
