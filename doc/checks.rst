@@ -127,6 +127,17 @@ the figures. Setup is judged at SS and hold at every corner, as the
 specification's section Levels and clocks asks. Each run covers one
 mode, so func and shift are two runs.
 
+Each clock's skew is then taken over the flip-flops of the whole
+hierarchy, from the late arrival of the rising edge at their clock pins,
+and is listed for each level (the top's own, u_setup and u_slice0 to
+u_slice3) with the arrival at the partition's clock pin. The run fails
+where a clock's skew exceeds its limit, or where a flip-flop of a
+limited clock has no arrival. Clock gates and macro clock pins are
+clocked ahead on purpose, so they are listed apart, each with its lead
+on the mean of its level's flip-flops (clock_sinks_CORNER.txt in
+FLAT_OUT). In shift the clock gates are held open by their test enable,
+through which the timer passes no edge, so the limits apply in func.
+
 Its settings are read from a Tcl variable, else from the environment,
 and are listed below. CORNER in a SPEF path stands for the corner's
 name.
@@ -144,6 +155,9 @@ TOP_SPEF                  build/top/final_CORNER.spef          parasitics of eac
 SETUP_SPEF                build/setup/final_CORNER.spef
 SLICE_SPEF                build/slice/final_CORNER.spef
 FLAT_UNANNOTATED_LIMIT    0                                    drivers allowed without parasitics; 0 at sign-off
+FLAT_SKEW_LIMITS          clk_core 80 clk_fabric 21.4          flip-flop skew allowed for each clock (ps)
+FLAT_SKEW_CORNERS         SS                                   corners where the skew limits apply
+FLAT_SKEW_MODES           func                                 modes where the skew limits apply
 FLAT_OUT                  build/flat_timing/MODE               logs, slack summaries and worst paths
 ========================  ===================================  ==============================================
 
@@ -307,6 +321,8 @@ Flat timing     the same, with a file without genet_slice in place     ``4 cells
                 of the slice's netlist                                 exit 1
 Flat timing     the same SPEF files with the netlists of a later       8,519 drivers without parasitics and 62,957 with part of
                 placement, whose net names differ                      them, FAIL, exit 1
+Flat timing     the release 1.0 layouts with FLAT_SKEW_LIMITS set to   ``REGISTERS SS clk_core 22753 flops ... skew 49.6 ps ... limit
+                clk_core 10                                            10 ps: FAIL``, func at SS FAIL skew, exit 1
 ECO cases       make bench-eco-crossed ECO_CASES=tests/cases, so the   ``base-rtl-eco-cases +test=edge_cases: pass, FAIL wanted``,
                 base RTL runs the base cases where the revision's      exit 2
                 belong

@@ -46,7 +46,8 @@ file mkdir $out_dir
 # The parasitics of all levels go into one set, which a session with
 # several corners would replace at every read.
 if {$corner eq ""} {
-  foreach name {FLAT_UNANNOTATED_LIMIT TOP_NETLIST SETUP_NETLIST SLICE_NETLIST TOP_SPEF SETUP_SPEF SLICE_SPEF} {
+  foreach name {FLAT_UNANNOTATED_LIMIT FLAT_SKEW_LIMITS FLAT_SKEW_CORNERS FLAT_SKEW_MODES TOP_NETLIST SETUP_NETLIST SLICE_NETLIST
+                TOP_SPEF SETUP_SPEF SLICE_SPEF} {
     if {[info exists ::$name]} {
       set ::env($name) [set ::$name]
     }
@@ -74,8 +75,13 @@ if {$corner eq ""} {
       set verdict [expr {$verdict eq "pass" ? "FAIL hold" : "FAIL setup and hold"}]
       incr missed
     }
+    set skew_misses [llength [regexp -all -inline -line {^REGISTERS .*FAIL$} $text]]
+    if {$skew_misses > 0} {
+      set verdict [expr {$verdict eq "pass" ? "FAIL skew" : "$verdict, FAIL skew"}]
+      incr missed
+    }
     puts [format "%-6s %-6s %12.2f %12.2f  %s" $mode $corner $setup $hold $verdict]
-    foreach line [regexp -all -inline -line {^CLOCK .*$} $text] {
+    foreach line [regexp -all -inline -line {^(?:CLOCK|REGISTERS|GROUP|AHEAD) .*$} $text] {
       puts "       $line"
     }
   }
@@ -279,6 +285,157 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+
+# ------------------------------------------------------------
+# Clock arrival by level
+# ------------------------------------------------------------
+# Register skew counts flip-flops alone, on the late arrival of the rising
+# edge at each clock pin. Clock gates and macro clock pins are clocked
+# ahead on purpose, so they are listed apart, each with its lead on the
+# mean of its own level's flip-flops.
+set skew_limits  [setting FLAT_SKEW_LIMITS {clk_core 80 clk_fabric 21.4}]
+set skew_corners [setting FLAT_SKEW_CORNERS {SS}]
+set skew_modes   [setting FLAT_SKEW_MODES {func}]
+set groups {top u_setup u_slice0 u_slice1 u_slice2 u_slice3}
+
+proc pin_group {name} {
+  set head [lindex [split $name /] 0]
+  if {[string first / $name] > 0 && $head in $::groups} {
+    return $head
+  }
+  return top
+}
+
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+proc summary {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  list [lindex $sorted 0] $mean [lindex $sorted end]
+}
+
+# Clock gates are no registers to the timer, so each is found by its cell
+set gate_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin eq ""} {
+    fail "clock gate [get_full_name $cell] has no pin CLK"
+  }
+  foreach clock [get_property $pin clocks] {
+    dict lappend gate_pins [get_name $clock] $pin
+  }
+}
+
+set sink_file $out_dir/clock_sinks_$corner.txt
+set sinks [open $sink_file w]
+puts $sinks [format "%-8s %-10s %-6s %9s %9s  %s" Clock Level Kind "Late (ps)" "Lead (ps)" Pin]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set flops [dict create]
+  set early_flops {}
+  set ahead {}
+  set unclocked 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} {
+      incr unclocked
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      lappend ahead [list $name macro $arrival]
+    } else {
+      dict lappend flops [pin_group $name] $arrival
+      lappend early_flops [get_property $pin arrival_min_rise]
+    }
+  }
+  if {[dict exists $gate_pins $clock]} {
+    foreach pin [dict get $gate_pins $clock] {
+      set arrival [late_arrival $pin]
+      if {$arrival ne ""} {
+        lappend ahead [list [get_full_name $pin] gate $arrival]
+      }
+    }
+  }
+  if {![dict size $flops]} {
+    if {[dict exists $skew_limits $clock]} {
+      fail "no flip-flop of $clock has a clock arrival"
+    }
+    continue
+  }
+
+  # Each level, then the whole hierarchy
+  set all {}
+  set means {}
+  foreach group $groups {
+    if {![dict exists $flops $group]} {
+      continue
+    }
+    set values [dict get $flops $group]
+    lassign [summary $values] low mean high
+    dict set means $group $mean
+    lappend all {*}$values
+    set port_text ""
+    if {$group ne "top"} {
+      # A module's pin has no arrival of its own; the cells on its net have
+      set port_arrivals {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $group/$clock] -filter "direction == input"] {
+        set arrival [late_arrival $pin]
+        if {$arrival ne "" && ![get_property $pin is_hierarchical]} {
+          lappend port_arrivals $arrival
+        }
+      }
+      if {![llength $port_arrivals]} {
+        fail "no clock arrival behind $group/$clock"
+      }
+      set port_text [format ", clock pin %.1f ps" [tcl::mathfunc::min {*}$port_arrivals]]
+    }
+    puts [format "GROUP %s %s %-8s %5d flops, insertion %.1f / %.1f / %.1f ps, skew %.1f ps%s" \
+      $corner $clock $group [llength $values] $low $mean $high [expr {$high - $low}] $port_text]
+  }
+  lassign [summary $all] low mean high
+  set skew [expr {$high - $low}]
+  set spread [expr {$high - [tcl::mathfunc::min {*}$early_flops]}]
+  # In shift the clock gates are held open by their test enable, which the
+  # timer passes no edge through, so the flops behind them go unclocked
+  if {$corner in $skew_corners && $mode in $skew_modes && [dict exists $skew_limits $clock]} {
+    set limit [dict get $skew_limits $clock]
+    set verdict [expr {$skew <= $limit && $unclocked == 0 ? "pass" : "FAIL"}]
+    set limit_text "limit $limit ps"
+  } else {
+    set verdict pass
+    set limit_text "no limit"
+  }
+  puts [format "REGISTERS %s %s %d flops, insertion %.1f / %.1f / %.1f ps, skew %.1f ps (early to late %.1f ps), %d unclocked, %s: %s" \
+    $corner $clock [llength $all] $low $mean $high $skew $spread $unclocked $limit_text $verdict]
+
+  # Clock gates and macros, with their lead on their level's flop mean
+  set leads [dict create]
+  foreach sink [lsort -index 0 $ahead] {
+    lassign $sink name kind arrival
+    set group [pin_group $name]
+    set reference [expr {[dict exists $means $group] ? [dict get $means $group] : $mean}]
+    set lead [expr {$reference - $arrival}]
+    dict lappend leads "$group $kind" $lead
+    puts $sinks [format "%-8s %-10s %-6s %9.1f %9.1f  %s" $clock $group $kind $arrival $lead $name]
+  }
+  foreach group $groups {
+    foreach kind {gate macro} {
+      if {![dict exists $leads "$group $kind"]} {
+        continue
+      }
+      lassign [summary [dict get $leads "$group $kind"]] low lead_mean high
+      puts [format "AHEAD %s %s %-8s %-5s %3d pins, lead %.1f / %.1f / %.1f ps on the level's flop mean" \
+        $corner $clock $group $kind [llength [dict get $leads "$group $kind"]] $low $lead_mean $high]
+    }
+  }
+}
+close $sinks
 
 if {$unannotated + $partial > $unannotated_limit} {
   fail "$unannotated drivers without parasitics and $partial with part of them ($out_dir/annotation_$corner.txt)"
