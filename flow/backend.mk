@@ -52,6 +52,7 @@ $(1)_block_views    := $$(foreach block,$$(backend_blocks_$(1)),$(BUILD_ROOT)/$$
 $(1)_block_ss_libs  := $$(foreach view,$$($(1)_block_views),$$(view)_ss.lib)
 $(1)_block_all_libs := $$(foreach view,$$($(1)_block_views),$$(view)_ss.lib $$(view)_tt.lib $$(view)_ff.lib)
 $(1)_block_lefs     := $$(foreach view,$$($(1)_block_views),$$(view).lef)
+$(1)_block_arrivals := $$(foreach view,$$($(1)_block_views),$$(view)_ss.arrival $$(view)_ff.arrival)
 $(1)_block_gds      := $$(foreach block,$$(backend_blocks_$(1)),$(BUILD_ROOT)/$$(block)/final.gds)
 $(1)_backend_inputs := $$(backend_sdc_$(1)) $(FLOW_DIR)/settings_common.tcl $(FLOW_DIR)/settings_$(1).tcl \
                        $(FLOW_DIR)/settings_backend.tcl
@@ -66,7 +67,7 @@ views-$(1):  $$(foreach corner,ss tt ff,$$($(1)_backend_views)/$$($(1)_backend_d
 # Clock tree and repair
 $$($(1)_backend_dir)/cts.sums: backend-inputs-changed $$($(1)_backend_dir)/2_place.odb $$($(1)_block_all_libs)
 	$$(call backend_sums,$$($(1)_backend_dir)/2_place.odb $$($(1)_backend_inputs) $(FLOW_DIR)/cts.tcl \
-	  $$($(1)_block_all_libs))
+	  $$($(1)_block_all_libs) $$($(1)_block_arrivals))
 
 $$($(1)_backend_dir)/3_cts.odb: $$($(1)_backend_dir)/cts.sums
 	$$($(1)_backend_env) $$(RUN_BACKEND) -log $$($(1)_backend_dir)/3_cts.log $(FLOW_DIR)/cts.tcl

@@ -9,6 +9,74 @@ source $flow_dir/settings_backend.tcl
 set build_dir $::env(BUILD_DIR)
 
 # ------------------------------------------------------------
+# Partition views for the tree
+# ------------------------------------------------------------
+# The tree builder balances a partition's clock pin on the view's
+# max_clock_tree_path, which is the partition's latest register, and so
+# clocks the top's registers after nearly all of the partition's. This
+# session reads copies of the views with that path lowered to the mean
+# of the partition's registers, which the partition's views step wrote
+# beside each view. Their timing arcs are the views' own.
+proc register_arrival {file name} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^$name\\s+(-?\[0-9.\]+)\$" $text -> value]} {
+    error "no $name arrival in $file"
+  }
+  return $value
+}
+
+proc lower_tree_path {source target lead} {
+  set handle [open $source]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set in_path 0
+  set lowered 0
+  set copy {}
+  foreach line $lines {
+    if {[regexp {timing_type : (\S+);} $line -> type]} {
+      set in_path [expr {$type eq "max_clock_tree_path"}]
+    } elseif {[regexp {^\s*(timing|pin|bus)\s*\(} $line]} {
+      set in_path 0
+    }
+    if {$in_path && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head numbers tail]} {
+      set numbers [join [lmap value [split $numbers ,] {format %.2f [expr {$value - $lead}]}] ,]
+      set line $head$numbers$tail
+      incr lowered
+    } elseif {$in_path && [string match *values(* $line]} {
+      error "unreadable max_clock_tree_path table in $source"
+    }
+    lappend copy $line
+  }
+  set out [open $target w]
+  puts -nonewline $out [join $copy "\n"]
+  close $out
+  if {!$lowered} {
+    error "no max_clock_tree_path in $source"
+  }
+}
+
+if {[string trim $::env(BLOCK_LIBS)] ne ""} {
+  set tree_views $build_dir/tree_views
+  file mkdir $tree_views
+  set tree_libs {}
+  set lead_report [open $build_dir/3_cts_partition_leads.rpt w]
+  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+    foreach corner {ss ff} {
+      set view [regsub {_ss\.lib$} $lib "_$corner.lib"]
+      set arrivals [regsub {_ss\.lib$} $lib "_$corner.arrival"]
+      set lead [expr {[register_arrival $arrivals latest] - [register_arrival $arrivals mean]}]
+      lower_tree_path $view $tree_views/[file tail $view] $lead
+      puts $lead_report [format "%-28s latest less mean %6.2f ps" [file tail $view] $lead]
+    }
+    lappend tree_libs $tree_views/[file tail $lib]
+  }
+  close $lead_report
+  set ::env(BLOCK_LIBS) [join $tree_libs]
+}
+
+# ------------------------------------------------------------
 # Placed level at the slow and fast corners
 # ------------------------------------------------------------
 read_repair_corners
@@ -115,6 +183,38 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $build_dir/3_cts_tree.rpt
+
+# Arrival at each partition's clock pin and the mean of the level's own
+# registers, late at SS
+set block_report [open $build_dir/3_cts_partitions.rpt w]
+foreach clock [all_clocks] {
+  set own_arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $macro_masters} {
+      continue
+    }
+    set arrival [clock_arrival $pin max]
+    if {$arrival ne ""} {
+      lappend own_arrivals $arrival
+    }
+  }
+  if {[llength $own_arrivals]} {
+    puts $block_report [format "%-24s %6.1f ps, mean of %d registers" [get_name $clock] [mean $own_arrivals] [llength $own_arrivals]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $clock_ports} {
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      puts $block_report [format "%-24s %6.1f ps" $pin [clock_arrival [get_pins $pin] max]]
+    }
+  }
+}
+close $block_report
 
 # ------------------------------------------------------------
 # Memory clocks ahead of their registers

@@ -42,6 +42,33 @@ read_spef $views_dir/$design_name.spef
 # Views
 # ------------------------------------------------------------
 write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib
+
+# ------------------------------------------------------------
+# Register clock arrival
+# ------------------------------------------------------------
+# The model's max_clock_tree_path is the latest register. The level
+# above balances its own registers to the mean, so the view carries the
+# latest and mean arrival of the flip-flops, ICGs and macros left out.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master] || $master in $macro_masters} {
+    continue
+  }
+  set arrival [clock_arrival $pin max]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+if {![llength $arrivals]} {
+  error "no register clock arrival in $design_name at $corner"
+}
+set handle [open $views_dir/${design_name}_$corner.arrival w]
+puts $handle "# Clock arrival at the flip-flops of $design_name, late, $corner, ps; written by flow/views.tcl"
+puts $handle [format "registers %d" [llength $arrivals]]
+puts $handle [format "latest    %.2f" [tcl::mathfunc::max {*}$arrivals]]
+puts $handle [format "mean      %.2f" [mean $arrivals]]
+close $handle
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
   write_verilog -remove_cells $filler_cells $views_dir/$design_name.v
