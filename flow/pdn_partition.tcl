@@ -32,4 +32,13 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_master
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# A level that sets memory_strap_offset gives the memories M5 straps of
+# their own, so that a pair can stand over the middle of the M4 bars, where
+# the drop analysis feeds them. The core's M5 straps then stop at the halo.
+if {[info exists memory_strap_offset]} {
+  add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $memory_strap_pitch -offset $memory_strap_offset
+  add_pdn_connect -grid memories -layers {M5 M6}
+}
+
 pdngen

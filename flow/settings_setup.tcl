@@ -18,6 +18,15 @@ set macro_pitch      19.0
 set macro_orient     MY
 
 # ------------------------------------------------------------
+# Memory straps
+# ------------------------------------------------------------
+# Three M5 pairs over each register file at half the core pitch, the
+# middle one astride the middle of its M4 bars. The offset runs from the
+# macro's edge to the centre of the first strap, which is VSS.
+set memory_strap_pitch  2.700
+set memory_strap_offset 1.384
+
+# ------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------
 # Triangle pins run along the north edge above the queue, and all other

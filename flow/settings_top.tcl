@@ -25,6 +25,16 @@ set partition_halo    4.0
 set partition_masters {genet_setup genet_slice}
 
 # ------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------
+# The drop analysis feeds a partition at the middle of each of its M6
+# supply pins. A pitch of 11.88 um divides the partition pitch (142.56 um)
+# and the span from setup's middle to slice 0's (106.92 um), so one VSS and
+# VDD pair of M7 straps stands astride the middle of every partition.
+set m7_strap_pitch  11.880
+set m7_strap_offset 7.052
+
+# ------------------------------------------------------------
 # Units of the top
 # ------------------------------------------------------------
 # The fabric domain, the crossings and the reset synchronizers stay in the
