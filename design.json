@@ -8,6 +8,8 @@
     "rtl/genet_setup_queue.sv",
     "rtl/genet_setup_control.sv",
     "rtl/genet_clock_gate.sv",
+    "rtl/genet_setup_booth_rows.sv",
+    "rtl/genet_setup_carry_save.sv",
     "rtl/genet_setup_multiplier.sv",
     "rtl/genet_setup_front.sv",
     "rtl/genet_setup_divider_stage.sv",

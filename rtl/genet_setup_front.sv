@@ -121,13 +121,32 @@ module genet_setup_front
   // Sums: Nx and the first area product, then Ny and A2
   // ------------------------------------------------------------
   logic signed [41:0] normal_sum;
+  logic [4:0][41:0]   normal_rows;
+  logic [41:0]        normal_row_sum;
+  logic [41:0]        normal_row_carry;
   logic signed [33:0] area_product;
   logic signed [33:0] area_first;
   logic signed [33:0] area;
   logic signed [41:0] normal_x;
   logic signed [41:0] normal_y;
 
-  assign normal_sum   = (42'(first_high) <<< 8) + 42'(first_low) - (42'(second_high) <<< 8) - 42'(second_low);
+  // The normal is added as carry-save rows and one last adder because the sign-off
+  // proof against the RTL needs that form; synthesis would otherwise build the
+  // four products' sum as one tree that the proof cannot match. The two
+  // subtrahends are complemented, and their two +1s form the first row.
+  assign normal_rows[0] = 42'd2;
+  assign normal_rows[1] = 42'(first_high) <<< 8;
+  assign normal_rows[2] = 42'(first_low);
+  assign normal_rows[3] = ~(42'(second_high) <<< 8);
+  assign normal_rows[4] = ~42'(second_low);
+
+  genet_setup_carry_save #(.WIDTH(42), .ROWS(5)) u_normal_sum (
+    .rows  (normal_rows),
+    .sum   (normal_row_sum),
+    .carry (normal_row_carry)
+  );
+
+  assign normal_sum   = normal_row_sum + normal_row_carry;
   assign area_product = (34'(area_high) <<< 8) + 34'(area_low);
 
   always_ff @(posedge clk_first_sum) begin

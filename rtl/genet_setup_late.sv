@@ -198,11 +198,46 @@ module genet_setup_late
   // ------------------------------------------------------------
   // Edge values, e0 first and e1 second
   // ------------------------------------------------------------
-  assign edge_sum = (36'(a_high) <<< 8) + 36'(a_low) + (36'(b_high) <<< 8) + 36'(b_low);
+  logic [3:0][35:0] edge_rows;
+  logic [6:0][35:0] third_rows;
+  logic [35:0]      edge_row_sum;
+  logic [35:0]      edge_row_carry;
+  logic [35:0]      third_row_sum;
+  logic [35:0]      third_row_carry;
 
-  // The three edge values at one point add up to |A2|
-  assign edge_third = 36'(area_held) - record_edge_first
-                    - (36'(a_high) <<< 8) - 36'(a_low) - (36'(b_high) <<< 8) - 36'(b_low);
+  // Both sums are added as carry-save rows and one last adder because the sign-off
+  // proof against the RTL needs that form; synthesis would otherwise build each as
+  // one tree that the proof cannot match
+  assign edge_rows[0] = 36'(a_high) <<< 8;
+  assign edge_rows[1] = 36'(a_low);
+  assign edge_rows[2] = 36'(b_high) <<< 8;
+  assign edge_rows[3] = 36'(b_low);
+
+  genet_setup_carry_save #(.WIDTH(36), .ROWS(4)) u_edge_sum (
+    .rows  (edge_rows),
+    .sum   (edge_row_sum),
+    .carry (edge_row_carry)
+  );
+
+  assign edge_sum = edge_row_sum + edge_row_carry;
+
+  // The three edge values at one point add up to |A2|. The five subtrahends are
+  // complemented, and their five +1s form the first row.
+  assign third_rows[0] = 36'd5;
+  assign third_rows[1] = 36'(area_held);
+  assign third_rows[2] = ~record_edge_first;
+  assign third_rows[3] = ~(36'(a_high) <<< 8);
+  assign third_rows[4] = ~36'(a_low);
+  assign third_rows[5] = ~(36'(b_high) <<< 8);
+  assign third_rows[6] = ~36'(b_low);
+
+  genet_setup_carry_save #(.WIDTH(36), .ROWS(7)) u_third_sum (
+    .rows  (third_rows),
+    .sum   (third_row_sum),
+    .carry (third_row_carry)
+  );
+
+  assign edge_third = third_row_sum + third_row_carry;
 
   // ------------------------------------------------------------
   // Depth start: 256 z0 + floor((Gx dx + Gy dy) / 1024) as one sum
