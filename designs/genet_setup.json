@@ -70,12 +70,12 @@
     "plusargs": [
       "+test=workload",
       "+test=peak",
-      "+test=same_tile",
+      "+test=same_tile,record_stall",
       "+test=clear_mid",
       "+test=cull_off",
-      "+test=frame",
+      "+test=frame,large_edges,steep_slopes",
       "+test=edge_cases",
-      "+test=backpressure",
+      "+test=backpressure,queue_clear",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",

@@ -179,16 +179,18 @@ Probe bench
 The probe bench genet_bin_probe_tb runs the top-level testbench
 unchanged and adds checkers on the RTL's internal signals: the two
 hold-register crossings, the slice macros' and the input queue's
-enables against the specification's access rules, and the macros'
-access counts of the workload against the reference model. The
+enables against the specification's access rules, the divider's clock
+gate enables against its clocking rule, and the macros' access counts
+of the workload against the reference model. The
 testbench's description, section Probe bench, gives the rules. Its
 paths exist only in the hierarchical RTL, so it never runs on a
 netlist. The sign-off command's mutant runs flatten the RTL, where the
 paths do not exist either, so the probe bench is not among the
 sign-off's benches. make bench-probe runs it (workload, reset_both,
-ahb_errors and ratio), and so does CI. The two mutants that only it
-catches (the control crossing's capture and a score macro's enable)
-therefore still count as survivors in the sign-off's mutant tally,
+ahb_errors and ratio), and so does CI. The mutants that only it
+catches (the control crossing's capture and a score macro's enable at
+the top, a divider clock gate held open in setup) therefore still count
+as survivors in the sign-off's mutant tally,
 and the section Seen to fail below shows the probe bench
 failing on each.
 
@@ -342,6 +344,9 @@ Slice macros    that copy with score_enable tied to 1 in               ``slice 0
                 +test=workload                                         reset_both and ahb_errors on the same copy
 Input queue     that copy with the queue macros' read_enable tied      ``input queue read at 0, with entry 0 next to read early (0
                 to 1, +test=workload                                   written) and 0 next to read late`` at 31.692 ns, BENCH FAIL
+Divider clocks  copy of rtl/ with the enable of divider stage 7's      ``divider stage 7 clock enable 1, the rule gives 0`` at
+                gate reduced to advance (setup mutant 97), probe       31.692 ns, BENCH FAIL; genet_bin_tb passes workload,
+                bench, +test=workload                                  reset_both, ahb_errors and ratio on the same copy
 Access counts   copy of tests/cases with SCORE reads of slice 2 in     ``SCORE macros of slice 2: 12566 reads, the model gives 12567``,
                 workload.cnt raised by one, +test=workload             BENCH FAIL
                 +cases=COPY

@@ -315,6 +315,31 @@ only in cycles in which the pipeline advances. The enables are low in
 every other cycle, so each macro is written once and read twice per
 entry.
 
+Divider clocking
+~~~~~~~~~~~~~~~~
+
+The divider forms the two gradients of an entry in a pipeline of 13
+register stages, each behind a clock gate of its own. Every stage takes
+gx in the first of its two cycles and gy in the second. Cycles are counted
+in advancing cycles from the entry's early read, which is cycle 0, as for
+the late read in cycle 19. The stages and the cycles in which their
+clocks run are listed below.
+
+========  ==============================================  ================
+Stage     Content                                         Clock runs in
+========  ==============================================  ================
+1         two quotient digits                             cycles 8 and 9
+2 to 11   three quotient digits each                      cycles 7 + k and
+                                                          8 + k, stage k
+12        remainder sign, quotient and area magnitude     cycles 19 and 20
+13        gradient and area magnitude                     cycles 20 and 21
+========  ==============================================  ================
+
+Every entry counts, clear entries and dropped triangles included, since
+the pipeline does not tell them apart before the late read. Outside
+reset each gate is therefore open in exactly two cycles per entry and
+closed in every other cycle.
+
 Broadcast and credits
 ---------------------
 

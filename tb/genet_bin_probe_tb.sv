@@ -4,8 +4,8 @@
 
 `timescale 1ns/1ps
 
-// Runs genet_bin_tb unchanged and adds checkers on the RTL's crossings and macro pins. Their paths exist only in
-// the RTL, so this bench never runs on a netlist.
+// Runs genet_bin_tb unchanged and adds checkers on the RTL's crossings, macro pins and divider clock gates. Their
+// paths exist only in the RTL, so this bench never runs on a netlist.
 module genet_bin_probe_tb;
 
   localparam string KIND_NAME [4] = '{"DEPTH_A", "DEPTH_C", "SCORE", "QUEUE"};
@@ -122,13 +122,44 @@ module genet_bin_probe_tb;
   );
 
   // ------------------------------------------------------------
+  // Divider clocks
+  // ------------------------------------------------------------
+  int divider_errors;
+
+  genet_bin_tb_divider_gate_check u_divider_check (
+    .clk          (bench.clk_core),
+    .rst_n        (bench.dut.u_setup.rst_n),
+    .tri_valid    (bench.dut.u_setup.tri_valid),
+    .tri_ready    (bench.dut.u_setup.tri_ready),
+    .evt_clear    (bench.dut.u_setup.evt_clear),
+    .rec_valid    (bench.dut.u_setup.rec_valid),
+    .rec_ready    (bench.dut.u_setup.rec_ready),
+    .read_enable  (bench.dut.u_setup.u_queue.g_bank[0].u_regfile.u_macro.ren_in),
+    .read_address (bench.dut.u_setup.u_queue.g_bank[0].u_regfile.u_macro.raddr_in),
+    .enable       ({bench.dut.u_setup.u_divider.u_gate_gradient.enable,
+                    bench.dut.u_setup.u_divider.u_gate_resolve.enable,
+                    bench.dut.u_setup.u_divider.g_stage[11].u_gate.enable,
+                    bench.dut.u_setup.u_divider.g_stage[10].u_gate.enable,
+                    bench.dut.u_setup.u_divider.g_stage[9].u_gate.enable,
+                    bench.dut.u_setup.u_divider.g_stage[8].u_gate.enable,
+                    bench.dut.u_setup.u_divider.g_stage[7].u_gate.enable,
+                    bench.dut.u_setup.u_divider.g_stage[6].u_gate.enable,
+                    bench.dut.u_setup.u_divider.g_stage[5].u_gate.enable,
+                    bench.dut.u_setup.u_divider.g_stage[4].u_gate.enable,
+                    bench.dut.u_setup.u_divider.g_stage[3].u_gate.enable,
+                    bench.dut.u_setup.u_divider.g_stage[2].u_gate.enable,
+                    bench.dut.u_setup.u_divider.g_stage[1].u_gate.enable}),
+    .errors       (divider_errors)
+  );
+
+  // ------------------------------------------------------------
   // Result
   // ------------------------------------------------------------
   int total_errors;
   int count_errors = 0;
 
   always_comb begin
-    total_errors = crossing_errors + queue_errors + count_errors;
+    total_errors = crossing_errors + queue_errors + divider_errors + count_errors;
     for (int k = 0; k < 4; k++)
       total_errors += slice_errors[k];
   end

@@ -1742,6 +1742,74 @@ module genet_bin_tb;
                      clears));
   endtask
 
+  // A clear takes the entry kept free for it even with 63 triangles in the input queue and setup held, so it is
+  // written, and STATUS.pending falls, while bin_ready stays low. A second clear then waits for an entry to free.
+  // The case's own clear holds the slices for 256 cycles, during which tri_ready can stay low with pairs still to
+  // come, so the queue counts as full only after tri_ready has stayed low for far longer.
+  localparam int FULL_LOW_CYCLES = 1000;
+
+  task automatic test_queue_clear();
+    int          low_run;
+    int          clears;
+    bit          written;
+    logic [31:0] status;
+
+    ready_mode  = READY_LOW;
+    gap_percent = 0;
+    load_expected();
+    read_base_counts();
+    reset_accounting();
+    start_case();
+    low_run = 0;
+    while (low_run < FULL_LOW_CYCLES && driver_busy) begin
+      @(negedge clk_core);
+      low_run = tri_ready === 1'b1 ? 0 : low_run + 1;
+    end
+    if (!driver_busy)
+      fail("queue_clear: every triangle was taken with bin_ready low");
+
+    // one clear into the full queue
+    clears = count_commands("C", 0, command_kind.size());
+    ahb_acquire();
+    reg_write(ADDR_CLEAR, 32'd1);
+    written = 1'b0;
+    for (int i = 0; i < 40 && !written; i++) begin
+      reg_read(ADDR_STATUS, status);
+      written = status[STATUS_PENDING] === 1'b0;
+    end
+    if (!written)
+      fail("queue_clear: STATUS.pending still high after 40 reads, the clear found no entry in the full queue");
+    take_snapshot();
+    if (counter_value[CLEARS] - base_count[CLEARS] != clears + 1)
+      fail($sformatf("queue_clear: CLEARS rose by %0d with bin_ready low, expected %0d",
+                     counter_value[CLEARS] - base_count[CLEARS], clears + 1));
+
+    // a second clear finds no entry until bin_ready frees one
+    reg_write(ADDR_CLEAR, 32'd1);
+    for (int i = 0; i < 40; i++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_PENDING] !== 1'b1) begin
+        fail($sformatf("queue_clear: STATUS.pending fell after %0d reads with the input queue full", i));
+        break;
+      end
+    end
+    ahb_release();
+    if (tri_ready !== 1'b0)
+      fail("queue_clear: tri_ready rose with bin_ready low");
+
+    ready_mode = READY_RANDOM;
+    ahb_acquire();
+    wait_status_clear(STATUS_PENDING, "STATUS.pending after the second clear");
+    ahb_release();
+    while (driver_busy)
+      @(negedge clk_core);
+    wait_pairs_done("queue_clear");
+    check_case_counters(1'b1, -1, "queue_clear");
+    if (counter_value[CLEARS] - base_count[CLEARS] != clears + 2)
+      fail($sformatf("queue_clear: CLEARS rose by %0d, expected %0d", counter_value[CLEARS] - base_count[CLEARS],
+                     clears + 2));
+  endtask
+
   // The victim ties need their triangles back to back, so bin_ready stays high and the driver leaves no gaps
   task automatic test_same_tile();
     test_plain("same_tile", READY_RANDOM, 20);
@@ -2356,6 +2424,7 @@ module genet_bin_tb;
       "reset_core", "reset_both", "ratio": return "reset_after";
       "reset_fabric":                      return "workload";
       "ahb_errors":                        return "clear_mid";
+      "queue_clear":                       return "queue_full";
       default:                             return name;
     endcase
   endfunction
@@ -2370,6 +2439,10 @@ module genet_bin_tb;
       "frame":        test_plain("frame", READY_RANDOM, 10);
       "edge_cases":   test_plain("edge_cases", READY_RANDOM, 30);
       "backpressure": test_backpressure();
+      "queue_clear":  test_queue_clear();
+      "large_edges":  test_plain("large_edges", READY_RANDOM, 10);
+      "steep_slopes": test_plain("steep_slopes", READY_RANDOM, 10);
+      "record_stall": test_plain("record_stall", READY_ALWAYS, 0);
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both":   test_reset_both();

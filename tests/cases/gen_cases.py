@@ -2,6 +2,7 @@
 # gen_cases.py  Generator of the binner's test cases
 # ============================================================
 
+import math
 import random
 import sys
 from pathlib import Path
@@ -849,6 +850,185 @@ def rounding_steps(case, rng, first_column):
 
 
 # ------------------------------------------------------------
+# Edges of large triangles
+# ------------------------------------------------------------
+# Each triangle's area term takes 28 to 30 bits. One edge runs through a
+# tile corner in its middle, exactly or one unit outside it, and the tile
+# beyond that corner meets the edge's inner side nowhere else. The tile is
+# touched only in the exact case, so an error of one unit in the edge value
+# adds or loses a pair. The edge is edge 0, 1 or 2 in turn, and culling is
+# off, so every touched tile gives a pair.
+def coprime_step(rng, low, high):
+    while True:
+        dx = rng.randrange(low[0], high[0])
+        dy = rng.randrange(low[1], high[1])
+        if math.gcd(dx, dy) == 1:
+            return dx, dy
+
+
+def unit_cross(u):
+    """Vector t with u x t = 1, for coprime components of u."""
+    def extended(a, b):
+        if b == 0:
+            return a, 1, 0
+        g, p, q = extended(b, a % b)
+        return g, q, p - (a // b) * q
+    g, p, q = extended(u[0], -u[1])
+    assert g in (1, -1)
+    return (q * g, p * g)
+
+
+def large_edge(case, rng, edge, outside):
+    while True:
+        corner = (TILE * rng.randrange(5, 56), TILE * rng.randrange(5, 30))
+        u = coprime_step(rng, (TILE * 5, TILE * 5), (TILE * 30, TILE * 17))
+        u = (u[0], -u[1])
+        if outside:
+            t = unit_cross(u)
+            m = round(1 - (t[0] * u[0] + t[1] * u[1]) / (u[0] * u[0] + u[1] * u[1]))
+            w = (t[0] + m * u[0], t[1] + m * u[1])
+        else:
+            w = u
+        far_end = (corner[0] + u[0], corner[1] + u[1])
+        near_end = (corner[0] - w[0], corner[1] - w[1])
+        if rng.randrange(2):
+            third = (near_end[0] + rng.randrange(0, 600), far_end[1] + rng.randrange(0, 600))
+        else:
+            third = (far_end[0] - rng.randrange(0, 600), near_end[1] - rng.randrange(0, 600))
+        ends = [near_end, far_end] if rng.randrange(2) else [far_end, near_end]
+        points = [ends[0], ends[1], third]
+        points = points[(3 - edge) % 3:] + points[:(3 - edge) % 3]
+        if not all(0 <= x < 60 * TILE and 0 <= y < 34 * TILE for x, y in points):
+            continue
+        vertices = [(x, y, 0x400000 + rng.randrange(-0x40000, 0x40000)) for x, y in points]
+        triangle = model.Triangle(*[value for vertex in vertices for value in vertex])
+        area = abs(model.area_term(triangle))
+        record = model.setup(triangle, 0, model.MAX_WIDTH, model.MAX_HEIGHT)
+        value = model.edge_value(record, edge, corner[0] // TILE, corner[1] // TILE)
+        if area < 1 << 27 or record.steep or value not in (0, -1) or (value == -1) != outside:
+            continue
+
+        # the tile whose corners other than this one lie on the outer side
+        column = corner[0] // TILE - (1 if record.edge(edge)[1] > 0 else 0)
+        row = corner[1] // TILE - (1 if record.edge(edge)[2] > 0 else 0)
+        if not (record.tx0 <= column <= record.tx1 and record.ty0 <= row <= record.ty1):
+            continue
+        inner = [model.edge_value(record, edge, cx, cy) >= 0 for cx, cy in model.corner_points(column, row)]
+        assert sum(inner) == (0 if outside else 1), (points, inner)
+        case.expect(column, row, case.triangle(vertices), not outside)
+        return
+
+
+def case_large_edges():
+    case = Case("large_edges", "large triangles with an edge through a tile corner or one unit outside it")
+    rng = random.Random(17)
+    case.frame(60, 34)
+    case.clear()
+    case.cull(0)
+    for number in range(48):
+        large_edge(case, rng, number % 3, number // 3 % 2 == 1)
+    return case
+
+
+# ------------------------------------------------------------
+# Steep planes
+# ------------------------------------------------------------
+# The rounding steps again, with planes that rise by 2^20 to 2^22 depth
+# units per tile along one axis, a sixteenth to a quarter of the steep
+# limit, so that every digit of the gradient division counts. The step
+# lies in the middle of the depth range, which such planes need. Each
+# tested triangle has its lowest corner on the tile at a step or one unit
+# below it, behind a flat occluder one step nearer. Each stored triangle
+# fully covers its tile and has its highest corner at a step or one unit
+# above it, in front of a flat probe. Either way the probe or the triangle
+# is culled only in the first case.
+STEEP_STEP = 0x8000
+
+
+def steep_plane(rng, points):
+    x0, y0 = points[0]
+    rise = rng.randrange(1 << 20, 1 << 22) * rng.choice((-1, 1))
+    across = rng.randrange(-(1 << 18), 1 << 18)
+    gx, gy = (rise, across) if rng.randrange(2) else (across, rise)
+    base = rng.randrange(0x200000, 0xE00000)
+    return [(x, y, base + (gx * (x - x0) + gy * (y - y0)) // TILE) for x, y in points]
+
+
+def steep_steps(case, rng, first_column):
+    tiles = [(column, row) for row in (27, 30) for column in range(first_column, first_column + 32, 4)]
+    for number, (tx, ty) in enumerate(tiles):
+        tested_side = number % 4 < 2
+        culled = number % 2 == 0
+        while True:
+            if tested_side:
+                x = TILE * tx + rng.randrange(1, TILE)
+                y = TILE * ty + rng.randrange(1, TILE)
+                points = [(x, y), (x + rng.randrange(2 * TILE, 3 * TILE), y + rng.randrange(-300, 300)),
+                          (x + rng.randrange(-300, 300), y + rng.randrange(2 * TILE, 3 * TILE))]
+                vertices = steep_plane(rng, points)
+                lowest = min(corner_depths(vertices, tx, ty))
+                target = model.DEPTH_STEP * STEEP_STEP + model.ERROR_BOUND - (0 if culled else 1)
+                vertices = shift_to(vertices, lowest, target)
+            else:
+                points = [(x + rng.randrange(-200, 1), y + rng.randrange(-200, 1)) for x, y in small_cover(tx, ty)]
+                vertices = steep_plane(rng, points)
+                triangle = model.Triangle(*[value for vertex in vertices for value in vertex])
+                record = model.setup(triangle, 1, model.MAX_WIDTH, model.MAX_HEIGHT)
+                if not model.coverage(record, tx, ty)[1]:
+                    continue
+                highest = max(corner_depths(vertices, tx, ty))
+                target = model.DEPTH_STEP * STEEP_STEP - model.ERROR_BOUND + (0 if culled else 1)
+                vertices = shift_to(vertices, highest, target)
+            if vertices is not None:
+                break
+
+        if tested_side:
+            case.triangle(flat(small_cover(tx, ty), 256 * STEEP_STEP - 257))
+            case.expect(tx, ty, case.triangle(vertices), not culled)
+        else:
+            case.triangle(vertices)
+            case.expect(tx, ty, case.triangle(flat(small_cover(tx, ty), 256 * STEEP_STEP + 257)), not culled)
+
+
+def case_steep_slopes():
+    case = Case("steep_slopes", "planes near the steep limit with corner depths one unit from a rounding step")
+    case.frame(60, 34)
+    case.clear()
+    steep_steps(case, random.Random(19), 2)
+    case.clear()
+    steep_steps(case, random.Random(23), 3)
+    case.clear()
+    steep_steps(case, random.Random(29), 2)
+    return case
+
+
+# ------------------------------------------------------------
+# Record stalls
+# ------------------------------------------------------------
+# A triangle over the whole frame keeps every slice walking for 510 cycles,
+# so the record queues fill and setup holds a record until they drain.
+# Small triangles follow it 5 cycles apart, or 2 and 3 cycles apart in
+# turn, so that when setup holds a record, the entry read early 5
+# cycles after it is due for its late read.
+def case_record_stall():
+    case = Case("record_stall", "setup held by the slices' credits with a late read due, culling off")
+    case.frame(60, 34)
+    case.clear()
+    case.cull(0)
+    for spacing in ((5,), (2, 3), (3, 2)):
+        case.triangle(flat([(0, 0), (TOP, 0), (0, TOP)], 0x800000))
+        for number in range(24):
+            tx = 2 + number % 28 * 2 + number // 28
+            ty = 1 + number % 5 * 6
+            x = TILE * tx + 100
+            y = TILE * ty + 100
+            case.triangle(flat([(x, y), (x + 1500, y + 200), (x + 300, y + 1400)], 0x100000 + number))
+            case.wait(spacing[number % len(spacing)] - 1)
+        case.wait(1500)
+    return case
+
+
+# ------------------------------------------------------------
 # Backpressure and reset
 # ------------------------------------------------------------
 # Each hold sends small triangles of one lane's tile with culling off, so
@@ -969,7 +1149,8 @@ def throughput(run):
 # ------------------------------------------------------------
 def main():
     builders = (case_workload, case_peak, case_same_tile, case_victim_tie, case_clear_mid, case_cull_off,
-                case_frame, case_edge_cases, case_backpressure, case_queue_full, case_reset_after)
+                case_frame, case_edge_cases, case_large_edges, case_steep_slopes, case_backpressure, case_queue_full,
+                case_record_stall, case_reset_after)
     for builder in builders:
         case = builder()
         run = Run(case)
