@@ -178,8 +178,12 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------
 # Register tree
 # ------------------------------------------------------------
+set tree_options {}
+if {[info exists clock_trunk_buffer]} {
+  lappend tree_options -tree_buf $clock_trunk_buffer
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -sink_clustering_max_diameter $clock_sink_diameter -max_sink_slew $clock_sink_slew
+  -sink_clustering_max_diameter $clock_sink_diameter -max_sink_slew $clock_sink_slew {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $build_dir/3_cts_tree.rpt

@@ -62,6 +62,15 @@ set pin_groups {
 }
 
 # ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+# The trunk runs up to 570 um along the strip to the last slice, in
+# stages of about 100 um. The tree builder sized some of them BUFx8 and
+# added a stage, which made every sink 80 ps later; the trunk is kept to
+# the strongest buffer.
+set clock_trunk_buffer BUFx12_ASAP7_75t_L
+
+# ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
 # Chains 0 to 9 belong to the partitions; the top's own flops form one
