@@ -14,7 +14,7 @@ include flow/handoff.mk
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 .PHONY: synth synth-slice synth-setup synth-top bench bench-two-state bench-four-state bench-depth4 bench-probe model
-.PHONY: signoff-early signoff-bench signoff-mutants signoff-run equivalence-slice ci
+.PHONY: signoff-early signoff-bench signoff-mutants signoff-run equivalence-slice mutant-proofs ci
 
 # ------------------------------------------------------------
 # Sources
@@ -142,6 +142,14 @@ signoff-run:
 # ------------------------------------------------------------
 equivalence-slice: place-slice
 	$(call equivalence_level,$(BUILD_ROOT)/slice,genet_slice,$(SLICE_FILES),$(BUILD_ROOT)/slice/2_place.v,clk_core,rst_n: 0)
+
+# ------------------------------------------------------------
+# Equivalence proofs of surviving mutants
+# ------------------------------------------------------------
+# Fails unless every proof holds, in both revisions
+mutant-proofs: eco-source
+	bash tests/mutants/run_walker_row.sh --out $(BUILD_ROOT)/mutant_proofs/walker_row
+	bash tests/mutants/run_walker_row.sh --source $(ECO_SOURCE) --out $(BUILD_ROOT)/mutant_proofs/walker_row_eco
 
 # ------------------------------------------------------------
 # Continuous integration
