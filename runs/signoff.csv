@@ -1,48 +1,48 @@
 name,figure,value
 genet_bin,bench_peak_tile_tests_per_cycle,3.9922
 genet_bin,bench_tile_tests_per_cycle,3.8198
-genet_bin,cell_area_um2,2103.3
+genet_bin,cell_area_um2,2144.15
 genet_bin,core_area_um2,83924.6
 genet_bin,die_area_um2,84500
 genet_bin,excepted_endpoints,244
 genet_bin,exceptions,8
-genet_bin,hold_slack_ns,0.015573
+genet_bin,hold_slack_ns,0.015568
 genet_bin,max_delays_ns,1
 genet_bin,period_ns,1.111
-genet_bin,power_mw,175.616
-genet_bin,setup_slack_ns,0.08837
-genet_bin,synth_cells,5893
+genet_bin,power_mw,175.919
+genet_bin,setup_slack_ns,0.121253
+genet_bin,synth_cells,5898
 genet_bin,timed_endpoints,14256
-genet_bin,wire_length_um,320032
+genet_bin,wire_length_um,322251
 genet_bin_eco,bench_peak_tile_tests_per_cycle,3.9922
 genet_bin_eco,bench_tile_tests_per_cycle,3.8198
-genet_bin_eco,cell_area_um2,2103.3
+genet_bin_eco,cell_area_um2,2144.15
 genet_bin_eco,core_area_um2,83924.6
 genet_bin_eco,die_area_um2,84500
 genet_bin_eco,excepted_endpoints,244
 genet_bin_eco,exceptions,8
-genet_bin_eco,hold_slack_ns,0.015573
+genet_bin_eco,hold_slack_ns,0.015568
 genet_bin_eco,max_delays_ns,1
 genet_bin_eco,period_ns,1.111
-genet_bin_eco,power_mw,175.617
-genet_bin_eco,setup_slack_ns,0.08837
-genet_bin_eco,synth_cells,5893
+genet_bin_eco,power_mw,175.919
+genet_bin_eco,setup_slack_ns,0.121253
+genet_bin_eco,synth_cells,5898
 genet_bin_eco,timed_endpoints,14256
-genet_bin_eco,wire_length_um,320032
+genet_bin_eco,wire_length_um,322251
 genet_setup,bench_peak_tile_tests_per_cycle,3.9922
 genet_setup,bench_tile_tests_per_cycle,3.8198
-genet_setup,cell_area_um2,3026.85
+genet_setup,cell_area_um2,3205.3
 genet_setup,core_area_um2,6276.69
 genet_setup,die_area_um2,6433.34
 genet_setup,excepted_endpoints,0
 genet_setup,exceptions,1
-genet_setup,hold_slack_ns,0.012464
+genet_setup,hold_slack_ns,0.01245
 genet_setup,period_ns,1.111
-genet_setup,power_mw,23.4206
-genet_setup,setup_slack_ns,0.050297
-genet_setup,synth_cells,16822
+genet_setup,power_mw,23.6017
+genet_setup,setup_slack_ns,0.049658
+genet_setup,synth_cells,18338
 genet_setup,timed_endpoints,15140
-genet_setup,wire_length_um,97128.9
+genet_setup,wire_length_um,99373.4
 genet_slice,bench_peak_tile_tests_per_cycle,3.9922
 genet_slice,bench_tile_tests_per_cycle,3.8198
 genet_slice,cell_area_um2,2912.87
@@ -52,7 +52,7 @@ genet_slice,excepted_endpoints,0
 genet_slice,exceptions,1
 genet_slice,hold_slack_ns,0.011509
 genet_slice,period_ns,1.111
-genet_slice,power_mw,37.2261
+genet_slice,power_mw,37.2224
 genet_slice,setup_slack_ns,0.079034
 genet_slice,synth_cells,11812
 genet_slice,timed_endpoints,18218
@@ -67,7 +67,7 @@ genet_slice_eco,excepted_endpoints,0
 genet_slice_eco,exceptions,1
 genet_slice_eco,hold_slack_ns,0.011509
 genet_slice_eco,period_ns,1.111
-genet_slice_eco,power_mw,37.2262
+genet_slice_eco,power_mw,37.2225
 genet_slice_eco,setup_slack_ns,0.079818
 genet_slice_eco,synth_cells,11459
 genet_slice_eco,timed_endpoints,18218
