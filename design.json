@@ -83,7 +83,7 @@
       "+test=peak",
       "+test=same_tile,record_stall",
       "+test=clear_mid,cull_off",
-      "+test=frame,large_edges,steep_slopes",
+      "+test=frame,large_edges,steep_slopes,depth_offsets",
       "+test=edge_cases",
       "+test=backpressure,queue_clear",
       "+test=reset_core",

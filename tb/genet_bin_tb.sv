@@ -2431,24 +2431,25 @@ module genet_bin_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload":     test_workload();
-      "peak":         test_peak();
-      "same_tile":    test_same_tile();
-      "clear_mid":    test_plain("clear_mid", READY_RANDOM, 10);
-      "cull_off":     test_plain("cull_off", READY_ALWAYS, 0);
-      "frame":        test_plain("frame", READY_RANDOM, 10);
-      "edge_cases":   test_plain("edge_cases", READY_RANDOM, 30);
-      "backpressure": test_backpressure();
-      "queue_clear":  test_queue_clear();
-      "large_edges":  test_plain("large_edges", READY_RANDOM, 10);
-      "steep_slopes": test_plain("steep_slopes", READY_RANDOM, 10);
-      "record_stall": test_plain("record_stall", READY_ALWAYS, 0);
-      "reset_core":   test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "reset_both":   test_reset_both();
-      "ratio":        test_ratio();
-      "ahb_errors":   test_ahb_errors();
-      default:        fail({"unknown test ", name});
+      "workload":      test_workload();
+      "peak":          test_peak();
+      "same_tile":     test_same_tile();
+      "clear_mid":     test_plain("clear_mid", READY_RANDOM, 10);
+      "cull_off":      test_plain("cull_off", READY_ALWAYS, 0);
+      "frame":         test_plain("frame", READY_RANDOM, 10);
+      "edge_cases":    test_plain("edge_cases", READY_RANDOM, 30);
+      "backpressure":  test_backpressure();
+      "queue_clear":   test_queue_clear();
+      "large_edges":   test_plain("large_edges", READY_RANDOM, 10);
+      "steep_slopes":  test_plain("steep_slopes", READY_RANDOM, 10);
+      "depth_offsets": test_plain("depth_offsets", READY_RANDOM, 10);
+      "record_stall":  test_plain("record_stall", READY_ALWAYS, 0);
+      "reset_core":    test_reset_core();
+      "reset_fabric":  test_reset_fabric();
+      "reset_both":    test_reset_both();
+      "ratio":         test_ratio();
+      "ahb_errors":    test_ahb_errors();
+      default:         fail({"unknown test ", name});
     endcase
   endtask
 

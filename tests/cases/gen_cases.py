@@ -1003,6 +1003,117 @@ def case_steep_slopes():
 
 
 # ------------------------------------------------------------
+# Depth offsets
+# ------------------------------------------------------------
+# The rounding steps again, with the low byte of both box corner offsets
+# (1024 tx0 - x0 and 1024 ty0 - y0) holding ones in bits 1, 3, 5 and 7,
+# which makes the four low radix-4 digits of the depth products negative.
+# Gx dx + Gy dy lies within four units below a multiple of 1024 for a
+# tile whose cull changes when Zs rises by one, and within four units
+# above one for a tile whose cull changes when Zs falls by one, so that a
+# small error in either product moves Zs across the floor.
+#
+# Each condition holds for about one plane in 256, so the vertex depths are
+# drawn in a bounded loop with the setup arithmetic written out, and the
+# model then confirms the plane that was found. The depths are drawn freely
+# rather than from a slope in whole units per tile, since such a slope
+# leaves Gx and Gy near multiples of 256 and the residues rarely in range.
+OFFSET_STEP  = 0x7000
+OFFSET_TRIES = 1 << 20
+RISING       = range(1020, 1024)
+FALLING      = range(0, 4)
+
+
+def offset_byte(rng):
+    return 0xAA | (rng.randrange(16) * 0x11 & 0x55)
+
+
+def offset_plane(rng, points, residues, corners, target):
+    """Plane over `points` whose offset sum has a residue in `residues` and whose extreme corner meets `target`."""
+    (x0, y0), (x1, y1), (x2, y2) = points
+    area = (x1 - x0) * (y2 - y0) - (x2 - x0) * (y1 - y0)
+    dx = TILE * (min(x0, x1, x2) // TILE) - x0
+    dy = TILE * (min(y0, y1, y2) // TILE) - y0
+    highest = target[0] == "highest"
+    for _ in range(OFFSET_TRIES):
+        rise1 = rng.randrange(-(1 << 15), 1 << 15)
+        rise2 = rng.randrange(-(1 << 15), 1 << 15)
+        normal_x = rise1 * (y2 - y0) - rise2 * (y1 - y0)
+        normal_y = (x1 - x0) * rise2 - (x2 - x0) * rise1
+        gx = model.divide_toward_zero(normal_x * model.GRADIENT_SCALE, area)
+        gy = model.divide_toward_zero(normal_y * model.GRADIENT_SCALE, area)
+        offset = gx * dx + gy * dy
+        if offset % TILE not in residues:
+            continue
+        depths = [offset // TILE + gx * column + gy * row for column, row in corners]
+        extreme = max(depths) if highest else min(depths)
+        if (target[1] - extreme) % 256:
+            continue
+        z0 = (target[1] - extreme) // 256
+        vertices = [(x0, y0, z0), (x1, y1, z0 + rise1), (x2, y2, z0 + rise2)]
+        if all(0 <= z <= DEEPEST for _, _, z in vertices):
+            return vertices
+    raise AssertionError(f"no plane over {points}")
+
+
+def offset_record(vertices, tx0, ty0, residues):
+    triangle = model.Triangle(*[value for vertex in vertices for value in vertex])
+    record = model.setup(triangle, 1, model.MAX_WIDTH, model.MAX_HEIGHT)
+    x0, y0, _ = vertices[0]
+    dx = TILE * tx0 - x0
+    dy = TILE * ty0 - y0
+    assert not record.steep and (record.tx0, record.ty0) == (tx0, ty0), vertices
+    assert dx & 0xAA == 0xAA and dy & 0xAA == 0xAA, (dx, dy)
+    assert (record.gx * dx + record.gy * dy) % TILE in residues, vertices
+    return record
+
+
+def offset_steps(case, rng, first_column):
+    tiles = [(column, row) for row in (27, 30) for column in range(first_column, first_column + 32, 4)]
+    for number, (tx, ty) in enumerate(tiles):
+        tested_side = number % 4 < 2
+        culled = number % 2 == 0
+        residues = RISING if tested_side != culled else FALLING
+        if tested_side:
+            x = TILE * tx + 256 * rng.randrange(1, 5) - offset_byte(rng)
+            y = TILE * ty + 256 * rng.randrange(1, 5) - offset_byte(rng)
+            points = [(x, y), (x + rng.randrange(2 * TILE, 3 * TILE), y + rng.randrange(0, 300)),
+                      (x + rng.randrange(0, 300), y + rng.randrange(2 * TILE, 3 * TILE))]
+            corner = (tx, ty)
+            target = ("lowest", model.DEPTH_STEP * OFFSET_STEP + model.ERROR_BOUND - (0 if culled else 1))
+        else:
+            # vertex 0 of small_cover moved up and left by less than 256
+            points = small_cover(tx, ty)
+            points[0] = (points[0][0] - offset_byte(rng), points[0][1] - offset_byte(rng))
+            corner = (tx - 2, ty - 1)
+            target = ("highest", model.DEPTH_STEP * OFFSET_STEP - model.ERROR_BOUND + (0 if culled else 1))
+        corners = [(cx - corner[0], cy - corner[1]) for cx, cy in model.corner_points(tx, ty)]
+        vertices = offset_plane(rng, points, residues, corners, target)
+
+        record = offset_record(vertices, *corner, residues)
+        depths = corner_depths(vertices, tx, ty)
+        assert (min(depths) if tested_side else max(depths)) == target[1], (vertices, depths)
+        assert tested_side or model.coverage(record, tx, ty)[1], vertices
+
+        if tested_side:
+            case.triangle(flat(small_cover(tx, ty), 256 * OFFSET_STEP - 257))
+            case.expect(tx, ty, case.triangle(vertices), not culled)
+        else:
+            case.triangle(vertices)
+            case.expect(tx, ty, case.triangle(flat(small_cover(tx, ty), 256 * OFFSET_STEP + 257)), not culled)
+
+
+def case_depth_offsets():
+    case = Case("depth_offsets", "rounding steps with negative low digits of the offsets and Zs beside a floor step")
+    case.frame(60, 34)
+    case.clear()
+    offset_steps(case, random.Random(31), 2)
+    case.clear()
+    offset_steps(case, random.Random(37), 3)
+    return case
+
+
+# ------------------------------------------------------------
 # Record stalls
 # ------------------------------------------------------------
 # A triangle over the whole frame keeps every slice walking for 510 cycles,
@@ -1149,8 +1260,8 @@ def throughput(run):
 # ------------------------------------------------------------
 def main():
     builders = (case_workload, case_peak, case_same_tile, case_victim_tie, case_clear_mid, case_cull_off,
-                case_frame, case_edge_cases, case_large_edges, case_steep_slopes, case_backpressure, case_queue_full,
-                case_record_stall, case_reset_after)
+                case_frame, case_edge_cases, case_large_edges, case_steep_slopes, case_depth_offsets,
+                case_backpressure, case_queue_full, case_record_stall, case_reset_after)
     for builder in builders:
         case = builder()
         run = Run(case)
