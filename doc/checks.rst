@@ -201,8 +201,8 @@ Last results
 ------------
 
 The last result of each check is listed below, from make checks in
-run 11, the release rebuild of commit 9516cba, on the routed netlists
-build/LEVEL/final.v with the SPEF of each level's views
+run 13, the release 1.1 rebuild of commit 283f057, on the routed
+netlists build/LEVEL/final.v with the SPEF of each level's views
 (runs/signoff/make_signoff.txt).
 
 ==============  ===========================================  ============================================================
@@ -213,34 +213,38 @@ Unknown values  scripts/xcheck.sh with the three final.v     pass (build/xcheck/
 Scan shift      scripts/scan_shift.py with the three         pass, 12 chains, 22,843 flops on chains, 4 reset synchronizer
                                                              flops off them, 2,709 shift cycles, every bit matched
                 final.v
-SLVT share      scripts/vt_share.py with the three final.v   pass at 6.9% (slice), 14.0% (setup) and 19.2% (top)
-Flat timing     sta -threads 4 -no_splash -exit              pass: func setup +39.27 ps (SS), hold +31.62 ps (SS) and
-                scripts/flat_timing.tcl, func and shift,     +12.61 ps (FF); shift setup +520.15 ps (SS), hold
-                SS and FF                                    +37.28 ps (SS) and +17.07 ps (FF)
+SLVT share      scripts/vt_share.py with the three final.v   pass at 6.9% (slice), 9.4% (setup) and 19.5% (top)
+Flat timing     sta -threads 4 -no_splash -exit              pass: func setup +40.76 ps (SS), hold +31.30 ps (SS) and
+                scripts/flat_timing.tcl, func and shift,     +12.50 ps (FF); shift setup +465.95 ps (SS), hold
+                SS and FF                                    +53.11 ps (SS) and +16.53 ps (FF); clk_core flip-flop
+                                                             skew 59.9 ps (limit 80), clk_fabric 4.7 ps (limit 21.4)
 ==============  ===========================================  ============================================================
 
-Flat timing also reports each clock's insertion delay and skew over
-every register, clock gate and macro pin of the hierarchy. The levels'
-own figures come from their sign-off runs, which count only each
-level's own registers. Both are listed below for clk_core, mean or
-spread of the rising-edge arrivals at SS.
+Flat timing also reports each clock's arrival at the flip-flops of each
+level and over the whole hierarchy, late at SS, with clock gates and
+macro pins apart. The levels' own figures come from their sign-off
+runs, which count only each level's own registers. Both are listed
+below for clk_core.
 
 ==================  =====================  ================  ============================
 Scope               Insertion delay (ps)   Skew (ps)         Run
 ==================  =====================  ================  ============================
-genet_slice         222.5 (mean)           26.9              11, sign-off
-genet_setup         188.6 (mean)           13.0              11, sign-off
-genet_bin, own      584.2 (mean)           34.2              11, sign-off
-Flat, clk_core      452.6 to 618.6         166.0             11, flat timing, func
-Flat, clk_fabric    105.0 to 126.4         21.4              11, flat timing, func
+genet_slice         222.5 (mean)           26.9              13, sign-off
+genet_setup         202.5 (mean)           16.4              13, sign-off
+genet_bin, own      542.6 (mean)           38.2              13, sign-off
+Flat, top's own     533.4 to 569.4         36.0              13, flat timing, func
+Flat, u_setup       542.9 to 563.8         20.8              13, flat timing, func
+Flat, slices        549.0 to 593.2         29.0 in each      13, flat timing, func
+Flat, clk_core      533.4 to 593.2         59.9              13, flat timing, func
+Flat, clk_fabric    121.7 to 126.3         4.7               13, flat timing, func
 ==================  =====================  ================  ============================
 
-The flat spread of clk_core holds the macros, clocked about 40 ps ahead
-of their registers by design, and the clock gates, which sit a buffer
-level above their registers. At FF the flat figures are 289.1 to
-378.9 ps for clk_core and 59.6 to 72.2 ps for clk_fabric.
+Over every sink, clock gates and macro pins included, and from the
+early arrival of the first to the late arrival of the last, the flat
+spread is 435.2 to 593.2 ps for clk_core and 103.3 to 126.3 ps for
+clk_fabric. At FF the flip-flops of clk_core span 332.1 to 360.5 ps.
 
-The checks of the ECO revision (make checks-eco, run 11) read the same
+The checks of the ECO revision (make checks-eco, run 13) read the same
 top and setup netlists with the revision's slice, and gave the results
 below.
 
@@ -251,9 +255,9 @@ Unknown values  scripts/xcheck.sh on the revision's RTL and  pass, both
                 on the three final.v
 Scan shift      scripts/scan_shift.py                        pass, 12 chains, 2,709 shift cycles, every bit matched
 SLVT share      scripts/vt_share.py, revision's slice        pass at 6.9%
-Flat timing     func and shift, SS and FF                    pass: func setup +39.27 ps (SS), hold +31.62 ps (SS) and
-                                                             +12.61 ps (FF); shift setup +520.15 ps, hold +37.28 ps
-                                                             (SS) and +17.07 ps (FF)
+Flat timing     func and shift, SS and FF                    pass: func setup +40.76 ps (SS), hold +31.30 ps (SS) and
+                                                             +12.50 ps (FF); shift setup +465.95 ps, hold +53.11 ps
+                                                             (SS) and +16.53 ps (FF)
 ECO bench       make bench-eco, at commit 7ff4ab7            24 of 24 runs pass, FIGURE lines as the base's
 Crossed cases   make bench-eco-crossed, run 08               pass: edge_cases fails in both crossed pairings, the other
                                                              22 runs pass

@@ -161,3 +161,35 @@ No.   Failing case                                          Severity  Fix       
       the bench.                                                      now in the specification. The workload compares each
                                                                       macro kind's access counts with the model's.
 ====  ====================================================  ========  ======================================================  ==============================================
+
+Release 1.1 review
+==================
+
+Release 1.0 was read again as a tapeout review would read its records.
+The four cases below held, and each was fixed for release 1.1. The
+figures before and after are in runs/12_integration.rst and
+runs/13_release.rst.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+6     The top's tree balanced each partition pin on the     medium    Each partition's views step writes its flip-flops'      flat timing: register skew per level and over
+      partition's latest register, so the top's own                   mean clock arrival, and the top's tree balances on      the hierarchy, with a limit per clock, clock
+      registers were clocked after nearly all of the                  view copies lowered to that mean. The trunk is built    gates and macro pins listed apart with their
+      partitions', and clk_core's flat insertion spread               of BUFx12 alone. Flat timing now measures skew over     lead (runs 12 and 13)
+      over 166 ps with macros and derates included.                   the flip-flops and fails over 80 ps.
+7     The drops of setup (1.48%) and the top (1.47%)        medium    Setup's register files get a macro grid with an M5      sign-off ir at every level (runs 12 and 13)
+      added to 2.95% against the 3% budget, on                        pair over the middle of their M4 bars. The top's M7
+      estimated SRAM power.                                           straps stand astride every partition's middle.
+8     388 compare points of setup's RTL proof rested on     high      The multipliers and multi-operand sums are written as   sign-off rtl of setup, no note (runs 12 and 13)
+      random cycles: the multipliers and multi-operand                radix-4 rows and carry-save adders ending in one
+      sums, which synthesis builds as trees that the                  two-operand sum, proved equal to the old text.
+      reference's structure does not share.
+9     Five mutants survived in setup and one in the         medium    Tests from the specification for four of setup's:       setup mutants 30/30 and 19/20, top 29/30 and
+      slice, and the slice's was set aside by a prose                 a stall at the late read, edges at tile corners,        19/20 (run 13); probe bench for the divider's
+      argument.                                                       steep planes, a clear with the queue full. A probe      gates; make mutant-proofs (tb/README.rst,
+                                                                      check of the divider's clock gates against a new        Listed misses)
+                                                                      rule. An equivalence proof script for the slice's.
+                                                                      The top's draw over the new multiplier rows added a
+                                                                      survivor, caught by depth_offsets.
+====  ====================================================  ========  ======================================================  ==============================================

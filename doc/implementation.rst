@@ -199,8 +199,8 @@ The placement rows of setup are 61.99 um wide by 72.09 um below the
 macros (4,469 um²) and 31.75 um wide in three parts by 29.16 um between
 and beside them (926 um²), 5,395 um² in all.
 
-The routed setup partition is shown below at the same scale, from the
-same run. The register-file macros have no drawn obstructions in their
+The routed setup partition is shown below at the same scale, from
+run 13, with the grid of its register files. The register-file macros have no drawn obstructions in their
 abstracts, so they show only as their outlines along the north edge.
 
 .. image:: setup_layout.png
@@ -347,10 +347,20 @@ Clocks
 clk_core enters on the west edge at the strip. The top's tree runs east
 along the strip, and the strip's registers are leaves of it. The tree
 feeds each partition's clock pin at the middle of its south edge. Each
-branch is balanced against its partition's insertion delay, taken from
-the partition's timing view, so that the registers of every level see
-the same mean clock arrival. Port budgets are given against that mean
-arrival.
+branch is balanced against its partition's insertion delay, so that the
+registers of every level see the same mean clock arrival. Port budgets
+are given against that mean arrival.
+
+A partition's timing view gives its insertion as max_clock_tree_path,
+which is the arrival at its latest register, about 21 ps after the mean
+in a slice and 8 ps in setup. Balanced on that figure, the top's own
+registers would be clocked after nearly every register of the
+partitions. The views step therefore also writes the latest and mean
+arrival of the partition's flip-flops at each corner, and the top's tree
+is built on copies of the views whose max_clock_tree_path is lowered to
+the mean. The trunk to the far slice runs about 570 um along the strip,
+and is built of BUFx12 alone, since weaker stages add latency at every
+sink.
 
 clk_fabric enters on the west edge and its tree stays in the west
 column, which holds the whole fabric domain.
@@ -444,10 +454,21 @@ M1     rails       0.018                     0.54        all
 M2     rails       0.018                     0.54        all, over the M1 rails
 M5     straps      0.120       0.072         5.4         all
 M6     straps      0.288       0.096         5.4         all, partition pins
-M7     straps      0.544       0.256         10.8        top, over the whole die
+M7     straps      0.544       0.256         11.88       top, over the whole die
 =====  ==========  ==========  ============  ==========  ========================
 
-The M5 straps cross the macros' M4 supply bars and join them. The M6 to
+The M5 straps cross the macros' M4 supply bars and join them. The drop
+analysis draws a macro's current at the middle of each of its supply
+pins, so in setup, where each register file draws 6.5 mW, the current of
+a bar ran along the thin M4 to the nearest strap and through one via
+stack. Each register file therefore has a grid of its own, three M5
+pairs at 2.7 um pitch with the middle pair astride the middle of its M4
+bars, joined to M4 and to M6. The core's M5 straps stop at the memories'
+halo. In the top, the M7 pitch of 11.88 um divides the partition pitch
+of 142.56 um and the 106.92 um from the middle of setup to that of
+slice 0, so one VSS and VDD pair of M7 straps stands astride the middle
+of every partition's M6 pins, where the top's analysis draws the
+partition's current. The M6 to
 M7 vias are placed at a cut pitch of 0.078 um in both directions,
 because the default V6 array puts the cuts 34 nm apart where the rules
 ask for 45 nm.
@@ -459,7 +480,7 @@ The static IR drop limit is 3% on each rail. Since the drops of the
 levels add, it is shared as 1.5% in each partition and 1.5% in the top.
 A partition's drop is measured from sources placed where the top's M7
 straps cross its M6 pins, so no segment falls outside both shares. About
-12 M7 strap pairs cross the 19 M6 strap pairs of a slice, and about 6
+11 M7 strap pairs cross the 19 M6 strap pairs of a slice, and about 5
 cross those of setup. The top's drop is measured from its feed points
 down to the partitions' M6 pins.
 

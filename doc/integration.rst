@@ -12,8 +12,8 @@ ASAP7. It contains one setup partition (genet_setup, u_setup), four
 slice partitions (genet_slice, u_slice0 to u_slice3) and 27 SRAM macros,
 all inside the outline. It is delivered in two revisions, the base
 revision and the functional ECO revision, with the same abstract and
-ports. Both were signed off in run 11, the release 1.0 rebuild of every
-level from a clean checkout of commit 9516cba, and every figure below
+ports. Both were signed off in run 13, the release 1.1 rebuild of every
+level from a clean checkout of commit 283f057, and every figure below
 comes from that run unless a section names another source.
 
 The chip sees two clocks, two resets, the triangle link on the north
@@ -30,7 +30,7 @@ Outline and pins
 
 The abstract (genet_bin.lef) is a CLASS BLOCK macro of 650 x 130 um
 with its origin at the south-west corner. Every signal pin is a shape
-0.024 um wide and 0.084 um deep at the die edge. The pins of run 11's abstract
+0.024 um wide and 0.084 um deep at the die edge. The pins of run 13's abstract
 are listed below, x and y in um from the origin.
 
 ================================================  =====  =====  ================================
@@ -61,13 +61,15 @@ Supply pins
 -----------
 
 VDD and VSS are brought out as vertical straps on M7 over the whole
-height of the block. Each supply has 60 straps, listed below.
+height of the block, one VSS and VDD pair astride the middle of each
+partition. Each supply has 55 straps, listed below.
 
 ======  =======  ==========  =========================  ==========  =========================
 Pin     Straps   Width (um)  y (um)                     Pitch (um)  x of the first and last
 ======  =======  ==========  =========================  ==========  =========================
-VSS     60       0.544       0.261 to 129.609           10.8        2.268 and 629.468
-VDD     60       0.544       0.261 to 129.609           10.8        3.068 and 640.268
+VSS     55       0.544       0.261 to 129.609           11.88       7.592 and 649.112
+VDD     54       0.544       0.261 to 129.609           11.88       8.392 and 638.032
+VDD     1        0.544       11.823 to 129.609                      4.304
 ======  =======  ==========  =========================  ==========  =========================
 
 The chip's grid must connect to every strap from M8. The block's IR
@@ -107,25 +109,50 @@ Insertion delay
 ---------------
 
 The chip balances each clock pin against the block's insertion delay.
-The figures below are from run 11: the mean clk_core arrival at each
-level's own registers and its skew, from each level's sign-off at SS,
-and the spread over every register, clock gate and macro pin of the
-flat hierarchy, from the flat timing.
+The figures of release 1.1 (run 13) are listed below beside those of
+release 1.0 (run 11). A level's own figures are the mean clk_core
+arrival at its registers and their skew, from its sign-off at SS. The
+flat figures come from the flat timing of the whole hierarchy: the
+arrival at the flip-flops of each level, and the skew over every
+flip-flop of the block, both on the late arrival at SS.
 
-==================  =====================  ==========  ======
-Scope               Insertion delay (ps)   Skew (ps)   Corner
-==================  =====================  ==========  ======
-genet_slice         222.5 (mean)           26.9        SS
-genet_setup         188.6 (mean)           13.0        SS
-genet_bin, own      584.2 (mean)           34.2        SS
-Flat, clk_core      452.6 to 618.6         166.0       SS
-Flat, clk_fabric    105.0 to 126.4         21.4        SS
-Flat, clk_core      289.1 to 378.9         89.8        FF
-Flat, clk_fabric    59.6 to 72.2           12.6        FF
-==================  =====================  ==========  ======
+==================================  ========================  ========================
+Scope                               Release 1.0, run 11 (ps)  Release 1.1, run 13 (ps)
+==================================  ========================  ========================
+genet_slice, own, mean and skew     222.5, 26.9               222.5, 26.9
+genet_setup, own, mean and skew     188.6, 13.0               202.5, 16.4
+genet_bin, own, mean and skew       584.2, 34.2               542.6, 38.2
+Flat, top's flip-flops, mean        596.4                     556.0
+Flat, u_setup, mean                 590.5                     555.4
+Flat, u_slice0 to 3, means          577.0 to 585.7            557.0 to 572.2
+Flat, clk_core flip-flops           569.0 to 618.6, 49.6      533.4 to 593.2, 59.9
+Flat, clk_fabric flip-flops         123.9 to 126.4, 2.5       121.7 to 126.3, 4.7
+Flat, clk_core flip-flops, FF       343.5 to 378.9, 35.4      332.1 to 360.5, 28.4
+==================================  ========================  ========================
 
-The flat spread of clk_core holds the macros, clocked about 40 ps ahead
-of their registers by design. The ECO revision's figures equal these.
+The limits are 80 ps of flip-flop skew for clk_core and 21.4 ps for
+clk_fabric, and 618.6 ps of insertion. On the early arrival of the
+first and the late arrival of the last flip-flop, which adds the 5%
+derate on either side of the whole insertion, the clk_core spread is
+120.5 ps (119.1 in run 11) and the clk_fabric spread 23.0 ps (21.4 in
+run 11).
+
+Clock gates and macro clock pins are clocked ahead of their registers
+on purpose and are listed apart below, with their lead on the mean of
+their level's flip-flops at SS (run 13).
+
+===================  =========  ========================
+Sinks                Count      Lead, min / mean / max (ps)
+===================  =========  ========================
+top, clock gates     47         63.2 / 82.9 / 157.7
+setup, clock gates   28         66.7 / 101.1 / 109.5
+setup, macros        3          31.0 / 52.7 / 65.5
+slice, clock gates   23 each    44.9 / 117.8 / 151.4
+slice, macros        6 each     39.7 / 49.3 / 65.0
+clk_fabric gates     3          59.7 / 68.9 / 86.1
+===================  =========  ========================
+
+The ECO revision's figures equal these.
 
 Port budgets
 ------------
@@ -199,7 +226,7 @@ Scan
 Scan is full, with twelve chains and one scan enable, scan_en. In shift
 scan_en is 1 and both clocks run at 10 ns (100 MHz). The tester holds
 rst_core_n and rst_fabric_n high and scan_en high throughout the shift.
-The chains of run 11's layout are listed below, with the lengths that
+The chains of run 13's layout are listed below, with the lengths that
 the project's scan shift check traced in the flat netlist.
 
 =======  ===========  ===========  ==============================  ============
@@ -217,23 +244,23 @@ cycles. Only the four flip-flops of the two reset synchronizers are on
 no chain. The 14 AHB address-phase flip-flops, which rst_fabric_n
 clears directly, are on chain 11 behind scan multiplexers, so
 rst_fabric_n must stay high during shift. In shift the flat timing has
-+520 ps of setup slack at SS and +17.1 ps of hold slack at FF.
++466 ps of setup slack at SS and +16.5 ps of hold slack at FF.
 
 Power
 =====
 
 The power of each level comes from the workload run of the
 specification at TT (0.70 V, 25 C), with clk_core at 1.112 ns and
-clk_fabric at 2.5 ns, from run 11's sign-off. The figures are listed
+clk_fabric at 2.5 ns, from run 13's sign-off. The figures are listed
 below.
 
 ===============  =========  ===============  ===============
 Level            Instances  Each (mW)        In the block (mW)
 ===============  =========  ===============  ===============
 genet_slice      4          37.2             148.9
-genet_setup      1          23.4             23.4
-top's own cells  1          3.2              3.2
-genet_bin                                    175.6
+genet_setup      1          23.6             23.6
+top's own cells  1          3.4              3.4
+genet_bin                                    175.9
 ===============  =========  ===============  ===============
 
 The activity comes from a run without cell delays, so glitch power is
@@ -242,16 +269,21 @@ left out. Both revisions give the same figures.
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 1.5% in each partition and 1.5% in the top. Each
 partition is measured from its M6 supply pins, and the top from its M7
-straps down to the partitions' pins. The measured drops are listed
-below.
+straps down to the partitions' pins. The worst drops of release 1.1
+(run 13) are listed below beside those of release 1.0 (run 11).
 
-===============  ==============  ==============
-Level            VDD             VSS
-===============  ==============  ==============
-genet_slice      0.86%, 6.0 mV   0.69%, 4.8 mV
-genet_setup      1.45%, 10.1 mV  1.48%, 10.4 mV
-genet_bin top    1.47%, 10.3 mV  1.34%, 9.4 mV
-===============  ==============  ==============
+===============  ========================  ========================
+Level            Release 1.0, run 11       Release 1.1, run 13
+===============  ========================  ========================
+genet_slice      0.86%, 6.0 mV             0.86%, 6.0 mV
+genet_setup      1.48%, 10.4 mV            0.52%, 3.7 mV
+genet_bin top    1.47%, 10.3 mV            0.33%, 2.3 mV
+===============  ========================  ========================
+
+The drops add down the hierarchy. In release 1.0 the worst point was
+in setup, at 1.48% plus the top's 1.47%, or 2.95% of the 3% budget. In
+release 1.1 it lies in a slice, at 0.86% plus 0.33%, or 1.19%, and
+setup's sum is 0.85%.
 
 These drops assume ideal supplies at the block's M7 straps. The chip
 grid's own drop to those straps comes on top of them.
@@ -321,7 +353,7 @@ tri_data[184], no_store            carried, ignored                      a trian
 tri_data[185], no_cull             carried, ignored                      a triangle with it set is never
                                                                          culled
 Slice cells                        17,952                                17,956
-Top setup slack (SS), hold slack   +88.4 ps, +15.6 ps                    +88.4 ps, +15.6 ps
+Top setup slack (SS), hold slack   +121.3 ps, +15.6 ps                   +121.3 ps, +15.6 ps
 =================================  ====================================  ====================================
 
 A no_cull triangle that a stored occluder hides is emitted but never

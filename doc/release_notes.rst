@@ -4,6 +4,93 @@ Genet-BIN Release Notes
 
 .. sectnum::
 
+Release 1.1
+===========
+
+Release 1.1 replaces release 1.0 for chip integration. It is made from
+commit 283f057 and signed off by run 13, one ``make signoff`` of
+that commit from a clean checkout under the release bars, which gave
+SIGNOFF PASS at all five configurations and passed the project's own
+checks on both hierarchies. ``make handoff`` of the same checkout built
+the views of both revisions. Its ports, registers, function and
+interface timing equal release 1.0's. The changes are listed below,
+each with its reason.
+
+====================================  ==========================================================================
+Change                                Reason
+====================================  ==========================================================================
+The top's clock tree balances each    The tree balanced on the partitions' latest registers, so the top's own
+partition pin on the mean arrival     registers were clocked after nearly all of theirs and the flat insertion
+of the partition's flip-flops, and    reached 618.6 ps. The means of the levels now lie within 17 ps and the
+its trunk is built of BUFx12          largest insertion is 593.2 ps.
+Setup's register files have a macro   Setup's drop (1.48%) and the top's (1.47%) added to 2.95% against the 3%
+grid, and the top's M7 straps stand   budget. They are now 0.52% and 0.33%, and the worst sum is 1.19%, in a
+astride every partition               slice.
+Setup's multipliers and multi-        388 compare points of setup's RTL proof rested on random simulation.
+operand sums are written as radix-4   Every point is now proved, at 5.9% more cell area in setup.
+rows and carry-save adders
+Five bench tests, a probe check of    Five mutants survived in setup and the slice's survivor rested on a prose
+the divider's clock gates, and an     argument. The sign-off now catches all but one of setup's and the one
+equivalence proof of the slice's      that the written-out multipliers added at the top, and the slice's is
+surviving mutant                      proved equivalent.
+The M7 supply straps                  55 a supply at 11.88 um pitch, in place of 60 at 10.8 um (doc/integration.rst)
+====================================  ==========================================================================
+
+The chip team must take the new supply strap positions and the new
+timing views. Release 1.0 stays buildable from commit 9516cba.
+
+Targets of release 1.1
+----------------------
+
+Every target of the specification is met at every level in both
+revisions. The main figures of run 13 are listed below.
+
+=======================================  ===========================  ==========================================
+Target                                   Specification                Run 13
+=======================================  ===========================  ==========================================
+Core clock, setup slack at SS            1.111 ns, slack >= 0         slice +79.0, setup +49.7, top +121.3 ps
+Hold slack at SS, TT and FF              >= 0                         slice +11.5, setup +12.5, top +15.6 ps
+Flat timing of the hierarchy, func       slack >= 0                   setup +40.8 ps (SS), hold +12.5 ps (FF)
+Flat clk_core skew over the flip-flops   <= 80 ps, insertion          59.9 ps, 533.4 to 593.2 ps
+                                         <= 618.6 ps, at SS
+Throughput, workload and peak            3.2 and 3.9 tile tests       3.820 and 3.992
+Static IR drop, share per level          1.5%, 3% summed              slice 0.86%, setup 0.52%, top 0.33%;
+                                                                      worst sum 1.19%
+RTL proof                                every compare point          proved at every level
+SLVT share                               at most 25% per level        slice 6.9%, setup 9.4%, top 19.5%
+Scan                                     full                         12 chains, every flop but the four reset
+                                                                      synchronizer flops
+Mutants caught                           26 of 30, 14 of 20           top 29 and 19, setup 30 and 19, slice 29
+                                                                      and 20
+ECO, slice cells added or moved          at most 2%                   4 added, 0 moved (0.02%)
+=======================================  ===========================  ==========================================
+
+Known weaknesses of release 1.1
+-------------------------------
+
+Nothing stands open in the pending lists. The items below pass every
+check or lie outside what the checks judge. Those of release 1.0 that
+release 1.1 does not change still hold (its list below).
+
+- The top's mutants 29 (a score macro's enable held at 1) and 105, and
+  setup's 97 (a divider clock gate held open), are caught by the probe
+  bench only, which runs in CI and make bench, not under the sign-off
+  command.
+- The slice's surviving mutant is proved equivalent by make
+  mutant-proofs under the stated assumption that the first record after
+  every reset is a clear; the proof takes about 30 minutes and runs
+  outside CI.
+- The flat flip-flop skew of clk_core rose from 49.6 to 59.9 ps, since
+  slices 0 and 1 receive the clock 13 ps after slice 2. Measured from
+  the early arrival of the first to the late arrival of the last
+  flip-flop, which adds the 5% derate on the whole insertion, the
+  spreads are 120.5 ps for clk_core and 23.0 ps for clk_fabric (21.4 ps
+  in release 1.0).
+- The lower drops rest on the sign-off's analysis, which draws a macro's
+  or a partition's current at the middle of its supply pins; the grid
+  changes put straps over those points. The SRAM power is still an
+  estimate.
+
 Release 1.0
 ===========
 
@@ -15,8 +102,8 @@ release bars at all five configurations and passed the project's own
 checks on both hierarchies. ``make handoff`` of the same checkout built
 the views of both revisions.
 
-Contents
-========
+Contents of release 1.0
+-----------------------
 
 Both revisions hold the items below.
 
@@ -42,8 +129,8 @@ a stored occluder hides, is never stored. The ECO adds four cells to
 the routed slice and changes nothing else. Its ports, registers and
 abstract equal the base revision's.
 
-Targets
-=======
+Targets of release 1.0
+----------------------
 
 Every target of the specification is met at every level in both
 revisions. The main figures of run 11 are listed below.
@@ -64,8 +151,8 @@ Clock ratio                              asynchronous clocks          any ratio,
 ECO, slice cells added or moved          at most 2%                   4 added, 0 moved (0.02%)
 =======================================  ===========================  ==========================================
 
-Known weaknesses and unchecked items
-=====================================
+Known weaknesses and unchecked items of release 1.0
+---------------------------------------------------
 
 Nothing stands open in the pending lists. The items below pass every
 check or lie outside what the checks judge, and each is listed with its

@@ -30,4 +30,5 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 10    top       d5c687e      sign-off, partial  +88.4      0         +15.6      0         0      2,103       10_closure.rst
 11    all       9516cba      release PASS       +50.3      0         +11.5      0         0      -           11_release.rst
 12    all       380d65e      sign-off PASS      +49.7      0         +11.5      0         0      -           12_integration.rst
+13    all       283f057      release PASS       +49.7      0         +11.5      0         0      -           13_release.rst
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
