@@ -630,6 +630,145 @@ Depth  Slice cells  Records the credits sustain
 6      23,300       one every two cycles
 =====  ===========  ============================================
 
+Spare cells
+===========
+
+Every level carries clusters of spare cells, so that a change of function
+found after the base layers are made can be wired in the metal and via
+layers alone. This section is the plan of those clusters. The figures
+marked as plan figures are checked by the run that first builds them.
+
+Cluster contents
+----------------
+
+Every cluster holds the same general mix, chosen before any change was
+mapped onto it. The two-input gates, the AOI and OAI gates and the
+exclusive gates cover the terms that a late fix of a compare, a select or
+a flag usually needs. The kit has no multiplexer cell, so an AO22x1 with
+one of the inverters makes the 2:1 mux. The buffers come at the two
+drives that the synthesized logic uses most, and every cell is LVT, the
+flavour of most of the logic, so a spare is no slower than the gate it
+stands in for. The clusters are listed below, cell by cell.
+
+===================  =====  =============================================
+Cell (LVT)           Count  Use
+===================  =====  =============================================
+INVx1                2      inversion, the mux's select
+INVx2                1      inversion of a loaded net
+BUFx2, BUFx4         1 + 1  repeater, fanout split
+NAND2x1, NOR2x1      2 + 2  two-input terms
+AND2x2, OR2x2        1 + 1  gating of one term by one flag
+AOI21x1, OAI21x1     1 + 1  three-input terms
+AOI22x1, OAI22x1     1 + 1  four-input terms
+XOR2x1, XNOR2x1      1 + 1  compares and parity
+AO22x1               1      2:1 mux with an INVx1
+SDFHx1               2      flip-flop, clocked, off the scan chains
+TIELOx1              1      drives every input of the cluster's spares
+TIEHIx1              1      a constant one for a change, output open
+===================  =====  =============================================
+
+A cluster is 22 cells and about 2.6 um² of cell area.
+
+Inputs, outputs and flip-flops
+------------------------------
+
+Every input of a spare, the flip-flops' D, SI and SE included, is tied
+low by the cluster's TIELOx1, and every output is left open. Tied low,
+the gates draw only leakage, and none of their outputs can switch. One
+tie cell serves the cluster, because a tie per spare would double the
+count. When a change takes an input off the tie net, that net loses one
+pin and is routed again with the changed nets, which moves the wires of
+the other tied pins but no cell.
+
+The spare flip-flops are clocked from the tree. Before the tree is built,
+each one's clock pin is joined to the root net of the nearest ungated
+flip-flop (clk_core everywhere, clk_fabric in the top's west column), so
+the tree builder balances them as ordinary sinks. A change that uses one
+then rewires only its D, QN and, to join a chain, its SI and SE, which
+are metal changes, and the tree keeps its cells, places and sinks. A
+flip-flop left with its clock tied off would have to be added to a leaf
+net, which changes the tree's sinks and the leaf's skew and so is not a
+metal-only change. A clocked spare costs about 1 fF of clock load and no
+timing path, since its D is constant. The spare flip-flops stay off the
+scan chains, because with a constant D they test nothing. A change that
+uses one stitches it into the nearest chain by its SI and QN, and the
+scan check then counts it on the chain.
+
+Placement
+---------
+
+The clusters are placed by the placement script after global placement
+and scan stitching, before repair. The script covers the globally placed
+standard cells with diamonds of a fixed Manhattan reach. It takes the
+first uncovered cell in x, then y, order, puts a centre at the mean place
+of the uncovered cells within reach of it, and repeats until every cell
+is covered. Each centre is then moved to the nearest placed standard
+cell, so that it lies in a row, and the cluster's cells are put there and
+legalized with the rest. The units where late changes are likeliest get a
+first cover of their own at a shorter reach, so the clusters are denser
+there.
+
+The reach, the dense units and the plan's counts are listed below by
+level. The reaches leave 7 um for legalization and for the cells that
+repair and the clock tree add later, so that no standard cell of a level
+ends farther than 25 um (Manhattan) from a cluster.
+
+=========  =====  ==================================  =====  ==============  ===========
+Level      Reach  Dense units (reach)                 Plan   Placed cells    Spares, plan
+                                                      clust.
+=========  =====  ==================================  =====  ==============  ===========
+Slice      18 um  occluder test, read stage,          14     17,952          308, 1.7%
+                  walker (12 um)
+Setup      18 um  input queue control (12 um)         10     21,227          220, 1.0%
+Top        18 um  register file, west column (12 um)  20     15,706 own      440, 2.8%
+=========  =====  ==================================  =====  ==============  ===========
+
+The top's figure is over the 2% target of the specification, since its
+strip is 650 um long and 20 to 27 um high. The top's clusters therefore
+leave out the second copy of each doubled cell (INVx1, NAND2x1, NOR2x1,
+SDFHx1), which takes them to 18 cells and about 360 spares, 2.3%, still
+over. The reach at the top is set by the run so that the share falls
+within 1% to 2%, and the distance check then decides whether 25 um holds.
+
+Distance from the TS loop
+-------------------------
+
+The functional ECO adds one gate level to the TS loop, which keeps at
+least 80 ps of slack at SS in the base revision. A spare d um from the
+loads it takes over adds up to 2d of wire to the path. At the wire
+values of the kit (about 32 ohm and 0.17 fF per um) and an OR2x2 driving
+at about 2 kohm at SS, 2d = 50 um adds about 17 ps of load delay and 7 ps
+of wire delay, and the gate itself about 25 ps. That is 49 ps at the
+full reach of 25 um, within the loop's slack. The dense cover of the
+occluder test at 12 um holds that addition near 35 ps, so the 25 um limit
+stands for every level and the loop keeps about 30 ps of margin even at
+the limit. These are plan figures. The ECO run reports the loop's slack
+before and after.
+
+Keeping the spares
+------------------
+
+The spares and their tie nets are marked dont_touch as soon as they are
+placed, so repair neither sizes, buffers nor removes them. After their
+legalization they are FIRM, so the later detailed placements of
+placement, clock tree, routing and ECO move around them. Synthesis never
+sees them. They are named spare_N_CELL, where N is the cluster, and that
+name is the pattern by which every later step and check finds them.
+
+Checks
+------
+
+The spare cells are counted apart from the level's other cells and in
+the utilization, by the floorplan check, which also holds them to 1% to
+2% of the level's placed cells. scripts/check_spares.py measures, on the
+placed and on the final layout of each level, the Manhattan distance from
+every standard cell other than taps and fill to the nearest cluster's
+bounding box, and fails over 25 um. The scan checks list the spare
+flip-flops off the chains by the pattern spare_*, and still fail on any
+other flip-flop off a chain. Sign-off's structure check is told, by the
+same pattern in each level's configuration, that the spares' outputs are
+constant and unread.
+
 Functional ECO provision
 ========================
 
