@@ -26,6 +26,7 @@ SDC_top   ?= constraints/genet_bin.sdc
 PNR_RUN = $(PLACE_ROUTE) -threads $(THREADS) -no_splash -exit
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) abstract-$(level) check-floorplan-$(level) check-place-$(level))
+.PHONY: $(foreach level,$(LEVELS),check-spares-$(level))
 .PHONY: stage-inputs-changed
 
 # A stage reruns only when the content of one of its inputs changes: each
@@ -55,6 +56,11 @@ check-floorplan-$(1): $$($(1)_dir)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$($(1)_dir)/2_place.def --flow $(FLOW_DIR) \
 	  --lefs $$($(1)_block_lefs)
 
+# Spare clusters: their mix and their reach over the placed cells; the
+# share of the routed level is held by make checks
+check-spares-$(1): $$($(1)_dir)/2_place.odb
+	$(PYTHON) scripts/check_spares.py --level $(1) --def $$($(1)_dir)/2_place.def --flow $(FLOW_DIR)
+
 $$($(1)_dir)/floorplan.sums: stage-inputs-changed $$($(1)_dir)/synth.v $$($(1)_block_lefs)
 	$$(call write_sums,$$($(1)_dir)/synth.v $$(SDC_$(1)) $$($(1)_settings) $(FLOW_DIR)/floorplan_$(1).tcl \
 	  $(FLOW_DIR)/$$(pdn_$(1)) $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/regions.tcl $$($(1)_block_lefs))
@@ -64,7 +70,7 @@ $$($(1)_dir)/1_floorplan.odb: $$($(1)_dir)/floorplan.sums
 
 $$($(1)_dir)/place.sums: stage-inputs-changed $$($(1)_dir)/1_floorplan.odb $$($(1)_block_libs)
 	$$(call write_sums,$$($(1)_dir)/1_floorplan.odb $$(SDC_$(1)) $$($(1)_settings) $(FLOW_DIR)/place.tcl \
-	  $(FLOW_DIR)/scan_stitch.tcl $$($(1)_block_libs))
+	  $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $$($(1)_block_libs))
 
 $$($(1)_dir)/2_place.odb: $$($(1)_dir)/place.sums
 	$$($(1)_environment) $$(PNR_RUN) -log $$($(1)_dir)/2_place.log $(FLOW_DIR)/place.tcl

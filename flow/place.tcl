@@ -34,6 +34,21 @@ source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+# The cover is taken on legal places, since detailed placement moves the
+# cells of each unit region into it. Legalized spares stay where they are
+# from here on.
+source $flow_dir/spares.tcl
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -59,6 +59,43 @@ set scan_twins {
 }
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+# A general cluster: every input tied low by the cluster's TIELOx1,
+# outputs open, flip-flops clocked from the root net of the nearest
+# flip-flop. Clusters of the dense units add spare_dense_mix.
+set spare_mix {
+  INVx1_ASAP7_75t_L    2
+  BUFx2_ASAP7_75t_L    1
+  NAND2x1_ASAP7_75t_L  1
+  NOR2x1_ASAP7_75t_L   1
+  AND2x2_ASAP7_75t_L   1
+  OR2x2_ASAP7_75t_L    1
+  AOI21x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  XOR2x1_ASAP7_75t_L   1
+  XNOR2x1_ASAP7_75t_L  1
+  AO22x1_ASAP7_75t_L   1
+  SDFHx1_ASAP7_75t_L   1
+}
+set spare_dense_mix {
+  INVx2_ASAP7_75t_L    1
+  BUFx4_ASAP7_75t_L    1
+  NAND2x1_ASAP7_75t_L  1
+  NOR2x1_ASAP7_75t_L   1
+  AND2x2_ASAP7_75t_L   1
+  OR2x2_ASAP7_75t_L    1
+  AOI22x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+}
+set spare_tie_low     TIELOx1_ASAP7_75t_L
+set spare_clocks      {clk_core}
+set spare_reach       20.0
+set spare_dense_reach 20.0
+set spare_dense_units {}
+set spare_limit       25.0
+
+# ------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------
 set rail_width        0.018

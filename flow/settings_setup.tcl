@@ -53,3 +53,9 @@ set scan_chain_ports      {0 1}
 # ------------------------------------------------------------
 set utilization_target    0.54
 set utilization_tolerance 0.04
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+# Denser where late changes are likeliest
+set spare_dense_units {}

@@ -79,3 +79,9 @@ set scan_chain_ports      {0 1}
 set utilization_target    0.52
 set utilization_tolerance 0.04
 set region_density_limit  0.60
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+# Denser where late changes are likeliest
+set spare_dense_units {u_occluder_test.wb_culled* u_occluder_test.wb_push* u_occluder_test.wb_replace* u_occluder_test.wb_ranks* u_read_stage.ts_cull_ok* u_read_stage.ts_*_flag*}

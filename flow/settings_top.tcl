@@ -84,3 +84,24 @@ set synchronizer_first_stages {*_sync.meta*}
 # ------------------------------------------------------------
 set utilization_target    {}
 set utilization_tolerance 0.04
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+# Denser where late changes are likeliest
+set spare_dense_units {}
+set spare_clocks      {clk_core clk_fabric}
+
+# The strip is 650 um long and up to 30 um high, so a reach of 25 um takes
+# nearly 40 clusters: the top's clusters are lean, and AND, OR, XNOR and
+# buffers are made of two spares where the strip's slack allows
+set spare_mix {
+  INVx1_ASAP7_75t_L    1
+  NAND2x1_ASAP7_75t_L  1
+  NOR2x1_ASAP7_75t_L   1
+  AOI21x1_ASAP7_75t_L  1
+  XOR2x1_ASAP7_75t_L   1
+  AO22x1_ASAP7_75t_L   1
+  SDFHx1_ASAP7_75t_L   1
+}
+set spare_reach 22.0
