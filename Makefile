@@ -236,6 +236,9 @@ checks:
 	for level in slice setup top; do \
 	  $(MAKE) -s check-floorplan-$$level > $(BUILD_ROOT)/check_floorplan_$$level.log 2>&1 || failed=$$((failed + 1)); \
 	  tail -n 1 $(BUILD_ROOT)/check_floorplan_$$level.log; \
+	  $(PYTHON) scripts/check_spares.py --level $$level --def $(BUILD_ROOT)/$$level/final.def --final \
+	    > $(BUILD_ROOT)/check_spares_$$level.log 2>&1 || failed=$$((failed + 1)); \
+	  tail -n 1 $(BUILD_ROOT)/check_spares_$$level.log; \
 	done; \
 	echo "$$failed checks failed"; exit $$failed
 

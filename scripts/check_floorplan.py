@@ -291,11 +291,16 @@ def is_fill(name, master):
 def check_utilization(design, masters, settings, report, site_size):
     dbu = design["dbu"]
     cell_area = 0.0
-    for component in design["components"].values():
+    spare_area = 0.0
+    spare_count = 0
+    for name, component in design["components"].items():
         master = masters[component["master"]]
         if is_standard_cell(master) and not is_fill(component["master"], master):
             width, height = master["size"]
             cell_area += width * height
+            if name.startswith("spare_"):
+                spare_area += width * height
+                spare_count += 1
     row_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in row_boxes(design, site_size)) / dbu / dbu
     if row_area == 0:
         raise CheckError("DEF has no rows")
@@ -312,7 +317,9 @@ def check_utilization(design, masters, settings, report, site_size):
     print(f"INFO  utilisation_pct        {100 * (cell_area + macro_area) / core_area:.1f}% "
           f"(cells, taps and macros over the {core_area:.0f} um2 core, as sign-off counts it)")
     target = settings.get("utilization_target", "")
-    detail = f"{100 * utilization:.1f}% ({cell_area:.0f} um2 of cells over {row_area:.0f} um2 of rows)"
+    print(f"INFO  spare cells            {spare_count} cells, {spare_area:.1f} um2; utilization without them "
+          f"{100 * (cell_area - spare_area) / row_area:.1f}%")
+    detail = f"{100 * utilization:.1f}% ({cell_area:.0f} um2 of cells, spares included, over {row_area:.0f} um2 of rows)"
     if target == "":
         report.item(True, "utilization", detail + ", no target at this level")
         return
@@ -630,15 +637,29 @@ def check_scan(design, masters, settings, level, report):
     def excepted(inst):
         return any(fnmatch.fnmatchcase(inst.replace("\\", ""), pattern) for pattern in exceptions)
 
+    # An unused spare flip-flop has D, SI and SE on its cluster's tie cell
+    # and tests nothing; a spare that a change has wired counts as any flop
+    def unused_spare(inst):
+        if not fnmatch.fnmatchcase(inst, "spare_*"):
+            return False
+        for pin in ("D", "SI", "SE"):
+            net = net_of.get((inst, pin))
+            source = drivers.get(net, (None, None))[0] if net is not None else None
+            if source is None or not fnmatch.fnmatchcase(source, "spare_*_TIELOx1*"):
+                return False
+        return True
+
     flops = {name for name in design["components"] if is_flop(name)}
-    unstitched = sorted(name for name in flops - stitched if not excepted(name))
+    spares = {name for name in flops - stitched if unused_spare(name)}
+    unstitched = sorted(name for name in flops - stitched - spares if not excepted(name))
     if unstitched:
         problems.append(f"{len(unstitched)} flops on no chain, such as {unstitched[0]}")
     scanned_exceptions = sorted(name for name in stitched if excepted(name))
     if scanned_exceptions:
         problems.append(f"{len(scanned_exceptions)} flops of scan_exclude on a chain, such as {scanned_exceptions[0]}")
     print(f"      {len(flops & stitched)} flops on chains, {len(flops - stitched)} off chains, "
-          f"{sum(1 for name in flops - stitched if excepted(name))} of them under scan_exclude {{{' '.join(exceptions)}}}")
+          f"{sum(1 for name in flops - stitched if excepted(name))} of them under scan_exclude {{{' '.join(exceptions)}}}, "
+          f"{len(spares)} unused spares (spare_* with D, SI and SE on spare_*_TIELOx1*, which test nothing)")
     if level == "top":
         for index in range(10):
             reached = scan_loads(net_of.get(("PIN", f"scan_in[{index}]"), ""))

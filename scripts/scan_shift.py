@@ -407,6 +407,9 @@ def flatten(modules, top, cells):
 # ------------------------------------------------------------
 # Chain trace
 # ------------------------------------------------------------
+SPARE_FLOPS = "spare_*"
+SPARE_TIES = "spare_*_TIELOx1*"
+
 def trace_chains(modules, top, cells, nets, flat_cells, exceptions):
     module = modules[top]
     scan_in = port_bits(module, "scan_in")
@@ -604,14 +607,33 @@ def trace_chains(modules, top, cells, nets, flat_cells, exceptions):
         local = flat_cells[index][0].rsplit("/", 1)[-1]
         return any(fnmatch.fnmatchcase(local, pattern) for pattern in exceptions)
 
+    # An unused spare flip-flop has D, SI and SE all on its cluster's tie
+    # cell. With a constant D it tests nothing, so it stays off the chains.
+    # A spare that a change has wired is held to the chains like any flop.
+    def unused_spare(index):
+        name, _, connections = flat_cells[index]
+        if not fnmatch.fnmatchcase(name.rsplit("/", 1)[-1], SPARE_FLOPS):
+            return False
+        for pin in ("D", "SI", "SE"):
+            bit = connections.get(pin)
+            sources = drivers.get(nets.find(bit), []) if bit is not None else []
+            if len(sources) != 1:
+                return False
+            source = flat_cells[sources[0][0]][0].rsplit("/", 1)[-1]
+            if not fnmatch.fnmatchcase(source, SPARE_TIES):
+                return False
+        return True
+
     flops = [index for index, (_, master, _) in enumerate(flat_cells) if cells[master]["kind"] in ("scan_flop", "flop")]
-    unchained = [flat_cells[index][0] for index in flops if index not in chained and not excepted(index)]
+    spares = {index for index in flops if index not in chained and unused_spare(index)}
+    unchained = [flat_cells[index][0] for index in flops
+                 if index not in chained and index not in spares and not excepted(index)]
     if unchained:
         problems.append(f"{len(unchained)} flops on no chain, first {unchained[0]}")
     scanned_exceptions = [flat_cells[index][0] for index in chained if excepted(index)]
     if scanned_exceptions:
         problems.append(f"{len(scanned_exceptions)} flops of scan_exclude on a chain, first {scanned_exceptions[0]}")
-    counts = {"flops": len(flops), "chained": len(chained),
+    counts = {"flops": len(flops), "chained": len(chained), "spares": len(spares),
               "excepted": sum(1 for index in flops if index not in chained and excepted(index))}
     return chains, problems, counts, chain_count
 
@@ -804,7 +826,9 @@ def main():
         chains, problems, counts, chain_count = trace_chains(modules, top, cells, nets, flat_cells, exceptions)
         print(f"{top}: {len(flat_cells)} cells, {counts['flops']} flops, {chain_count} chains")
         print(f"{counts['chained']} flops on chains, {counts['flops'] - counts['chained']} off chains, "
-              f"{counts['excepted']} of them under scan_exclude {{{' '.join(exceptions)}}}")
+              f"{counts['excepted']} of them under scan_exclude {{{' '.join(exceptions)}}}, "
+              f"{counts['spares']} unused spares ({SPARE_FLOPS} with D, SI and SE on {SPARE_TIES}, "
+              f"which test nothing)")
         for chain in chains:
             print(f"chain {chain['index']:2d}: {len(chain['flops']):5d} flops, "
                   f"{'inverted' if chain['inverted'] else 'not inverted'} at scan_out")
@@ -832,7 +856,7 @@ def main():
                 failed = True
             else:
                 print(f"chain {chain:2d}: {checked} bits shifted through and matched")
-        print(f"scan_shift: {'FAIL' if failed else 'pass'} ({cycles} shift cycles, {out})")
+        print(f"scan_shift: {'FAIL' if failed else 'pass'} ({cycles} shift cycles, {os.path.relpath(out)})")
         return 1 if failed else 0
     except CheckError as error:
         print(f"FAIL {error}")

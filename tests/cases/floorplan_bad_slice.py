@@ -3,7 +3,8 @@
 # floorplan_bad_slice.py  Writes a slice DEF that breaks the floorplan
 # ============================================================
 """Writes floorplan_bad_slice.def, a small placed slice with one fault of
-each kind that the floorplan check looks for:
+each kind that the floorplan check looks for, and a wired spare flip-flop
+off the chains:
 
     python3 tests/cases/floorplan_bad_slice.py
     python3 scripts/check_floorplan.py --level slice --def tests/cases/floorplan_bad_slice.def
@@ -28,6 +29,8 @@ MACROS = [
 
 # Six scan flops packed into a small channel 1 region; chain 0 is left open
 FLOPS = [f"u_record_queue.entry_{index}" for index in range(6)]
+SPARES = [("spare_0_TIELOx1_0", "TIELOx1_ASAP7_75t_L"), ("spare_0_SDFHx1_0", "SDFHx1_ASAP7_75t_L"),
+          ("spare_0_SDFHx1_1", "SDFHx1_ASAP7_75t_L")]
 
 
 def main():
@@ -61,6 +64,10 @@ def main():
     for index, name in enumerate(FLOPS):
         components.append(f"    - {name} SDFHx1_ASAP7_75t_R + PLACED ( {40000 + 540 * (index % 2)} "
                           f"{270 + 270 * (index // 2)} ) N ;")
+    # A spare flip-flop whose D a change has wired but whose SI and SE are
+    # still on its tie cell, and an unused spare beside it
+    for name, master in SPARES:
+        components.append(f"    - {name} {master} + FIRM ( 42160 540 ) N ;")
     lines.append(f"COMPONENTS {len(components)} ;")
     lines.extend(components)
     lines.append("END COMPONENTS")
@@ -100,7 +107,10 @@ def main():
         f"    - chain1_1 ( {FLOPS[3]} QN ) ( {FLOPS[4]} SI ) + USE SIGNAL ;",
         f"    - chain1_2 ( {FLOPS[4]} QN ) ( {FLOPS[5]} SI ) + USE SIGNAL ;",
         f"    - scan_out[1] ( PIN scan_out[1] ) ( {FLOPS[5]} QN ) + USE SIGNAL ;",
-        "    - rec_data[0] ( PIN rec_data[0] ) " + " ".join(f"( {name} D )" for name in FLOPS) + " + USE SIGNAL ;",
+        "    - rec_data[0] ( PIN rec_data[0] ) " + " ".join(f"( {name} D )" for name in FLOPS)
+        + " ( spare_0_SDFHx1_0 D ) + USE SIGNAL ;",
+        "    - spare_0_tie_low ( spare_0_TIELOx1_0 L ) ( spare_0_SDFHx1_0 SI ) ( spare_0_SDFHx1_0 SE ) "
+        "( spare_0_SDFHx1_1 D ) ( spare_0_SDFHx1_1 SI ) ( spare_0_SDFHx1_1 SE ) + USE SIGNAL ;",
     ]
     lines.append(f"NETS {len(nets)} ;")
     lines.extend(nets)
