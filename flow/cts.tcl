@@ -157,6 +157,7 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+
 # ------------------------------------------------------------
 # Memory clock pins off the tree
 # ------------------------------------------------------------
@@ -332,6 +333,18 @@ dict for {name pins} $memory_clocks {
 }
 close $memory_report
 detailed_placement
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+# At the top the clusters follow the port buffers and the tree, whose
+# trunk runs along the strip's edge, so that those cells are covered too.
+# Spare flip-flops then join the nearest leaf of the ungated tree.
+if {$spare_stage eq "cts"} {
+  source $flow_dir/spares.tcl
+  detailed_placement
+  fix_spares
+}
 
 # ------------------------------------------------------------
 # Constraints behind the tree

@@ -115,12 +115,33 @@ foreach {name patterns} $region_units {
 }
 
 # ------------------------------------------------------------
+# North margin east of setup
+# ------------------------------------------------------------
+# Only the triangle ports' buffers need the north margin, above setup.
+# East of it the rows served no unit, and repair strung buffers of long
+# strip nets there, beyond the reach of the spare clusters. A placement
+# blockage keeps such buffers in the strip.
+set setup_box [$setup_inst getBBox]
+set die [$block getDieArea]
+set margin_blockage [odb::dbBlockage_create $block [expr {[$setup_box xMax] + $halo}] \
+  [expr {round($partition_top * $dbu)}] [$die xMax] [$die yMax]]
+
+# ------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------
 # The halo covers the channels, so the top's rows lie in the west column,
 # the south strip and the north margin only.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# The blocked margin takes no cell, so its taps go
+set blocked [$margin_blockage getBBox]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq $tap_master && [$box yMin] >= [$blocked yMin] && [$box xMin] >= [$blocked xMin]} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 # ------------------------------------------------------------
 # Power grid

@@ -41,12 +41,10 @@ detailed_placement
 # The cover is taken on legal places, since detailed placement moves the
 # cells of each unit region into it. Legalized spares stay where they are
 # from here on.
-source $flow_dir/spares.tcl
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
+if {$spare_stage eq "place"} {
+  source $flow_dir/spares.tcl
+  detailed_placement
+  fix_spares
 }
 
 estimate_parasitics -placement

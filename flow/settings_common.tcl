@@ -94,6 +94,17 @@ set spare_reach       20.0
 set spare_dense_reach 20.0
 set spare_dense_units {}
 set spare_limit       25.0
+set spare_stage       place
+set spare_cover_pins  0
+
+# Legalized spares stay where they are
+proc fix_spares {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
 
 # ------------------------------------------------------------
 # Power grid

@@ -104,4 +104,12 @@ set spare_mix {
   AO22x1_ASAP7_75t_L   1
   SDFHx1_ASAP7_75t_L   1
 }
-set spare_reach 22.0
+set spare_reach 20.0
+
+# The top's port buffers and the clock trunk, which the clock tree step
+# puts along the die's edges, are covered too: the clusters follow them
+set spare_stage cts
+
+# Routing repair strings buffers on the bin port's nets beside its pins,
+# after the clusters are placed, so the pins are covered too
+set spare_cover_pins 1

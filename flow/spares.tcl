@@ -2,9 +2,10 @@
 # spares.tcl  Spare-cell clusters placed over a level
 # ============================================================
 
-# Sourced by place.tcl after the first legalization. The clusters cover
-# every placed standard cell within spare_reach, and the clusters nearest
-# the registers of spare_dense_units take the dense mix.
+# Sourced after the first legalization of a partition, and after the
+# top's port buffers. The clusters cover every placed standard cell within
+# spare_reach, and the clusters nearest the registers of spare_dense_units
+# take the dense mix.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -29,6 +30,19 @@ foreach inst [$block getInsts] {
     }
   }
   lappend spare_points [list $x $y $dense]
+}
+# Where routing repair buffers the ports' nets late, the pins are covered
+# as if they were cells, but no cluster stands on a pin
+if {$spare_cover_pins} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] placed x y
+    if {$placed} {
+      lappend spare_points [list $x $y -1]
+    }
+  }
 }
 set spare_points [lsort -integer -index 0 [lsort -integer -index 1 $spare_points]]
 puts "spares: [llength $spare_points] placed cells to cover"
@@ -159,24 +173,29 @@ puts "spares: [llength $spare_centres] clusters, $dense_count of them dense"
 # ------------------------------------------------------------
 # Clocks of the spare flip-flops
 # ------------------------------------------------------------
-# Each cluster's flip-flops join the root net of the nearest flip-flop
-# that hangs on a clock port's net, so the tree builder takes them as
-# ordinary sinks.
+# Each cluster's flip-flops join the clock net of the nearest flip-flop
+# that hangs on a clock port's net or, once the tree stands, on a leaf of
+# that port's ungated tree (clknet_*_PORT), so the tree builder takes
+# them as ordinary sinks or they join a leaf of the balanced tree.
 set clock_sinks {}
-foreach clock $spare_clocks {
-  set net [$block findNet $clock]
-  if {$net eq "NULL"} {
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      lassign [[$iterm getInst] getLocation] x y
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  foreach clock $spare_clocks {
+    if {[$net getName] eq $clock || [string match clknet_*_$clock [$net getName]]} {
+      lassign [$inst getLocation] x y
       lappend clock_sinks [list $x $y $net]
     }
   }
 }
 if {[llength $clock_sinks] == 0} {
-  error "spares: no flip-flop hangs on any of $spare_clocks"
+  error "spares: no flip-flop hangs on the tree of any of $spare_clocks"
 }
 
 proc nearest_clock {x y} {
@@ -207,7 +226,10 @@ foreach centre $spare_centres {
   lassign $centre centre_x centre_y
   set best_distance -1
   foreach point $spare_points {
-    lassign $point x y
+    lassign $point x y kind
+    if {$kind < 0} {
+      continue
+    }
     set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best_distance $distance
