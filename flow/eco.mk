@@ -53,30 +53,32 @@ $(ECO_SLICE_DIR)/synth.v: $(ECO_SOURCE)/done constraints/genet_slice.sdc tools/s
 # ------------------------------------------------------------
 # Layout of the revision
 # ------------------------------------------------------------
-# The routed base slice, before its fillers, is patched by flow/eco.tcl.
-# Finishing, layout stream and views then run as for the base.
+# flow/eco.tcl wires the change into spares of the finished base slice,
+# in metal and vias only, and writes the final database, netlist and
+# parasitics. eco_diff.py then lists what changed against the base, and
+# fails on any cell added, removed, moved or resized. Stream and views
+# run as for the base.
 ECO_SLICE_VIEWS := $(ECO_SLICE_DIR)/views
 ECO_SLICE_ENV   := LEVEL=slice BUILD_DIR=$(ECO_SLICE_DIR) SDC_FILE=constraints/genet_slice.sdc BLOCK_LIBS=""
 
 .PHONY: eco-slice eco-views eco-top eco
 
-eco-slice: $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_DIR)/synth.v $(ECO_DIR)/genet_slice.json
+eco-slice: $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_DIR)/eco_diff.txt $(ECO_SLICE_DIR)/synth.v $(ECO_DIR)/genet_slice.json
 eco-views: $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/genet_slice_$(corner).lib)
 eco-top:   $(ECO_DIR)/top/final.gds $(ECO_DIR)/genet_bin.json
 eco:       eco-slice eco-views eco-top
 
-$(ECO_SLICE_DIR)/eco.sums: backend-inputs-changed $(BUILD_ROOT)/slice/4_route.odb
-	$(call backend_sums,$(BUILD_ROOT)/slice/4_route.odb $(slice_backend_inputs) flow/eco.tcl)
-
-$(ECO_SLICE_DIR)/4_route.odb: $(ECO_SLICE_DIR)/eco.sums
-	$(ECO_SLICE_ENV) BASE_DIR=$(BUILD_ROOT)/slice $(RUN_BACKEND) -log $(ECO_SLICE_DIR)/4_route.log flow/eco.tcl
-
-$(ECO_SLICE_DIR)/finish.sums: backend-inputs-changed $(ECO_SLICE_DIR)/4_route.odb
-	$(call backend_sums,$(ECO_SLICE_DIR)/4_route.odb $(slice_backend_inputs) flow/finish.tcl)
+$(ECO_SLICE_DIR)/eco.sums: backend-inputs-changed $(BUILD_ROOT)/slice/5_final.odb
+	$(call backend_sums,$(BUILD_ROOT)/slice/5_final.odb $(slice_backend_inputs) flow/eco.tcl)
 
 $(ECO_SLICE_DIR)/5_final.odb $(ECO_SLICE_DIR)/final.def $(ECO_SLICE_DIR)/final.v \
-$(ECO_SLICE_VIEWS)/genet_slice.spef &: $(ECO_SLICE_DIR)/finish.sums
-	$(ECO_SLICE_ENV) $(RUN_BACKEND) -log $(ECO_SLICE_DIR)/5_final.log flow/finish.tcl
+$(ECO_SLICE_VIEWS)/genet_slice.spef &: $(ECO_SLICE_DIR)/eco.sums
+	$(ECO_SLICE_ENV) BASE_DIR=$(BUILD_ROOT)/slice $(RUN_BACKEND) -log $(ECO_SLICE_DIR)/5_final.log flow/eco.tcl
+
+$(ECO_SLICE_DIR)/eco_diff.txt: $(ECO_SLICE_DIR)/final.def $(BUILD_ROOT)/slice/final.def scripts/eco_diff.py
+	$(PYTHON) scripts/eco_diff.py --base $(BUILD_ROOT)/slice/final.def --patched $< --metal-only > $@.new
+	mv $@.new $@
+	cat $@
 
 $(ECO_SLICE_DIR)/final.gds: $(ECO_SLICE_DIR)/final.def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py --def $< --top genet_slice --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -18,7 +18,7 @@ gds = "build/eco/slice/final.gds"
 # ------------------------------------------------------------
 [frozen]
 start = "build/slice/final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------
 # Size of the change
@@ -28,3 +28,10 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 figure = "eco_changed_cells_pct"
 value = "(cells_added + cells_moved) * 100.0 / placed_cells"
 max = 2.0
+
+# The change is wired into spares: no cell of the base is added, removed,
+# moved or resized
+[[goal]]
+figure = "eco_base_cells_changed"
+value = "cells_added + cells_removed + cells_moved + cells_resized"
+max = 0
