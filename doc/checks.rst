@@ -13,7 +13,8 @@ sign-off command judges each level on its own and does not trace the
 chains. Four checks of the project's own cover unknown values after
 reset, the scan chains of the flat netlist, the SLVT share of each
 level and flat timing of the whole hierarchy, and a fifth reads every
-hand-off SDC in plain OpenSTA. Each check exits with status 0 only when it passes. A check
+hand-off SDC in plain OpenSTA. Two more hold the spare cells to their
+plan and the functional ECO to a metal-only change. Each check exits with status 0 only when it passes. A check
 that cannot read one of its inputs, or whose tool stops early, fails.
 
 The checks are listed below. Every command runs from the repository's
@@ -35,6 +36,13 @@ Flat timing      sta -threads 4 -no_splash     each level's final netlist and on
 Hand-off SDC     make handoff                  each hand-off SDC with its folder's    the SDC reads with no message, sources no
                  (scripts/handoff_sdc_check    netlist, SPEF and Liberty, in plain    file, sets no reference pin, and gives the
                  .tcl)                         OpenSTA                                worst slacks of the sign-off's budgets
+Spare cells      scripts/check_spares.py       a level's placed or final DEF and the  every cluster holds its mix, every cell but
+                 --level L --def DEF           flow's settings                        taps and fill lies within 25 um of a
+                 [--final]                                                            cluster, and on the final DEF the spares
+                                                                                      are 1% to 2% of the placed cells
+ECO change       scripts/eco_diff.py --base    the base and the revision's final      no cell is added, removed, moved or
+                 DEF --patched DEF             DEFs                                   resized; it lists the rewired nets and the
+                 --metal-only                                                         layers whose wiring changed
 ===============  ============================  =====================================  ==========================================
 
 Unknown values after reset
@@ -84,8 +92,12 @@ or ends on another scan output, on a chain flip-flop whose SE is not
 driven from scan_en through buffers, and on any flip-flop of the netlist
 that no chain reaches. The only flip-flops allowed off the chains are
 those that match the patterns of scan_exclude in the flow's settings,
-which are the reset synchronizers. A flip-flop that matches them and is
-on a chain fails as well.
+which are the reset synchronizers, and unused spare flip-flops. A
+flip-flop that matches scan_exclude and is on a chain fails as well. An
+unused spare is named spare_* and has D, SI and SE all driven by its
+cluster's tie cell (spare_*_TIELOx1*); with a constant D it tests
+nothing. A spare flip-flop that a change has wired is held to the chains
+like any other. The line of counts gives the unused spares apart.
 
 The script then writes a harness into build/scan_shift/TOP and runs it
 in Verilator, with cell models that yosys writes from the kit's TT
@@ -160,6 +172,29 @@ FLAT_SKEW_CORNERS         SS                                   corners where the
 FLAT_SKEW_MODES           func                                 modes where the skew limits apply
 FLAT_OUT                  build/flat_timing/MODE               logs, slack summaries and worst paths
 ========================  ===================================  ==============================================
+
+Spare cells
+===========
+
+scripts/check_spares.py reads a level's DEF and the flow's settings. It
+groups the cells named spare_N_* by cluster N and checks that each
+cluster holds either the general mix of the settings or the dense one,
+each with its tie cell. For every other standard cell, taps and fill
+aside, it measures the Manhattan distance from the cell's centre to the
+nearest cluster's bounding box, and fails on any cell over spare_limit
+(25 um). With --final it also fails unless the spares are 1% to 2% of
+the level's placed cells, fill aside and taps included. Before routing
+that share is printed only, since the clock tree and repair still add
+cells. make check-spares-LEVEL runs it on the placed DEF, and make checks
+on each level's final DEF with --final. The farthest tap is printed
+apart, since taps stand at fixed places in every row.
+
+scripts/eco_diff.py compares the base slice's final DEF with the ECO
+revision's. It lists the cells added, removed, resized and moved, the
+nets whose connections changed and the layers on which wiring changed,
+and with --metal-only fails unless no cell changed. make eco-slice runs
+it after flow/eco.tcl, which itself stops when a gate of the change has
+no free spare of its function within 25 um.
 
 ECO revision
 ============
@@ -362,4 +397,15 @@ Hand-off SDC    the views' SDC as written, with budgets against        ``FAIL ..
                 reference pins                                         CHECK FAIL
 Hand-off SDC    genet_slice_ss.sdc loaded at FF as genet_slice_ff.sdc  ``FAIL worst max slack 237.082 ps differs from 332.188 ps``,
                                                                        SDC CHECK FAIL
+Spare cells     tests/cases/spares_bad_slice.def (written by           ``cluster 1 differs from the general mix by
+                spares_bad_slice.py): a cluster without its XOR2x1,    {'XOR2x1_ASAP7_75t_L': 1}``, ``27 spares of 29 placed cells,
+                a gate over 100 um from both clusters, --final         93.10%``, ``u_walker.row_gate at 118.3 um``, exit 1 (CI)
+Floorplan       tests/cases/floorplan_bad_slice.def, with a spare      ``4 flops on no chain, such as spare_0_SDFHx1_0``, exit 1 (CI)
+                flip-flop whose D is wired and SI and SE still tied
+Scan shift      copy of build/slice/final.v with the D of              ``FAIL 1 flops on no chain, first spare_0_SDFHx1_0``,
+                spare_0_SDFHx1_0 moved to rst_n                        ``scan_shift: FAIL``, exit 1
+ECO spares      flow/eco.tcl on the finished base slice with           ``ECO FAIL no free OR2 spare within 25.0 um of (64.12, 38.48)
+                ECO_SPARE_EXCLUDE="OR2*", a mix without the OR2        for the cull term``, exit 1
+ECO change      copy of the revision's final.def with                  ``1 moved of 86484``, ``FAIL the change is not metal-only``,
+                spare_3_NAND2x1_0 moved by one site                    exit 1
 ==============  =====================================================  ===============================================================

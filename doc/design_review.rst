@@ -193,3 +193,45 @@ No.   Failing case                                          Severity  Fix       
                                                                       The top's draw over the new multiplier rows added a
                                                                       survivor, caught by depth_offsets.
 ====  ====================================================  ========  ======================================================  ==============================================
+
+Spare-cell plan review
+======================
+
+The first version of the spare-cell plan (Implementation, section Spare
+cells) was read before any cluster was built, by a reviewer who had only
+the requirements, the plan and the functional ECO's description, and who
+looked for the ways in which a metal-only change could fail on it. The
+nine cases below held, and each was fixed in the plan before the clusters
+were built.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+10    At an 18 um reach the slice's channels and column     high      A greedy cover of the legally placed cells at a 20 um   check_spares.py on the placed and final
+      need 19 to 30 clusters of 22 cells, 2.3% to 3.7%                reach; a general cluster of 14 cells, and the dense     layout of every level (run 14); share on the
+      of the cells, over the plan's 2%.                               mix only in the clusters nearest the TS loop's          final layout (run 15)
+                                                                      registers.
+11    At the top, 25 um and at most 2% cannot both hold     high      The top's clusters are lean (eight cells, AND, OR,      check_spares.py on the top (runs 14 and 15)
+      with 18-cell clusters: the strip needs 21 clusters              XNOR and buffers made of two spares), placed after
+      at the very least.                                              the port buffers and the tree at a 20 um reach, with
+                                                                      the port pins covered; the north margin east of
+                                                                      setup is blocked.
+12    Spare flip-flops marked dont_touch on the clock       high      Spare flip-flops are left free; FIRM keeps their        clock tree stage of every level (run 14)
+      root net stop the tree builder (ODB-0370).                      place, and they start no path.
+13    The TS loop estimate was optimistic: 60 ps at         medium    Budget restated from the kit's SS tables: about 60 ps   ECO summary, loop slack before and after
+      25 um with the derate, not 49 ps.                               at 25 um with the derate, 19 ps left of +79.0 ps;       (runs 14 and 15)
+                                                                      the flag's inverter is off the loop.
+14    One OR2x2 per cluster, but the ECO gates two terms,   medium    The dense clusters over the TS loop carry a second      ECO summary: spares chosen and their
+      so the second gate comes from a farther cluster.                AND2x2 and OR2x2.                                       distances (runs 14 and 15)
+15    Scan checks that skip spare_* by name also skip a     medium    An unused spare is one whose D, SI and SE are all on    floorplan_bad_slice (CI): a wired spare off
+      spare flip-flop that a change wired but left off                its cluster's tie cell; any other flip-flop off a       the chains fails
+      the chains.                                                     chain fails.
+16    Spares raise the slice's utilization by 0.6 to 1.4    medium    The target is held with spares included; the            floorplan check (CI, run 14)
+      points, and the plan did not say whether the                    floorplan check gives both figures.
+      target counts them.
+17    spare_N_CELL repeats for doubled cells, so the        low       Names spare_N_CELL_K.                                   placement of every level (run 14)
+      second instance cannot be created.
+18    The plan called the 1% to 2% share a limit of the     low       Called the plan's own rule.                             Implementation, section Spare cells
+      specification.
+====  ====================================================  ========  ======================================================  ==============================================
+

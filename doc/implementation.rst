@@ -635,139 +635,191 @@ Spare cells
 
 Every level carries clusters of spare cells, so that a change of function
 found after the base layers are made can be wired in the metal and via
-layers alone. This section is the plan of those clusters. The figures
-marked as plan figures are checked by the run that first builds them.
+layers alone. This section is the plan of those clusters, as revised by
+the review of its first version (Design Review, section Spare-cell plan
+review). Figures marked as plan figures are checked by the run that
+builds the clusters.
 
 Cluster contents
 ----------------
 
-Every cluster holds the same general mix, chosen before any change was
-mapped onto it. The two-input gates, the AOI and OAI gates and the
-exclusive gates cover the terms that a late fix of a compare, a select or
-a flag usually needs. The kit has no multiplexer cell, so an AO22x1 with
-one of the inverters makes the 2:1 mux. The buffers come at the two
-drives that the synthesized logic uses most, and every cell is LVT, the
-flavour of most of the logic, so a spare is no slower than the gate it
-stands in for. The clusters are listed below, cell by cell.
+Every cluster holds a general mix, chosen before any change was mapped
+onto it. The two-input gates, the AOI and OAI gates and the exclusive
+gates cover the terms that a late fix of a compare, a select or a flag
+usually needs. The kit has no multiplexer cell, so an AO22x1 with one of
+the inverters makes the 2:1 mux. The synthesized logic uses x1 gates and
+BUFx2 almost throughout, and every spare is LVT, the flavour of most of
+the logic, so a spare is no slower than the gate it stands in for. A
+constant one is made from the tie cell and an inverter. The general
+cluster is listed below.
 
 ===================  =====  =============================================
 Cell (LVT)           Count  Use
 ===================  =====  =============================================
-INVx1                2      inversion, the mux's select
-INVx2                1      inversion of a loaded net
-BUFx2, BUFx4         1 + 1  repeater, fanout split
-NAND2x1, NOR2x1      2 + 2  two-input terms
+INVx1                2      inversion, the mux's select, a constant one
+BUFx2                1      repeater, fanout split
+NAND2x1, NOR2x1      1 + 1  two-input terms
 AND2x2, OR2x2        1 + 1  gating of one term by one flag
 AOI21x1, OAI21x1     1 + 1  three-input terms
-AOI22x1, OAI22x1     1 + 1  four-input terms
 XOR2x1, XNOR2x1      1 + 1  compares and parity
 AO22x1               1      2:1 mux with an INVx1
-SDFHx1               2      flip-flop, clocked, off the scan chains
+SDFHx1               1      flip-flop, clocked, off the scan chains
 TIELOx1              1      drives every input of the cluster's spares
-TIEHIx1              1      a constant one for a change, output open
 ===================  =====  =============================================
 
-A cluster is 22 cells and about 2.6 um² of cell area.
+A general cluster is 14 cells and about 1.6 um² of cell area. The
+clusters over the slice's TS loop are denser, since a late change of the
+cull or replace decision is the likeliest, and one such change gates two
+terms at once. They add the cells below to the general mix, 22 cells in
+all.
+
+===================  =====  =============================================
+Added cell (LVT)     Count  Use
+===================  =====  =============================================
+AND2x2, OR2x2        1 + 1  a second gated term
+NAND2x1, NOR2x1      1 + 1  a second two-input term
+INVx2, BUFx4         1 + 1  a loaded net
+AOI22x1, OAI22x1     1 + 1  four-input terms
+===================  =====  =============================================
 
 Inputs, outputs and flip-flops
 ------------------------------
 
-Every input of a spare, the flip-flops' D, SI and SE included, is tied
+Every input of a spare, the flip-flop's D, SI and SE included, is tied
 low by the cluster's TIELOx1, and every output is left open. Tied low,
-the gates draw only leakage, and none of their outputs can switch. One
-tie cell serves the cluster, because a tie per spare would double the
-count. When a change takes an input off the tie net, that net loses one
-pin and is routed again with the changed nets, which moves the wires of
-the other tied pins but no cell.
+the gates draw only leakage. One tie cell serves the cluster, because a
+tie per spare would double the count. When a change takes an input off
+the tie net, that net loses one pin and is routed again with the changed
+nets. The wires of the other tied pins can then move, but no cell does,
+so the change stays in metal and vias. The kit's Liberty gives the tie
+cell no capacitance limit, so the 20 to 40 pins on it break no design
+rule.
 
 The spare flip-flops are clocked from the tree. Before the tree is built,
-each one's clock pin is joined to the root net of the nearest ungated
-flip-flop (clk_core everywhere, clk_fabric in the top's west column), so
-the tree builder balances them as ordinary sinks. A change that uses one
-then rewires only its D, QN and, to join a chain, its SI and SE, which
-are metal changes, and the tree keeps its cells, places and sinks. A
-flip-flop left with its clock tied off would have to be added to a leaf
-net, which changes the tree's sinks and the leaf's skew and so is not a
-metal-only change. A clocked spare costs about 1 fF of clock load and no
-timing path, since its D is constant. The spare flip-flops stay off the
-scan chains, because with a constant D they test nothing. A change that
-uses one stitches it into the nearest chain by its SI and QN, and the
-scan check then counts it on the chain.
+each one's clock pin is joined to the root net of the nearest flip-flop
+that hangs on a clock port's net (clk_core, and clk_fabric in the top's
+west column), so the tree builder balances them as ordinary sinks. A
+change that uses one rewires only its D, QN, SI and SE, and the tree
+keeps its cells, places and sinks. A flip-flop with its clock tied off
+would have to join a leaf net, which adds a sink to the tree and load to
+the leaf, and so is not a metal-only change. A clocked spare adds about
+1 fF of clock load and no timing path, since its D is constant. Spare
+flip-flops stay off the scan chains, because with a constant D they test
+nothing. A change that uses one stitches it into the nearest chain by its
+SI, SE and QN.
 
 Placement
 ---------
 
-The clusters are placed by the placement script after global placement
-and scan stitching, before repair. The script covers the globally placed
-standard cells with diamonds of a fixed Manhattan reach. It takes the
-first uncovered cell in x, then y, order, puts a centre at the mean place
-of the uncovered cells within reach of it, and repeats until every cell
-is covered. Each centre is then moved to the nearest placed standard
-cell, so that it lies in a row, and the cluster's cells are put there and
-legalized with the rest. The units where late changes are likeliest get a
-first cover of their own at a shorter reach, so the clusters are denser
-there.
+In the partitions the clusters are placed by the placement script after
+global placement, scan stitching, the first repair and the first
+detailed placement, so that the cells of each unit region already stand
+in their region. At the top they are placed by the clock tree script,
+after the port buffers and the tree, because both put cells along the
+die's edges (the trunk runs along the strip's south rows) where the
+placed logic is sparse. The top's port pins are covered as if they were
+cells, since routing repair buffers the bin port's nets beside them
+later. A spare flip-flop placed after the tree joins the nearest leaf of
+the ungated tree (a net named clknet_*_clk_core or clknet_*_clk_fabric),
+which adds about 1 fF to a leaf of 10 to 30 sinks. A
+greedy cover then counts the placed standard cells in bins of 2 um and
+takes, one at a time, the bin whose cells' mean place reaches the most
+cells not yet covered, until every cell is within the reach. Each centre
+is moved to the nearest placed cell, so that it lies in a row, the
+cluster's cells are put there, and the next detailed placement legalizes
+them. The cluster nearest each of the TS loop's decision registers
+(wb_culled, wb_push, wb_replace, wb_ranks, ts_cull_ok and the two flags)
+takes the dense mix. A first version gave these registers a cover of
+their own at 15 um, which added clusters and took the slice over 2%.
 
-The reach, the dense units and the plan's counts are listed below by
-level. The reaches leave 7 um for legalization and for the cells that
-repair and the clock tree add later, so that no standard cell of a level
-ends farther than 25 um (Manhattan) from a cluster.
+The reach and the counts by level are listed below, from the placement of
+run 14 (plan figures until that run is recorded). The reach of 20 um
+leaves 5 um for legalization and for the cells that the clock tree and
+routing repair add later, so that no standard cell of a level ends
+farther than 25 um (Manhattan) from a cluster. The share of 1% to 2% of
+the level's placed cells is the plan's own rule.
 
-=========  =====  ==================================  =====  ==============  ===========
-Level      Reach  Dense units (reach)                 Plan   Placed cells    Spares, plan
-                                                      clust.
-=========  =====  ==================================  =====  ==============  ===========
-Slice      18 um  occluder test, read stage,          14     17,952          308, 1.7%
-                  walker (12 um)
-Setup      18 um  input queue control (12 um)         10     21,227          220, 1.0%
-Top        18 um  register file, west column (12 um)  20     15,706 own      440, 2.8%
-=========  =====  ==================================  =====  ==============  ===========
+=========  =====  =====  ============  ========  ===========================
+Level      Reach  Dense  Clusters      Spares    Share of the placed cells,
+                  reach  (dense)                 taps included (without)
+=========  =====  =====  ============  ========  ===========================
+Slice      20 um  20 um  22 (6)        356       1.76% (1.95%)
+Setup      20 um  none   18            252       1.10% (1.18%)
+Top        20 um  none   41            328       1.69% (1.90%)
+=========  =====  =====  ============  ========  ===========================
 
-The top's figure is over the 2% target of the specification, since its
-strip is 650 um long and 20 to 27 um high. The top's clusters therefore
-leave out the second copy of each doubled cell (INVx1, NAND2x1, NOR2x1,
-SDFHx1), which takes them to 18 cells and about 360 spares, 2.3%, still
-over. The reach at the top is set by the run so that the share falls
-within 1% to 2%, and the distance check then decides whether 25 um holds.
+These are the counts of run 14. A first cover at 15 um for the TS loop's
+registers, before the general one, gave 27 slice clusters and 2.3%, so
+the dense mix now goes to the nearest general clusters instead. At the
+top, clusters placed at global placement left 125 cells up to 122 um
+away, all port buffers, clock buffers and repair buffers added later,
+which led to the placement after the tree described above.
+
+The top's own cells lie in a strip 650 um long and up to 30 um high, in
+the west column and, for a few port buffers, in the north margin. A
+cluster reaches only about 20 um along a strip that high, so the top
+needs nearly 40 clusters, and at 14 cells they would make about 3.5% of
+its cells. The top's clusters are therefore lean, eight cells each:
+INVx1, NAND2x1, NOR2x1, AOI21x1, XOR2x1, AO22x1, SDFHx1 and the tie
+cell. AND, OR, XNOR and a buffer are each made of two spares there,
+which the strip's paths allow, since the top keeps over 100 ps of setup
+slack at SS. The ECO of the specification changes the slice only.
+
+The north margin of the top holds rows above every partition, but only
+the triangle ports' buffers above setup need them. East of setup, repair
+strung the buffers of a long strip net along that margin, 4 um high and
+far from any cluster. A placement blockage now covers the margin east of
+setup, and its taps are removed, so such buffers stay in the strip. The
+outline, the partitions, the pins and the grid are unchanged.
 
 Distance from the TS loop
 -------------------------
 
-The functional ECO adds one gate level to the TS loop, which keeps at
-least 80 ps of slack at SS in the base revision. A spare d um from the
-loads it takes over adds up to 2d of wire to the path. At the wire
-values of the kit (about 32 ohm and 0.17 fF per um) and an OR2x2 driving
-at about 2 kohm at SS, 2d = 50 um adds about 17 ps of load delay and 7 ps
-of wire delay, and the gate itself about 25 ps. That is 49 ps at the
-full reach of 25 um, within the loop's slack. The dense cover of the
-occluder test at 12 um holds that addition near 35 ps, so the 25 um limit
-stands for every level and the loop keeps about 30 ps of margin even at
-the limit. These are plan figures. The ECO run reports the loop's slack
-before and after.
+The functional ECO adds one gate level, an OR2, to the TS loop, which
+keeps +79.0 ps of slack at SS in release 1.1. A spare d um from the loads
+it takes over adds up to 2d of wire to the path. In the kit's SS tables
+an OR2x2 takes 25 to 29 ps at 1.4 fF and about 2.3 ps more per fF. At the
+full 25 um, 2d = 50 um is 8.7 fF of wire (0.17 fF per um) plus about 2 fF
+of pins, so the gate takes about 50 ps and the wire's resistance (32 ohm
+per um) adds about 7 ps, 57 ps in all and 60 ps with the 5% derate. That
+leaves about 19 ps of the loop's slack. The dense clusters stand within
+20 um of the loop's registers, where the same sum is about 52 ps. The
+flag's inverter sits on the flag's own path, which starts at a TS
+register and passes no compare, so it does not add to the loop. The 25 um
+limit therefore stands for every level. These are plan figures. The ECO
+run reports the loop's slack before and after.
 
 Keeping the spares
 ------------------
 
-The spares and their tie nets are marked dont_touch as soon as they are
-placed, so repair neither sizes, buffers nor removes them. After their
-legalization they are FIRM, so the later detailed placements of
-placement, clock tree, routing and ECO move around them. Synthesis never
-sees them. They are named spare_N_CELL, where N is the cluster, and that
-name is the pattern by which every later step and check finds them.
+The spare gates, the tie cells and their tie nets are marked dont_touch
+as soon as they are created, so repair neither sizes, buffers nor
+removes them. The spare flip-flops are left free of dont_touch, since the
+tree builder must move their clock pins to its leaves and stops on a
+dont_touch sink. Repair has no reason to touch them, because they start
+no path and their D is constant. After legalization every spare is FIRM,
+so the later detailed placements of placement, clock tree, routing and
+ECO move around them. Synthesis never sees them. They are named
+spare_N_CELL_K (cluster N, the K-th cell of that kind), and their tie nets
+spare_N_tie_low.
 
 Checks
 ------
 
-The spare cells are counted apart from the level's other cells and in
-the utilization, by the floorplan check, which also holds them to 1% to
-2% of the level's placed cells. scripts/check_spares.py measures, on the
-placed and on the final layout of each level, the Manhattan distance from
-every standard cell other than taps and fill to the nearest cluster's
-bounding box, and fails over 25 um. The scan checks list the spare
-flip-flops off the chains by the pattern spare_*, and still fail on any
-other flip-flop off a chain. Sign-off's structure check is told, by the
-same pattern in each level's configuration, that the spares' outputs are
-constant and unread.
+The floorplan check counts the spare cells apart and gives the
+utilization with them and without them. The utilization target of a
+level is held with the spares included, since they take rows like any
+cell: 334 spares add about 0.8 points to the slice. scripts/check_spares.py
+measures, on the placed and on the final layout of each level, the
+Manhattan distance from the centre of every standard cell other than taps
+and fill to the nearest cluster's bounding box, checks that every cluster
+holds its mix, and fails over 25 um. On the final layout it also holds
+the spares to 1% to 2% of the level's placed cells. The scan checks take
+a flip-flop off the chains as an unused spare only when it is named
+spare_* and its D, SI and SE are all driven by its cluster's tie cell,
+so a spare that a change has wired must be on a chain like any other
+flip-flop. Sign-off's structure and equivalence checks take the spares as
+they are, with no entry in the configuration.
 
 Functional ECO provision
 ========================
@@ -784,7 +836,9 @@ setup and top databases. At most 2% of the slice's cells may be added or
 moved, 440 cells at the planned size. New flip-flops join existing clock
 leaves and scan chains. The TS loop keeps the slack given in section
 Internal paths, and the central column region, sized at 50% and held
-below 60%, leaves rows beside the loop logic for the added cells.
+below 60%, leaves rows beside the loop logic for the added cells. Since
+release 1.2 the change is wired into spare cells (section Spare cells),
+so no cell is added or moved.
 
 Functional ECO
 ==============
@@ -796,33 +850,58 @@ model and the case generator, applies every patch in eco/ to the copy
 and writes the revision's cases there. The base RTL, scripts and
 database stay as they are, so make still rebuilds the base revision.
 
-The layout change is made on the routed base slice by flow/eco.tcl. In
-the netlist, ts_cull_ok reaches the WB registers through two groups of
-loads. One group feeds only wb_culled and wb_push, the cull term, and
-the other only wb_replace, wb_set and wb_ranks, the replace term. The
-script finds ts_cull_ok and the two kept flag registers by name, sorts
-each load of ts_cull_ok by the registers its cone reaches, and stops if
-a load feeds both groups. The scan flip-flops have QN only, so each
-group is given ~cull_ok | flag from an inverter and an OR2, four cells
-in all. No flip-flop is added, because the flags already reach TS in
-registers of their own. The new cells are legalized with every other
-cell locked, the seven changed nets are routed incrementally, and
-finishing, stream and views then run as for the base. The top keeps its
-database, and only its stream takes the revision's slice layout.
+The layout change is made on the finished base slice by flow/eco.tcl,
+in the metal and via layers only. In the netlist, ts_cull_ok reaches the
+WB registers through two groups of loads. One group feeds only wb_culled
+and wb_push, the cull term, and the other only wb_replace, wb_set and
+wb_ranks, the replace term. The script finds ts_cull_ok and the two kept
+flag registers by name, sorts each load of ts_cull_ok by the registers
+its cone reaches, and stops if a load feeds both groups. The scan
+flip-flops have QN only, so each group is given ~cull_ok | flag from an
+inverter and an OR2, four gates in all, the same function as the
+revision's synthesized RTL. No flip-flop is needed, because the flags
+already reach TS in registers of their own.
+
+Each gate is a spare. The script takes the nearest free OR2 spare to the
+mean place of the loads it takes over, and the nearest free inverter to
+that OR2, and stops with an error when a function has no free spare
+within 25 um (ECO_SPARE_EXCLUDE takes masters out of the choice, which
+shows the stop on a mix without the function). It moves the spares'
+inputs off their tie nets onto the change's nets, connects their outputs,
+and routes the changed nets and the two touched tie nets again. No cell
+is added, removed, moved or resized, the fillers and tie cells included.
+The script writes the final database, netlist and parasitics, and a
+summary of the spares taken, the added wire, the nets rerouted and the
+TS loop's slack before and after. scripts/eco_diff.py then compares the
+revision's DEF with the base's, lists the nets and layers whose wiring
+changed, and fails on any cell added, removed, moved or resized. Stream
+and views then run as for the base. The top keeps its database, and only
+its stream takes the revision's slice layout.
 
 The revision's figures are listed below beside the base's, from the
-sign-off runs of both (run 08).
+sign-off runs and the ECO summary of run 14.
 
 ==============================  ===============  ===============
 Figure                          Base             ECO revision
 ==============================  ===============  ===============
-Placed cells                    17,952           17,956
-Cells added or moved            -                4 and 0 (0.02%)
-Setup slack at SS               +79.0 ps         +79.8 ps
-Hold slack at FF                +11.5 ps         +11.5 ps
+Placed cells                    18,220           18,220
+Cells added, removed, moved,    -                0, 0, 0, 0
+resized
+Spares taken                    -                spare_6_OR2x2_0, spare_6_INVx1_1,
+                                                 spare_0_OR2x2_0, spare_0_INVx1_0
+Nets with new connections       -                9, two of them tie nets
+Layers with changed wiring      -                M1 to M6
+TS loop slack at SS             +125.6 ps        +125.6 ps
+Slack through ts_cull_ok, SS    +551.9 ps        +510.8 ps
+Setup slack at SS (sign-off)    +74.8 ps         +74.8 ps
+Hold slack (sign-off)           +13.2 ps         +13.2 ps
 Router violations               0                0
-Cell area                       2,912.9 um²      2,913.1 um²
 ==============================  ===============  ===============
+
+The TS loop's worst path ends in the WB decision registers and does not
+pass ts_cull_ok, which is itself a register, so the change lengthens
+only the one-gate path from that register. The chosen OR2 spares lie
+7.9 um and 2.8 um from the mean place of the loads they drive.
 
 Measured figures
 ================

@@ -338,8 +338,8 @@ register-to-register path of each clock at its corner.
 Revisions
 =========
 
-The ECO revision changes two terms of the slice's occluder test, with
-four cells added to the routed slice. The setup partition and the top's
+The ECO revision changes two terms of the slice's occluder test, wired
+into four spare cells of the finished slice in metal and vias only. The setup partition and the top's
 database are those of the base revision. The differences seen by the
 chip are listed below.
 
@@ -360,6 +360,51 @@ A no_cull triangle that a stored occluder hides is emitted but never
 stored. The hand-off's genet_bin.lef, genet_bin.v and the setup views
 are identical in both revisions. The Liberty and the GDS of genet_slice
 and genet_bin differ.
+
+Spare cells
+===========
+
+Every level carries clusters of spare cells, so that a late change of
+function can be made in the metal and via layers alone. Each cluster is
+a compact group of cells named spare_N_CELL_K around its tie cell
+spare_N_TIELOx1_0, whose net spare_N_tie_low holds every spare input
+low. Outputs are open. Each cluster's SDFHx1 is clocked from the tree
+and stays off the scan chains while its D, SI and SE are tied. The
+clusters of each level are listed below, from run 14. The farthest cell
+is the largest Manhattan distance from a standard cell to a cluster's
+bounding box. The layout pictures in doc/ outline every cluster.
+
+=========  ========  ======  ====================================================  =========
+Level      Clusters  Spares  Mix of one cluster                                    Farthest
+                                                                                   cell
+=========  ========  ======  ====================================================  =========
+Slice      22        356     INVx1 x2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2,      20.0 um
+                             AOI21x1, OAI21x1, XOR2x1, XNOR2x1, AO22x1, SDFHx1,
+                             TIELOx1; the 6 clusters nearest the TS loop add
+                             AND2x2, OR2x2, NAND2x1, NOR2x1, INVx2, BUFx4,
+                             AOI22x1, OAI22x1
+Setup      18        252     as the slice's general cluster                        19.6 um
+Top        41        328     INVx1, NAND2x1, NOR2x1, AOI21x1, XOR2x1, AO22x1,      24.4 um
+                             SDFHx1, TIELOx1
+=========  ========  ======  ====================================================  =========
+
+A metal-only change is made on the finished level by a script in the
+manner of flow/eco.tcl. It reads the level's final database, takes
+for each gate of the change the nearest free spare of that function,
+moves the spare's inputs from the tie net to the change's nets, connects
+its output, routes the changed nets and the touched tie nets again, and
+writes the final database, netlist and parasitics. It stops with an
+error when a needed function has no free spare within 25 um. A spare
+flip-flop that a change uses must also be stitched into the nearest
+scan chain through SI, SE and QN, or the scan checks fail.
+
+The change is then signed off with the project's targets. ``make eco``
+builds the functional ECO revision of the slice this way, and
+``make signoff`` runs the sign-off of genet_slice_eco, whose frozen
+check keeps the base layers (the same cells in the same places, fill
+included) and whose goal counts every cell added, removed, moved or
+resized, which must be 0. scripts/eco_diff.py lists the nets and layers
+that changed against the base.
 
 Hand-off files
 ==============

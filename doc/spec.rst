@@ -37,22 +37,31 @@ The block is built at three levels. The slice is instantiated without
 parameter overrides and learns its place in the interleave from its
 input ``slice_index``, tied at the top.
 
-The levels are listed below.
+The levels are listed below. The first estimates are kept beside the
+sizes that the design has, the placed cells that the sign-off counts
+in release 1.1 (run 13), without taps and fill.
 
-=================  ===========  =========================  ==============  =========================================
-Level              Module       Instances                  Planned cells   Macros
-=================  ===========  =========================  ==============  =========================================
-Top                genet_bin    1                          11,000 own      none of its own
-Setup partition    genet_setup  u_setup                    19,000          3 fakeregfile_64x64
-Slice partition    genet_slice  u_slice0 to u_slice3       22,000 each     4 fakeram_256x128, 2 fakeram_256x64
-=================  ===========  =========================  ==============  =========================================
+=================  ===========  =========================  ===========  ===========  =========================================
+Level              Module       Instances                  First        Corrected    Macros
+                                                           estimate     plan
+=================  ===========  =========================  ===========  ===========  =========================================
+Top                genet_bin    1                          11,000 own   15,700 own   none of its own
+Setup partition    genet_setup  u_setup                    19,000       21,200       3 fakeregfile_64x64
+Slice partition    genet_slice  u_slice0 to u_slice3       22,000 each  18,000 each  4 fakeram_256x128, 2 fakeram_256x64
+=================  ===========  =========================  ===========  ===========  =========================================
 
 The planned cells are placed standard cells, counted at the first
-placement. The sign-off's size check uses a ceiling of twice the
-planned count at each level (slice 44,000, setup 38,000, top 22,000),
+placement. The first estimates came before the RTL. The slice's record
+queue depth, the parameter that moves its size most, stands at 6, the
+top of its range, and the slice still places at about 18,000 cells,
+because its datapath synthesized to about half of the estimate. The
+top's own count is above its estimate because of the repeaters, port
+buffers and hold buffers of the 650 um strip. The plan is corrected to
+these sizes, and the spare cells of release 1.2 come on top of them. The design is neither padded nor cut to meet
+the estimates. The sign-off's size check uses a ceiling of twice the
+first estimate at each level (slice 44,000, setup 38,000, top 22,000),
 because synthesis settings alone move a count by about half. The
-ceiling does not restate the planned size, and the measured counts are
-compared with the planned sizes above.
+ceiling does not restate the planned size.
 
 The clocks and modes are listed below. Uncertainty is 35 ps for setup
 and 8 ps for hold on every clock in both modes, with 5% on-chip
