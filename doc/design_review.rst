@@ -235,3 +235,25 @@ No.   Failing case                                          Severity  Fix       
       specification.
 ====  ====================================================  ========  ======================================================  ==============================================
 
+Release 1.2 review
+==================
+
+Release 1.1 was read again for what a change after the base masks would
+cost. The cases below held, and each was fixed for release 1.2. The
+figures before and after are in runs/14_spares.rst and
+runs/15_release.rst.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+19    No level had spare cells, so any change of            high      A spare-cell plan (Implementation, section Spare        review rows 10 to 18; check_spares.py on every
+      function after the base masks needed new base                   cells), read before it was built.                       level (runs 14 and 15)
+      layers.
+20    The plan's clusters had to exist in every level       high      Clusters inserted by the placement script (partitions)  check_spares.py --final, sign-off of every
+      without breaking a target of release 1.1.                       and the clock tree script (top), dont_touch and FIRM;   level, make checks (run 15)
+                                                                      the scan checks pass only unused spares.
+21    The functional ECO revision added four cells and      high      flow/eco.tcl wires the change into spares of the        genet_slice_eco: frozen with base_layers,
+      legalized them, an all-layer change.                            finished slice; eco_diff.py fails on any cell           eco_base_cells_changed 0, equiv, gatesim;
+                                                                      change; the revision's sign-off keeps base_layers.      eco_diff.txt (run 15)
+====  ====================================================  ========  ======================================================  ==============================================
+

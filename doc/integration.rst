@@ -12,8 +12,8 @@ ASAP7. It contains one setup partition (genet_setup, u_setup), four
 slice partitions (genet_slice, u_slice0 to u_slice3) and 27 SRAM macros,
 all inside the outline. It is delivered in two revisions, the base
 revision and the functional ECO revision, with the same abstract and
-ports. Both were signed off in run 13, the release 1.1 rebuild of every
-level from a clean checkout of commit 283f057, and every figure below
+ports. Both were signed off in run 15, the release 1.2 rebuild of every
+level from a clean checkout of commit 3577ed2, and every figure below
 comes from that run unless a section names another source.
 
 The chip sees two clocks, two resets, the triangle link on the north
@@ -30,7 +30,7 @@ Outline and pins
 
 The abstract (genet_bin.lef) is a CLASS BLOCK macro of 650 x 130 um
 with its origin at the south-west corner. Every signal pin is a shape
-0.024 um wide and 0.084 um deep at the die edge. The pins of run 13's abstract
+0.024 um wide and 0.084 um deep at the die edge. The pins of run 15's abstract
 are listed below, x and y in um from the origin.
 
 ================================================  =====  =====  ================================
@@ -109,47 +109,48 @@ Insertion delay
 ---------------
 
 The chip balances each clock pin against the block's insertion delay.
-The figures of release 1.1 (run 13) are listed below beside those of
-release 1.0 (run 11). A level's own figures are the mean clk_core
-arrival at its registers and their skew, from its sign-off at SS. The
+The figures of release 1.2 (run 15) are listed below beside those of
+release 1.1 (run 13). A level's own figures are the mean clk_core
+arrival at its registers from its views at SS, and their skew. The
 flat figures come from the flat timing of the whole hierarchy: the
 arrival at the flip-flops of each level, and the skew over every
 flip-flop of the block, both on the late arrival at SS.
 
 ==================================  ========================  ========================
-Scope                               Release 1.0, run 11 (ps)  Release 1.1, run 13 (ps)
+Scope                               Release 1.1, run 13 (ps)  Release 1.2, run 15 (ps)
 ==================================  ========================  ========================
-genet_slice, own, mean and skew     222.5, 26.9               222.5, 26.9
-genet_setup, own, mean and skew     188.6, 13.0               202.5, 16.4
-genet_bin, own, mean and skew       584.2, 34.2               542.6, 38.2
-Flat, top's flip-flops, mean        596.4                     556.0
-Flat, u_setup, mean                 590.5                     555.4
-Flat, u_slice0 to 3, means          577.0 to 585.7            557.0 to 572.2
-Flat, clk_core flip-flops           569.0 to 618.6, 49.6      533.4 to 593.2, 59.9
-Flat, clk_fabric flip-flops         123.9 to 126.4, 2.5       121.7 to 126.3, 4.7
-Flat, clk_core flip-flops, FF       343.5 to 378.9, 35.4      332.1 to 360.5, 28.4
+genet_slice, own, mean and skew     222.5, 26.9               210.3, 48.4
+genet_setup, own, mean and skew     202.5, 16.4               187.2, 14.8
+genet_bin, own, mean and skew       542.6, 38.2               524.1, 52.4
+Flat, top's flip-flops, mean        556.0                     548.5
+Flat, u_setup, mean                 555.4                     559.6
+Flat, u_slice0 to 3, means          557.0 to 572.2            541.2 to 563.9
+Flat, clk_core flip-flops           533.4 to 593.2, 59.9      522.0 to 599.5, 77.5
+Flat, clk_fabric flip-flops         121.7 to 126.3, 4.7       151.5 to 169.7, 18.2
+Flat, clk_core flip-flops, FF       332.1 to 360.5, 28.4      317.1 to 361.5, 44.4
 ==================================  ========================  ========================
 
 The limits are 80 ps of flip-flop skew for clk_core and 21.4 ps for
 clk_fabric, and 618.6 ps of insertion. On the early arrival of the
 first and the late arrival of the last flip-flop, which adds the 5%
 derate on either side of the whole insertion, the clk_core spread is
-120.5 ps (119.1 in run 11) and the clk_fabric spread 23.0 ps (21.4 in
-run 11).
+138.2 ps (120.5 in run 13) and the clk_fabric spread 40.1 ps (23.0 in
+run 13). The spare flip-flops are sinks of the tree and count in these
+figures.
 
 Clock gates and macro clock pins are clocked ahead of their registers
 on purpose and are listed apart below, with their lead on the mean of
-their level's flip-flops at SS (run 13).
+their level's flip-flops at SS (run 15).
 
 ===================  =========  ========================
 Sinks                Count      Lead, min / mean / max (ps)
 ===================  =========  ========================
-top, clock gates     47         63.2 / 82.9 / 157.7
-setup, clock gates   28         66.7 / 101.1 / 109.5
-setup, macros        3          31.0 / 52.7 / 65.5
-slice, clock gates   23 each    44.9 / 117.8 / 151.4
-slice, macros        6 each     39.7 / 49.3 / 65.0
-clk_fabric gates     3          59.7 / 68.9 / 86.1
+top, clock gates     47         73.5 / 88.7 / 129.7
+setup, clock gates   28         64.4 / 102.0 / 112.9
+setup, macros        3          27.6 / 39.6 / 61.1
+slice, clock gates   23 each    49.4 / 112.7 / 164.4
+slice, macros        6 each     29.3 / 41.3 / 51.1
+clk_fabric gates     3          59.6 / 70.4 / 85.8
 ===================  =========  ========================
 
 The ECO revision's figures equal these.
@@ -226,7 +227,7 @@ Scan
 Scan is full, with twelve chains and one scan enable, scan_en. In shift
 scan_en is 1 and both clocks run at 10 ns (100 MHz). The tester holds
 rst_core_n and rst_fabric_n high and scan_en high throughout the shift.
-The chains of run 13's layout are listed below, with the lengths that
+The chains of run 15's layout are listed below, with the lengths that
 the project's scan shift check traced in the flat netlist.
 
 =======  ===========  ===========  ==============================  ============
@@ -240,18 +241,19 @@ Chain    Level        Clock        Ports                           Flip-flops
 =======  ===========  ===========  ==============================  ============
 
 The chains hold 22,843 flip-flops, and the longest needs 2,581 shift
-cycles. Only the four flip-flops of the two reset synchronizers are on
-no chain. The 14 AHB address-phase flip-flops, which rst_fabric_n
+cycles. Only the four flip-flops of the two reset synchronizers and the
+147 unused spare flip-flops, whose D, SI and SE are tied low, are on no
+chain. The 14 AHB address-phase flip-flops, which rst_fabric_n
 clears directly, are on chain 11 behind scan multiplexers, so
 rst_fabric_n must stay high during shift. In shift the flat timing has
-+466 ps of setup slack at SS and +16.5 ps of hold slack at FF.
++582.8 ps of setup slack at SS and +17.1 ps of hold slack at FF.
 
 Power
 =====
 
 The power of each level comes from the workload run of the
 specification at TT (0.70 V, 25 C), with clk_core at 1.112 ns and
-clk_fabric at 2.5 ns, from run 13's sign-off. The figures are listed
+clk_fabric at 2.5 ns, from run 15's sign-off. The figures are listed
 below.
 
 ===============  =========  ===============  ===============
@@ -269,21 +271,20 @@ left out. Both revisions give the same figures.
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 1.5% in each partition and 1.5% in the top. Each
 partition is measured from its M6 supply pins, and the top from its M7
-straps down to the partitions' pins. The worst drops of release 1.1
-(run 13) are listed below beside those of release 1.0 (run 11).
+straps down to the partitions' pins. The worst drops of release 1.2
+(run 15) are listed below beside those of release 1.1 (run 13).
 
 ===============  ========================  ========================
-Level            Release 1.0, run 11       Release 1.1, run 13
+Level            Release 1.1, run 13       Release 1.2, run 15
 ===============  ========================  ========================
-genet_slice      0.86%, 6.0 mV             0.86%, 6.0 mV
-genet_setup      1.48%, 10.4 mV            0.52%, 3.7 mV
-genet_bin top    1.47%, 10.3 mV            0.33%, 2.3 mV
+genet_slice      0.86%, 6.0 mV             0.64%, 4.5 mV
+genet_setup      0.52%, 3.7 mV             0.52%, 3.7 mV
+genet_bin top    0.33%, 2.3 mV             0.33%, 2.3 mV
 ===============  ========================  ========================
 
-The drops add down the hierarchy. In release 1.0 the worst point was
-in setup, at 1.48% plus the top's 1.47%, or 2.95% of the 3% budget. In
-release 1.1 it lies in a slice, at 0.86% plus 0.33%, or 1.19%, and
-setup's sum is 0.85%.
+The drops add down the hierarchy. The worst point lies in a slice, at
+0.64% plus the top's 0.33%, or 0.97% of the 3% budget (1.19% in release
+1.1), and setup's sum is 0.85%.
 
 These drops assume ideal supplies at the block's M7 straps. The chip
 grid's own drop to those straps comes on top of them.
@@ -352,8 +353,8 @@ tri_data[184], no_store            carried, ignored                      a trian
                                                                          stored as an occluder
 tri_data[185], no_cull             carried, ignored                      a triangle with it set is never
                                                                          culled
-Slice cells                        17,952                                17,956
-Top setup slack (SS), hold slack   +121.3 ps, +15.6 ps                   +121.3 ps, +15.6 ps
+Slice cells                        18,220, 356 of them spares            18,220, 352 spares left free
+Top setup slack (SS), hold slack   +98.4 ps, +15.3 ps                    +98.4 ps, +15.3 ps
 =================================  ====================================  ====================================
 
 A no_cull triangle that a stored occluder hides is emitted but never

@@ -4,6 +4,83 @@ Genet-BIN Release Notes
 
 .. sectnum::
 
+Release 1.2
+===========
+
+Release 1.2 replaces release 1.1 for chip integration. It is made from
+commit 3577ed2 and signed off by run 15, one ``make signoff`` of that
+commit from a clean checkout under the release bars, which gave SIGNOFF
+PASS at all five configurations and passed the project's own checks on
+both hierarchies. ``make handoff`` of the same checkout built the views
+of both revisions. Its ports, registers, function, constraints, clocks
+and interface timing equal release 1.1's. The changes are listed below,
+each with its reason.
+
+====================================  ==========================================================================
+Change                                Reason
+====================================  ==========================================================================
+Spare-cell clusters in every level:   A late fix of function should cost the metal and via masks only. Every
+22 in the slice, 18 in setup, 41 at   standard cell lies within 25 um of a cluster (at most 20.0, 19.6 and
+the top, 1.1% to 1.8% of the cells    24.4 um), which the TS loop's slack allows for one added gate level.
+The functional ECO is wired into      Release 1.1 added four cells and legalized them, an all-layer change.
+four spares of the finished slice     Now no cell is added, removed, moved or resized, fill included, and the
+                                      revision's sign-off keeps the base layers.
+A placement blockage over the north   Repair strung the buffers of a long strip net along those rows, beyond
+margin east of setup                  the reach of any cluster. The rows served no unit.
+The scan checks take a spare flip-    A spare that a change wires must join a chain; only unused ones, with D,
+flop off the chains only while its    SI and SE tied, stay off.
+D, SI and SE sit on its tie cell
+====================================  ==========================================================================
+
+The chip team must take the new layouts and timing views of every
+level. Releases 1.1 (commit 283f057) and 1.0 (commit 9516cba) stay
+buildable from their commits.
+
+Targets of release 1.2
+----------------------
+
+Every target of the specification is met at every level in both
+revisions. The main figures of run 15 are listed below.
+
+=======================================  ===========================  ==========================================
+Target                                   Specification                Run 15
+=======================================  ===========================  ==========================================
+Core clock, setup slack at SS            1.111 ns, slack >= 0         slice +74.8, setup +40.1, top +98.4 ps
+Hold slack at SS, TT and FF              >= 0                         slice +13.2, setup +12.8, top +15.3 ps
+Flat timing of the hierarchy, func       slack >= 0                   setup +32.7 ps (SS), hold +12.9 ps (FF)
+Flat clk_core skew over the flip-flops   <= 80 ps, insertion          77.5 ps, 522.0 to 599.5 ps
+                                         <= 618.6 ps, at SS
+Static IR drop, share per level          1.5%, 3% summed              slice 0.64%, setup 0.52%, top 0.33%;
+                                                                      worst sum 0.97%
+SLVT share                               at most 25% per level        slice 7.1%, setup 7.8%, top 24.4%
+Spare cells (plan)                       1% to 2%, every cell within  1.76%, 1.10%, 1.69% (taps included);
+                                         25 um of a cluster           farthest 20.0, 19.6, 24.4 um
+ECO, cells added, removed, moved or      0 (metal-only)               0, 0, 0, 0; 9 nets rewired, M1 to M6
+resized
+=======================================  ===========================  ==========================================
+
+Known weaknesses of release 1.2
+-------------------------------
+
+Nothing stands open in the pending lists. Those of release 1.1 still
+hold, and the items below are new.
+
+- The flat clk_core skew over the flip-flops rose from 59.9 to 77.5 ps,
+  against the limit of 80 ps, and the slice's own from 26.9 to 48.4 ps,
+  between the gated branches of the record queue and the output FIFO.
+  clk_fabric's rose from 4.7 to 18.2 ps, against 21.4 ps. The cause
+  was not traced further.
+- The top's SLVT share rose from 19.5% to 24.4%, close to the limit of
+  25%, and the slacks of setup (-9.6 ps) and the top (-22.9 ps) fell.
+- The top's clusters are lean (eight cells), so an AND, OR, XNOR or a
+  buffer there takes two spares. The top's spare flip-flops joined
+  leaves of its finished tree rather than being balanced by the tree
+  builder.
+- A rewired spare input takes a pin off its cluster's shared tie net, so
+  that net's wiring is routed again with the change.
+- The spare share counts taps with the placed cells; without taps it
+  is 1.95%, 1.18% and 1.90%.
+
 Release 1.1
 ===========
 

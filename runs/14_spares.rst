@@ -1,6 +1,6 @@
-=====================================
+========================================
 Run 14: Spare cells and a metal-only ECO
-=====================================
+========================================
 
 Run 14 is the development build of release 1.2 in a persistent build
 folder, at four threads a run: every level rebuilt with its spare
@@ -74,30 +74,30 @@ The figures of run 13 (release 1.1) and run 14 are listed below. Placed
 cells are the sign-off's count, without taps and fill; the spare share
 counts taps with the placed cells.
 
-==========================================  ========================  ========================
-Figure                                      Run 13                    Run 14
-==========================================  ========================  ========================
-Placed cells, slice / setup / top           17,952 / 21,227 / 15,706  18,220 / 21,355 / 17,258
-Spares, slice / setup / top                 none                      356 / 252 / 328
-Spare share, taps included (without)        -                         1.76 / 1.10 / 1.69%
-                                                                      (1.95 / 1.18 / 1.90%)
-Farthest cell from a cluster                -                         20.0 / 19.6 / 24.4 um
-Utilization, slice / setup (rows)           52.3% / 57.3%             53.1% / 57.7% (52.3% /
-                                                                      57.1% without spares)
-Setup slack, slice / setup / top            +79.0 / +49.7 / +121.3 ps +74.8 / +40.1 / +98.4 ps
-Hold slack, slice / setup / top             +11.5 / +12.5 / +15.6 ps  +13.2 / +12.8 / +15.3 ps
-Flat func, setup (SS) / hold (FF)           +40.8 / +12.5 ps          +32.7 / +12.9 ps
-Flat shift, setup (SS) / hold (FF)          +466.0 / +16.5 ps         +582.8 / +17.1 ps
-Flat clk_core flip-flops, SS                533.4 to 593.2, 59.9 ps   522.0 to 599.5, 77.5 ps
-Flat clk_fabric flip-flops, skew            4.7 ps                    18.2 ps
-IR drop, slice / setup / top                0.86 / 0.52 / 0.33%       0.64 / 0.52 / 0.33%
-IR drop, worst sum                          1.19%                     0.97%
-SLVT share, slice / setup / top             6.9 / 9.4 / 19.5%         7.1 / 7.8 / 24.4%
-Power, slice / setup / block                37.2 / 23.6 / 175.9 mW    37.2 / 23.6 / 175.9 mW
-ECO: cells added, removed, moved, resized   4, 0, 0, 0                0, 0, 0, 0
-ECO: nets rerouted, layers                  7, all                    9 (2 tie nets), M1 to M6
-ECO: TS loop slack at SS, before / after    -                         +125.6 / +125.6 ps
-==========================================  ========================  ========================
+==========================================  =========================  ========================
+Figure                                      Run 13                     Run 14
+==========================================  =========================  ========================
+Placed cells, slice / setup / top           17,952 / 21,227 / 15,706   18,220 / 21,355 / 17,258
+Spares, slice / setup / top                 none                       356 / 252 / 328
+Spare share, taps included (without)        -                          1.76 / 1.10 / 1.69%
+                                                                       (1.95 / 1.18 / 1.90%)
+Farthest cell from a cluster                -                          20.0 / 19.6 / 24.4 um
+Utilization, slice / setup (rows)           52.3% / 57.3%              53.1% / 57.7% (52.3% /
+                                                                       57.1% without spares)
+Setup slack, slice / setup / top            +79.0 / +49.7 / +121.3 ps  +74.8 / +40.1 / +98.4 ps
+Hold slack, slice / setup / top             +11.5 / +12.5 / +15.6 ps   +13.2 / +12.8 / +15.3 ps
+Flat func, setup (SS) / hold (FF)           +40.8 / +12.5 ps           +32.7 / +12.9 ps
+Flat shift, setup (SS) / hold (FF)          +466.0 / +16.5 ps          +582.8 / +17.1 ps
+Flat clk_core flip-flops, SS                533.4 to 593.2, 59.9 ps    522.0 to 599.5, 77.5 ps
+Flat clk_fabric flip-flops, skew            4.7 ps                     18.2 ps
+IR drop, slice / setup / top                0.86 / 0.52 / 0.33%        0.64 / 0.52 / 0.33%
+IR drop, worst sum                          1.19%                      0.97%
+SLVT share, slice / setup / top             6.9 / 9.4 / 19.5%          7.1 / 7.8 / 24.4%
+Power, slice / setup / block                37.2 / 23.6 / 175.9 mW     37.2 / 23.6 / 175.9 mW
+ECO: cells added, removed, moved, resized   4, 0, 0, 0                 0, 0, 0, 0
+ECO: nets rerouted, layers                  7, all                     9 (2 tie nets), M1 to M6
+ECO: TS loop slack at SS, before / after    -                          +125.6 / +125.6 ps
+==========================================  =========================  ========================
 
 Every target still holds, but several margins shrank. The slice's own
 flip-flop skew rose from 26.9 to 48.4 ps, between the gated branches of

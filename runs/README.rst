@@ -31,5 +31,5 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 11    all       9516cba      release PASS       +50.3      0         +11.5      0         0      -           11_release.rst
 12    all       380d65e      sign-off PASS      +49.7      0         +11.5      0         0      -           12_integration.rst
 13    all       283f057      release PASS       +49.7      0         +11.5      0         0      -           13_release.rst
-14    all       (below)      sign-off PASS      +40.1      0         +12.8      0         0      -           14_spares.rst
+14    all       8182824      sign-off PASS      +40.1      0         +12.8      0         0      -           14_spares.rst
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
