@@ -32,4 +32,5 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 12    all       380d65e      sign-off PASS      +49.7      0         +11.5      0         0      -           12_integration.rst
 13    all       283f057      release PASS       +49.7      0         +11.5      0         0      -           13_release.rst
 14    all       8182824      sign-off PASS      +40.1      0         +12.8      0         0      -           14_spares.rst
+15    all       3577ed2      release PASS       +40.1      0         +12.8      0         0      -           15_release.rst
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
