@@ -198,9 +198,10 @@ Spare-cell plan review
 ======================
 
 The first version of the spare-cell plan (Implementation, section Spare
-cells) was read before any cluster was built, by a reviewer who had only
-the requirements, the plan and the functional ECO's description, and who
-looked for the ways in which a metal-only change could fail on it. The
+cells) was read before any cluster was built, on the same terms as the
+plan: with only the requirements, the plan and the functional ECO's
+description, looking for the ways in which a metal-only change could
+fail on it. The
 nine cases below held, and each was fixed in the plan before the clusters
 were built.
 
