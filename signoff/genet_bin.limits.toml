@@ -78,6 +78,9 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
+[power]
+mode = "func"
+
 [[goal]]
 figure = "bench_tile_tests_per_cycle"
 min = 3.2
@@ -89,3 +92,7 @@ min = 3.9
 [[goal]]
 figure = "die_area_um2"
 max = 84500
+
+[[goal]]
+figure = "power_mw"
+max = 165

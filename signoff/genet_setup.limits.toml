@@ -24,6 +24,9 @@ ir_drop_pct = 1.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
+[power]
+mode = "func"
+
 [power.macro_mw]
 fakeregfile_64x64 = 1.5
 
