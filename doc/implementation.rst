@@ -497,8 +497,149 @@ fakeregfile_64x64  1.5                    4.5         4.5
 Total                         16.0        4.5         68.5
 =================  =========  ==========  ==========  ==========
 
-The logic's power comes from the activity of the workload run. It has
-not been measured yet.
+The logic's power comes from the activity of the workload run on the
+final netlist, at TT, with extracted parasitics.
+
+Power recovery
+--------------
+
+Release 1.2 was signed off at 175.9 mW for the block on the workload
+run (run 15). scripts/power_breakdown.py groups each level's power from
+the sign-off run's instance table and activity, and the figures below
+are its output for run 15. The components are the sign-off's own.
+
+=========================  ==========  ==========  ==========
+Component (mW)             Slice       Setup       Top's own
+=========================  ==========  ==========  ==========
+Internal                   17.99       16.95       1.80
+Switching                  2.43        1.76        1.55
+Leakage                    0.79        0.41        0.05
+Clock network              1.49        0.72        0.98
+Sequential                 2.40        1.64        0.93
+Combinational              1.93        1.79        1.50
+Macros                     31.39       19.47       172.48
+Level                      37.21       23.62       175.88
+=========================  ==========  ==========  ==========
+
+At the top, the macros are the five partitions, each with its own run's
+figure. The groups of each level are listed below. The fixed SRAM
+estimate of the specification is added to each macro on top of its
+Liberty power. The flip-flops' clock pins are estimated from the
+Liberty energy of the clock pin and its toggle rate, and read about
+10% low. A combinational cell is counted with the module whose
+flip-flops its output reaches.
+
+====================================  ==========  ==========  ==========
+Group (mW)                            Slice       Setup       Top's own
+====================================  ==========  ==========  ==========
+Macros, fixed SRAM estimate           16.00       4.50
+Macros, Liberty (clock pins)          15.39       14.98
+Clock tree buffers                    1.47        0.69        0.95
+Clock gates                           0.02        0.02        0.03
+Flip-flops, clock pins                1.56        0.91        0.65
+Flip-flops, data                      0.82        0.71        0.24
+Combinational logic                   1.10        1.49        0.19
+Hold buffers                          0.17        0.06        0.05
+Repair and port buffers               0.66        0.25        1.26
+Spare cells                           0.03        0.02        0.04
+====================================  ==========  ==========  ==========
+
+Combinational logic splits by module as follows: in the slice the
+evaluator 0.53, the occluder test 0.22, the memory inputs 0.14, the
+read stage 0.11, the record queue 0.05, the output FIFO 0.03, the
+walker 0.02 and the write-back 0.001 mW; in setup the front stages
+0.52, the late stages 0.43, the divider 0.38, the record 0.10 and the
+queue 0.05 mW; at the top the output register 0.05, the broadcast 0.03,
+the lane FIFOs 0.04 and the counters 0.02 mW.
+
+The largest share is not the logic. Each macro's Liberty view charges
+1.345 pJ on each edge of every clock pin, whether its enable is high or
+not, which is 2.42 mW per clock pin at 900 MHz. The 24 fakeram pins and
+the 6 fakeregfile pins of the block draw 76.6 mW so, against 30.8 mW
+for all the logic, registers and trees. The enables are high in about
+half the cycles in a slice (ce_in at 0.49 to 0.50 of the cycles) and in
+a quarter and a seventh in setup (ren_in 0.286, wen_in 0.143).
+
+The existing clock gates open as listed below on the workload. The
+pipeline stages of the slice are open in 90% of the cycles, the record
+queue entries in 2.6%, the output FIFO entries in 5.6%, and setup's
+stages in 14.5% or 28.8%, as one triangle in every two cycles allows.
+The top's broadcast and repeater registers open only for a new record,
+in 14.5% of the cycles.
+
+=================================  ======  ======  ==========================
+Gate                               Duty    Flops   Flip-flops' power (mW)
+=================================  ======  ======  ==========================
+Slice pipeline stages (6 gates)    0.901   1,562   2.02
+Slice record queue entries (6)     0.026   2,010   0.14
+Slice output FIFO entries (8)      0.056   216     0.03
+Slice output register              0.437   27      0.02
+Slice walker and EV record (2)     0.145   294     0.09
+Setup front stages (9)             0.145   723     0.35
+                                   0.288
+Setup divider stages (13)          0.288   1,757   0.85
+Setup late and record stages (6)   0.145   910     0.32
+                                   0.288
+Top broadcast and repeater (2)     0.145   730     0.18
+Top output lanes (4)               0.43    108     0.06
+Top counters (8)                   0.002   256     0.09
+                                   to 0.91
+=================================  ======  ======  ==========================
+
+Registers on a clock that runs every cycle while their value holds are
+few: in a slice the walker's 12 ungated flip-flops and 13 of the record
+queue's 16 (0.03 mW), at the top 30 of each result pipe's 58 (0.12 mW
+for four) and the crossings' 45 (0.04 mW). Behind the slice's open
+stage gates, 518 flip-flops of the read stage, the occluder test and
+the write-back change in under 5% of their clocked cycles (0.51 mW).
+
+The levers considered are listed below with their estimated saving for
+the block, from the figures above, and their cost.
+
+=============================  ==============  ============================================  ========
+Lever                          Saving (mW)     Cost                                          Decision
+=============================  ==============  ============================================  ========
+Memory clock gates             40.6            30 ICGx1 cells; the enable path loses about   kept
+                                               30 ps of the 326 ps slack of ce_in; no
+                                               change at the ports or in the macros' hold
+Finer gates on the slice's     at most 2       new enables inside the TS loop's registers,   dropped
+stage registers                                each a new case to miss (stall, clear,
+                                               bypass); no new test in this release
+Gates on ungated registers     0.3             gates cost about what they save               dropped
+Fewer, smaller tree stages     about 1.5       the tree is rebuilt for skew in this          dropped
+                                               release, and slower stages add skew
+Record bus and broadcast       none            already gated: the broadcast registers and    dropped
+                                               the bus change only for a new record
+Setup arithmetic between       none            already gated: each stage's gate opens only   dropped
+triangles                                      in the cycles its stage holds a triangle
+Downsizing on paths with       about 1         spends the slack that the ECO's reserve and   dropped
+slack                                          the hold margins stand on
+Hold buffers at FF             0.3             4,081 hold buffers in a slice cost area,      dropped
+                                               not power, and removing them needs a new
+                                               hold plan for the macros
+SLVT cells on paths with       under 0.1       none at the top's slew repair buffers,        top only
+slack                                          which have slack
+=============================  ==============  ============================================  ========
+
+The memory clock gates are the one lever kept for power. Each macro
+instance gets its own gate in its wrapper, enabled by the macro's own
+enable: ce_in for a fakeram, and ren_in and wen_in for the two clock
+pins of a fakeregfile. The gate is the project's clock-gate wrapper, so
+it is open in shift mode and while the partition is in reset, as every
+other gate. A macro does nothing on an edge with its enable low, and its
+read data stays until the next enabled read, so the cycle behavior at
+the macro's pins and at every port is unchanged. The flow hangs each
+memory's gate, in place of the memory's clock pin, on the tree net that
+brings the memory's clock pin nearest its target arrival, so the
+memories keep their lead of 40 ps over the registers that feed them.
+The estimate for the block is 175.9 - 40.6 = 135.3 mW, less than the
+specification's 165 mW by 29.7 mW. The saving rests on the macros'
+typical-only Liberty view, so it is an estimate like the figure itself.
+
+The SLVT lever is taken at the top for its SLVT share, not for power:
+3,375 of its 4,204 SLVT cells are slew repair buffers on the strip,
+whose paths have slack, and the top's repair takes its buffers from the
+LVT and RVT libraries only.
 
 Timing budgets
 ==============
