@@ -258,3 +258,36 @@ No.   Failing case                                          Severity  Fix       
                                                                       change; the revision's sign-off keeps base_layers.      eco_diff.txt (run 15)
 ====  ====================================================  ========  ======================================================  ==============================================
 
+
+Power recovery plan review
+==========================
+
+The power recovery plan of release 1.3 (Implementation, section Power
+recovery) was read before it was built, by a reviewer who had only the
+requirements, the specification and the plan. The cases below held,
+and each was fixed in the plan. The figures are in runs/16_power.rst.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+22    An ICGx1 into a memory's 25 fF clock pin takes about  high      The flow places each memory's gate beside the           memory clock report of every partition;
+      140 ps at SS with a 290 ps transition, which fails              memory's clock pin with a BUFx8 behind it, and          sign-off slack and slew at SS and FF
+      the slew limit with wire, costs ce_in four times                allows for both in the choice of tree net, so the       (run 16)
+      the plan's 30 ps, and leaves no tap early enough                memory keeps its 40 ps lead.
+      for the 40 ps lead.
+23    The gate lengthens the clock path that the            medium    Hold repair at both corners covers it; the run record   sign-off hold at FF; hold buffers per level
+      launching registers do not share, about 7 ps of                 gives the hold slack and hold buffers per level.        (run 16)
+      hold at FF with the derate.
+24    The 30 clock pins draw 72.6 mW; 76.6 mW is the        low       Both figures given.                                     Implementation, section Power recovery
+      macros' whole Liberty power.
+25    The specification's shares (slice 35, setup 20 mW)    low       The plan gives each level's estimate after the          sign-off power per level (run 16)
+      are exceeded by release 1.2, and the plan gave no               change, 29.9 and 12.2 mW.
+      level figures after the change.
+26    The kit's fakeram model drives X on an edge with      low       The plan says that the project's models hold the        bench and gate-level runs of sign-off (run 16)
+      its enable low, so "nothing changes" holds for the              data, and that the gate hides the kit model's X.
+      project's models, not the kit's.
+27    The SLVT lever's cost is not none: LVT buffers are    low       Cost stated; the strip's slack is shown after the       top sign-off slack (run 16)
+      about 23% and RVT 60% slower than SLVT at SS.                   change.
+28    Gates on ungated registers were said to cost what     low       Dropped as too small to matter (0.3 mW).                Implementation, section Power recovery
+      they save; a gate draws under 1 uW against 0.28 mW.
+====  ====================================================  ========  ======================================================  ==============================================

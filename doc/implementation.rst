@@ -555,8 +555,9 @@ the lane FIFOs 0.04 and the counters 0.02 mW.
 The largest share is not the logic. Each macro's Liberty view charges
 1.345 pJ on each edge of every clock pin, whether its enable is high or
 not, which is 2.42 mW per clock pin at 900 MHz. The 24 fakeram pins and
-the 6 fakeregfile pins of the block draw 76.6 mW so, against 30.8 mW
-for all the logic, registers and trees. The enables are high in about
+the 6 fakeregfile pins of the block draw 72.6 mW so, of the macros'
+76.6 mW of Liberty power, against 30.8 mW for all the logic, registers
+and trees. The enables are high in about
 half the cycles in a slice (ce_in at 0.49 to 0.50 of the cycles) and in
 a quarter and a seventh in setup (ren_in 0.286, wen_in 0.143).
 
@@ -599,13 +600,16 @@ the block, from the figures above, and their cost.
 =============================  ==============  ============================================  ========
 Lever                          Saving (mW)     Cost                                          Decision
 =============================  ==============  ============================================  ========
-Memory clock gates             40.6            30 ICGx1 cells; the enable path loses about   kept
-                                               30 ps of the 326 ps slack of ce_in; no
-                                               change at the ports or in the macros' hold
+Memory clock gates             40.6            30 ICGx1 cells and a BUFx8 behind each; the   kept
+                                               enable path loses the gate's and buffer's
+                                               delay of the 326 ps slack of ce_in; the
+                                               memories keep their lead, so their hold
+                                               changes only by the derate on the longer
+                                               clock path; no change at the ports
 Finer gates on the slice's     at most 2       new enables inside the TS loop's registers,   dropped
 stage registers                                each a new case to miss (stall, clear,
                                                bypass); no new test in this release
-Gates on ungated registers     0.3             gates cost about what they save               dropped
+Gates on ungated registers     0.3             too small to matter beside the first lever    dropped
 Fewer, smaller tree stages     about 1.5       the tree is rebuilt for skew in this          dropped
                                                release, and slower stages add skew
 Record bus and broadcast       none            already gated: the broadcast registers and    dropped
@@ -617,8 +621,9 @@ slack                                          the hold margins stand on
 Hold buffers at FF             0.3             4,081 hold buffers in a slice cost area,      dropped
                                                not power, and removing them needs a new
                                                hold plan for the macros
-SLVT cells on paths with       under 0.1       none at the top's slew repair buffers,        top only
-slack                                          which have slack
+SLVT cells on paths with       under 0.1       LVT buffers are about 23% slower than SLVT    top only
+slack                                          at SS and RVT 60%, against the strip's
+                                               slack of +98 ps
 =============================  ==============  ============================================  ========
 
 The memory clock gates are the one lever kept for power. Each macro
@@ -626,15 +631,28 @@ instance gets its own gate in its wrapper, enabled by the macro's own
 enable: ce_in for a fakeram, and ren_in and wen_in for the two clock
 pins of a fakeregfile. The gate is the project's clock-gate wrapper, so
 it is open in shift mode and while the partition is in reset, as every
-other gate. A macro does nothing on an edge with its enable low, and its
-read data stays until the next enabled read, so the cycle behavior at
-the macro's pins and at every port is unchanged. The flow hangs each
-memory's gate, in place of the memory's clock pin, on the tree net that
-brings the memory's clock pin nearest its target arrival, so the
-memories keep their lead of 40 ps over the registers that feed them.
+other gate. The project's macro models do nothing on an edge with the
+enable low, and their read data stays until the next enabled read (the
+kit's fakeram model drives X there instead, which the gate would also
+hide), so the cycle behavior at the macro's pins and at every port is
+unchanged.
+
+An ICGx1 into a macro's 25 fF clock pin would take about 140 ps at SS
+with a 290 ps transition. The flow therefore places each memory's gate
+beside the memory's clock pin, with a BUFx8 behind it that drives the
+pin, and hangs the gate, in place of the memory's clock pin, on the tree
+net that brings the memory's clock pin nearest its target arrival. The
+memories so keep their lead of 40 ps over the registers that feed them,
+and the gate's and buffer's delay is allowed for in the choice of net.
+Their hold changes only by the derate on the longer clock path that the
+launching registers do not share, about 7 ps at FF, which hold repair
+covers.
+
 The estimate for the block is 175.9 - 40.6 = 135.3 mW, less than the
-specification's 165 mW by 29.7 mW. The saving rests on the macros'
-typical-only Liberty view, so it is an estimate like the figure itself.
+specification's 165 mW by 29.7 mW, with the slices at about 29.9 mW
+and setup at about 12.2 mW, inside their shares of 35 and 20 mW. The
+saving rests on the macros' typical-only Liberty view, so it is an
+estimate like the figure itself.
 
 The SLVT lever is taken at the top for its SLVT share, not for power:
 3,375 of its 4,204 SLVT cells are slew repair buffers on the strip,
