@@ -49,6 +49,7 @@ module genet_setup
   genet_setup_queue u_queue (
     .clk_core         (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .tri_valid        (tri_valid),
     .tri_data         (tri_data),
     .tri_ready        (tri_ready),

@@ -7,6 +7,7 @@ module genet_setup_queue
 (
   input  logic                 clk_core,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 tri_valid,
   input  logic [TRI_WIDTH-1:0] tri_data,
@@ -126,6 +127,8 @@ module genet_setup_queue
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank
     genet_regfile_64x64 u_regfile (
       .clk           (clk_core),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .read_enable   (early_read | late_read),
       .read_address  (read_address),
       .read_data     (entry[64*bank +: 64]),

@@ -215,6 +215,8 @@ module genet_slice
   // ------------------------------------------------------------
   genet_slice_memory u_memory (
     .clk            (clk_core),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .depth_a_enable (depth_a_enable),
     .depth_a_write  (depth_a_write),
     .depth_c_enable (depth_c_enable),

@@ -4,6 +4,8 @@
 
 module genet_slice_memory (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [1:0]   depth_a_enable,
   input  logic [1:0]   depth_a_write,
@@ -27,6 +29,8 @@ module genet_slice_memory (
   // ------------------------------------------------------------
   genet_sram_256x128 u_depth_a_bank0 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (depth_a_enable[0]),
     .write      (depth_a_write[0]),
     .address    (bank_address[7:0]),
@@ -36,6 +40,8 @@ module genet_slice_memory (
 
   genet_sram_256x128 u_depth_c_bank0 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (depth_c_enable[0]),
     .write      (depth_c_write[0]),
     .address    (bank_address[7:0]),
@@ -45,6 +51,8 @@ module genet_slice_memory (
 
   genet_sram_256x64 u_score_bank0 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (score_enable[0]),
     .write      (score_write[0]),
     .address    (bank_address[7:0]),
@@ -57,6 +65,8 @@ module genet_slice_memory (
   // ------------------------------------------------------------
   genet_sram_256x128 u_depth_a_bank1 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (depth_a_enable[1]),
     .write      (depth_a_write[1]),
     .address    (bank_address[15:8]),
@@ -66,6 +76,8 @@ module genet_slice_memory (
 
   genet_sram_256x128 u_depth_c_bank1 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (depth_c_enable[1]),
     .write      (depth_c_write[1]),
     .address    (bank_address[15:8]),
@@ -75,6 +87,8 @@ module genet_slice_memory (
 
   genet_sram_256x64 u_score_bank1 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (score_enable[1]),
     .write      (score_write[1]),
     .address    (bank_address[15:8]),
