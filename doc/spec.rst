@@ -730,7 +730,37 @@ Layers                                   partitions M1 to M6, top M1 to M7
 SLVT cells                               at most 25% of cells per level
 Static IR drop                           3% per rail, 1.5% to each partition and 1.5% to the top
 Throughput                               4 tile tests per cycle at peak, 3.2 on the workload
+Block power                              at most 165 mW at TT on the workload
 =======================================  =====================================================
 
 SRAM power is taken as 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per
 64x64, from typical-only models, so power and IR drop are estimates.
+
+Power budget
+------------
+
+The block's power is taken at TT over the whole workload run, in mode
+func, from the final netlists with extracted parasitics and the
+activity of that run at 900 MHz. It counts the cells' internal,
+switching and leakage power, the clock trees and gates, the macros'
+Liberty power, and the fixed SRAM estimate above for each macro. It
+leaves out glitches, the SRAMs' real power, which their typical-only
+models do not give, and everything outside the block. The budget of
+165 mW is shared out by level as below, with the fixed SRAM estimate
+shown apart from the rest of each level.
+
+=============  ======  =================  ===============  ==============
+Level          Count   Fixed SRAM (mW)    Rest (mW)        Level (mW)
+=============  ======  =================  ===============  ==============
+Slice          4       16.0 each          19.0 each        35.0 each
+Setup          1       4.5                15.5             20.0
+Top's own      1                          5.0              5.0
+Block                  68.5               96.5             165.0
+=============  ======  =================  ===============  ==============
+
+Each macro's clock pin runs only in the cycles in which that macro's
+enable is high (ce_in of a fakeram, ren_in or wen_in of a register
+file's read or write clock), through a clock gate of its own that is
+open in shift mode and while the partition is in reset. The macros are
+enabled only in the cycles given above for each partition, so this
+changes nothing that they store or return.
