@@ -159,22 +159,55 @@ detailed_placement
 
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+# At the top the clusters follow the port buffers, which stand along the
+# die's edges, so that those are covered too. Their flip-flops join the
+# clock port nets, and the tree takes them as ordinary sinks.
+if {$spare_stage eq "cts"} {
+  source $flow_dir/spares.tcl
+  detailed_placement
+  fix_spares
+}
+
+# ------------------------------------------------------------
 # Memory clock pins off the tree
 # ------------------------------------------------------------
 # The tree builder would put the memories on a macro tree of their own;
-# they are hung on the register tree once it stands.
+# they are hung on the register tree once it stands. A memory behind a
+# clock gate of its own hangs by the gate's clock pin, and its own pin
+# stays on the gate.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      dict lappend memory_clocks [$inst getName] [[$iterm getMTerm] getName]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
     }
+    set sink $iterm
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      # The gate goes beside the memory's pin, since its own weak output
+      # would otherwise drive the wire across the channel
+      set gate [$driver getInst]
+      set pin_box [$iterm getBBox]
+      $gate setLocation [$pin_box xCenter] [$pin_box yCenter]
+      $gate setPlacementStatus PLACED
+      set sink [$gate findITerm CLK]
+
+      # The gate is an ICGx1, too weak for the memory's 25 fF clock pin
+      set location [list [expr {[$pin_box xCenter] / 1000.0}] [expr {[$pin_box yCenter] / 1000.0}]]
+      set_dont_touch [insert_buffer -buffer_cell $macro_clock_buffer \
+        -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -location $location \
+        -buffer_name memory_gate_buffer -net_name memory_gate_clock]
+    }
+    dict lappend memory_clocks [$inst getName] [list [[$sink getInst] getName] [[$sink getMTerm] getName]]
+    $sink disconnect
   }
 }
+detailed_placement
 
 # ------------------------------------------------------------
 # Register tree
@@ -182,6 +215,9 @@ foreach inst [$block getInsts] {
 set tree_options {}
 if {[info exists clock_trunk_buffer]} {
   lappend tree_options -tree_buf $clock_trunk_buffer
+}
+if {!$clock_tree_timing} {
+  lappend tree_options -no_timing
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -sink_clustering_max_diameter $clock_sink_diameter -max_sink_slew $clock_sink_slew {*}$tree_options
@@ -256,29 +292,30 @@ while {[llength $frontier] > 0} {
   }
 }
 
-proc hang_memory_clock {name pins net_name location} {
+proc hang_memory_clock {sinks net_name location} {
   global macro_clock_buffer
   set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  foreach pin $pins {
-    [$inst findITerm $pin] connect [$block findNet $net_name]
+  foreach sink $sinks {
+    lassign $sink inst_name pin
+    [[$block findInst $inst_name] findITerm $pin] connect [$block findNet $net_name]
   }
-  set load_pins [lmap pin $pins {get_pins $name/$pin}]
+  set load_pins [lmap sink $sinks {get_pins [join $sink /]}]
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load_pins -location $location \
     -buffer_name memory_clock_buffer -net_name memory_clock]
   estimate_parasitics -placement
   return [get_full_name $buffer]
 }
 
-# A trial's buffer and net go again, and the memory's pins are left open
-proc drop_memory_clock {name pins buffer_name} {
+# A trial's buffer and net go again, and the sinks are left open
+proc drop_memory_clock {sinks buffer_name} {
   set block [ord::get_db_block]
   set buffer [$block findInst $buffer_name]
   set net [[$buffer findITerm Y] getNet]
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
-  foreach pin $pins {
-    set iterm [[$block findInst $name] findITerm $pin]
+  foreach sink $sinks {
+    lassign $sink inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
     }
@@ -286,20 +323,29 @@ proc drop_memory_clock {name pins buffer_name} {
 }
 
 set memory_report [open $build_dir/3_cts_memories.rpt w]
-dict for {name pins} $memory_clocks {
+dict for {name sinks} $memory_clocks {
   set inst [$block findInst $name]
   set feeding [feeding_register_arrival $name max]
   set target [expr {$feeding - $macro_clock_lead}]
-  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+  lassign [lindex $sinks 0] sink_name sink_pin
+  set pin_box [[[$block findInst $sink_name] findITerm $sink_pin] getBBox]
   set pin_x [expr {[$pin_box xCenter] / 1000.0}]
   set pin_y [expr {[$pin_box yCenter] / 1000.0}]
+  set clock_pin [lindex [lmap iterm [$inst getITerms] {
+    expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? "$name/[[$iterm getMTerm] getName]" : [continue]}
+  }] 0]
 
-  # Nets that reach this memory early enough, nearest first
+  # Nets that reach this memory early enough, nearest first; a clock gate
+  # ahead of the memory takes its own delay off the allowance
+  set allowance 15
+  if {$sink_name ne $name} {
+    set allowance [expr {$allowance + $memory_gate_delay}]
+  }
   set ranked {}
   foreach net $tree_nets {
     set driver [$net getFirstOutput]
     set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] max]
-    if {$arrival eq "" || $arrival > $target - 15} {
+    if {$arrival eq "" || $arrival > $target - $allowance} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
@@ -310,15 +356,15 @@ dict for {name pins} $memory_clocks {
   }
   set ranked [lrange [lsort -real -index 0 $ranked] 0 $macro_clock_trials-1]
 
-  # The buffer stands at the memory's pin, at the net's driver or midway
+  # The buffer stands at the sink, at the net's driver or midway
   set best {}
   foreach candidate $ranked {
     lassign $candidate distance net_name driver_x driver_y
     foreach share {0.0 0.5 1.0} {
       set location [list [expr {$pin_x + $share * ($driver_x - $pin_x)}] [expr {$pin_y + $share * ($driver_y - $pin_y)}]]
-      set buffer [hang_memory_clock $name $pins $net_name $location]
-      set arrival [clock_arrival [get_pins $name/[lindex $pins 0]] max]
-      drop_memory_clock $name $pins $buffer
+      set buffer [hang_memory_clock $sinks $net_name $location]
+      set arrival [clock_arrival [get_pins $clock_pin] max]
+      drop_memory_clock $sinks $buffer
       puts $memory_report [format "%-40s try %-32s at %4.1f arrival %6.1f" $name $net_name $share $arrival]
       if {$arrival ne "" && ($best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target))} {
         set best [list $net_name $location $arrival]
@@ -327,24 +373,13 @@ dict for {name pins} $memory_clocks {
   }
 
   lassign $best net_name location arrival
-  set_dont_touch [hang_memory_clock $name $pins $net_name $location]
+  set_dont_touch [hang_memory_clock $sinks $net_name $location]
   puts $memory_report [format "%-40s registers %6.1f  target %6.1f  arrival %6.1f  tap %s" \
     $name $feeding $target $arrival $net_name]
 }
 close $memory_report
 detailed_placement
 
-# ------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------
-# At the top the clusters follow the port buffers and the tree, whose
-# trunk runs along the strip's edge, so that those cells are covered too.
-# Spare flip-flops then join the nearest leaf of the ungated tree.
-if {$spare_stage eq "cts"} {
-  source $flow_dir/spares.tcl
-  detailed_placement
-  fix_spares
-}
 
 # ------------------------------------------------------------
 # Constraints behind the tree

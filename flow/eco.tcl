@@ -112,23 +112,40 @@ proc reached_groups {start_inst} {
   return [dict keys $groups]
 }
 
+# A repair buffer that serves both groups is looked through: its loads
+# are sorted in its place, and the term's gate then takes its input from
+# the buffer's output.
 set cull_loads {}
 set replace_loads {}
-foreach load [$cull_ok_n getITerms] {
-  if {![$load isInputSignal]} {
-    continue
-  }
-  set inst [$load getInst]
-  if {[is_register $inst]} {
-    continue
-  }
-  set groups [reached_groups $inst]
-  if {$groups eq {cull}} {
-    lappend cull_loads $load
-  } elseif {$groups eq {replace}} {
-    lappend replace_loads $load
-  } else {
-    fail "[$inst getName] on cull_ok reaches [join $groups {, }]"
+set term_sources [dict create cull $cull_ok_n store $cull_ok_n]
+set pending_nets [list $cull_ok_n]
+while {[llength $pending_nets] > 0} {
+  set net [lindex $pending_nets 0]
+  set pending_nets [lrange $pending_nets 1 end]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[is_register $inst]} {
+      continue
+    }
+    set groups [reached_groups $inst]
+    if {$groups eq {other}} {
+      # the scan chain, through a hold buffer
+      continue
+    } elseif {$groups eq {cull}} {
+      lappend cull_loads $load
+    } elseif {$groups eq {replace}} {
+      lappend replace_loads $load
+    } elseif {[string match BUF* [[$inst getMaster] getName]] && [lsort $groups] eq {cull replace}} {
+      set output [[$inst findITerm Y] getNet]
+      dict set term_sources cull $output
+      dict set term_sources store $output
+      lappend pending_nets $output
+    } else {
+      fail "[$inst getName] on cull_ok reaches [join $groups {, }]"
+    }
   }
 }
 if {[llength $cull_loads] == 0 || [llength $replace_loads] == 0} {
@@ -316,14 +333,15 @@ proc gate_term {term flag_n loads} {
   set gated_n [odb::dbNet_create $::block eco_${term}_n]
   rewire [$inverter findITerm A] $flag_n
   [$inverter findITerm Y] connect $flag
-  rewire [$gate findITerm A] $::cull_ok_n
+  set source [dict get $::term_sources $term]
+  rewire [$gate findITerm A] $source
   rewire [$gate findITerm B] $flag
   [$gate findITerm Y] connect $gated_n
   foreach load $loads {
     $load disconnect
     $load connect $gated_n
   }
-  foreach net [list $::cull_ok_n $flag_n $flag $gated_n] {
+  foreach net [list $::cull_ok_n $source $flag_n $flag $gated_n] {
     dict set ::changed_nets [$net getName] $net
   }
 

@@ -18,6 +18,16 @@ read_db $build_dir/4_route.odb
 read_built_constraints
 set_propagated_clock [all_clocks]
 
+# ------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------
+if {$slvt_recovery_margin ne ""} {
+  foreach corner [dict keys $repair_corners] {
+    read_spef -corner $corner $build_dir/4_route.spef
+  }
+  puts "threshold recovery: [recover_slvt $slvt_recovery_margin] SLVT cells took LVT"
+}
+
 # Cells and area without fillers
 with_output_to_variable cells {report_cell_usage}
 with_output_to_variable area {report_design_area}

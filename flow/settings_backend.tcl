@@ -28,6 +28,13 @@ set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_max_skew      25
 set clock_wire_layer    M5
 
+# The tree is built without looking at the data paths. Left to time them,
+# the builder kept 42 ps of its 25 ps limit back for routing and spent the
+# rest as skew on purpose, 48 ps between gated branches of the slice.
+if {![info exists clock_tree_timing]} {
+  set clock_tree_timing 0
+}
+
 # Leaf clusters stay small and sharp. The top's own registers lie in narrow
 # channels, where one leaf net would otherwise span several of them.
 set clock_sink_diameter 30
@@ -39,6 +46,15 @@ set clock_sink_slew     50
 set macro_clock_lead    40
 set macro_clock_buffer  BUFx8_ASAP7_75t_L
 set macro_clock_trials  10
+
+# Delay of a memory's own clock gate and the buffer behind it, allowed
+# for when a tree net is chosen to feed it
+set memory_gate_delay   50
+
+# No threshold recovery unless a level asks for it
+if {![info exists slvt_recovery_margin]} {
+  set slvt_recovery_margin {}
+}
 
 # ------------------------------------------------------------
 # Repair margins
@@ -185,6 +201,44 @@ proc report_memory_clocks {file} {
     }
   }
   close $out
+}
+
+# SLVT cells on paths with room take the LVT cell of the same function,
+# one at a time, each kept only while the paths through it keep the
+# margin. The flavours share footprints and pins, so no wire changes.
+proc recover_slvt {margin} {
+  set db [ord::get_db]
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [regexp {^(FILLER|TAP|DECAP)} $master]} {
+      continue
+    }
+    set lvt [$db findMaster [regsub {_SL$} $master _L]]
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+    if {$lvt eq "NULL" || [llength $outputs] != 1} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[[lindex $outputs 0] getMTerm] getName]]
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack > $margin} {
+      lappend candidates [list $slack $inst $master $lvt $pin]
+    }
+  }
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack inst master lvt pin
+    $inst swapMaster $lvt
+    if {[get_property $pin slack_max] < $margin} {
+      $inst swapMaster [$db findMaster $master]
+    } else {
+      incr swapped
+    }
+  }
+  return $swapped
 }
 
 proc report_stage {file} {

@@ -71,6 +71,14 @@ set pin_groups {
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 
 # ------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------
+# Slew repair along the strip takes SLVT buffers (3,375 of the top's 4,204
+# SLVT cells in release 1.2), though the strip's paths have slack. Once
+# routed, SLVT cells whose paths keep this setup slack at SS take LVT.
+set slvt_recovery_margin 40
+
+# ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
 # Chains 0 to 9 belong to the partitions; the top's own flops form one
@@ -106,8 +114,11 @@ set spare_mix {
 }
 set spare_reach 20.0
 
-# The top's port buffers and the clock trunk, which the clock tree step
-# puts along the die's edges, are covered too: the clusters follow them
+# The top's port buffers, which the clock tree step puts along the die's
+# edges, are covered too: the clusters follow them, ahead of the tree, so
+# that the tree balances the spare flip-flops with the rest. Joined to the
+# finished tree's leaves, they had come up to 19 ps after clk_fabric's
+# other flip-flops.
 set spare_stage cts
 
 # Routing repair strings buffers on the bin port's nets beside its pins,
