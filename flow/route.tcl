@@ -75,6 +75,9 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
+if {$clock_balance_tolerance ne ""} {
+  puts "clock balance: [balance_clock_leaves clk_core $clock_balance_tolerance $clock_balance_buffer 3] buffers"
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $route_hold_margin
 repair_shift_hold $route_hold_margin

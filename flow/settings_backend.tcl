@@ -51,6 +51,12 @@ set macro_clock_trials  10
 # for when a tree net is chosen to feed it
 set memory_gate_delay   50
 
+# No clock balancing on extracted wires unless a level asks for it
+if {![info exists clock_balance_tolerance]} {
+  set clock_balance_tolerance {}
+}
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+
 # No threshold recovery unless a level asks for it
 if {![info exists slvt_recovery_margin]} {
   set slvt_recovery_margin {}
@@ -239,6 +245,95 @@ proc recover_slvt {margin} {
     }
   }
   return $swapped
+}
+
+# Mean late arrival at the registers behind each hardened block's clock
+# pin, from the arrival file that its views step wrote beside each view
+proc block_register_means {} {
+  set means {}
+  foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+    set file [regsub {_ss\.lib$} $lib _ss.arrival]
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^mean\s+(-?[0-9.]+)$} $text -> value]} {
+      error "no mean arrival in $file"
+    }
+    dict set means [regsub {_ss\.lib$} [file tail $lib] ""] $value
+  }
+  return $means
+}
+
+# The tree is built on estimated wires, which along the top's strip come
+# out up to 45 ps off the extracted ones. On extracted wires, each leaf of
+# the clock and each block's clock pin is grouped with the mean arrival
+# of the registers it clocks, and a group that comes more than the
+# tolerance before the latest gets buffers ahead of its loads, each at
+# the net's driver, until it is within reach.
+proc balance_clock_leaves {clock tolerance buffer most} {
+  set block [ord::get_db_block]
+  set block_means [block_register_means]
+  set groups {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[$master isBlock] && [dict exists $block_means [$master getName]]} {
+        set offset [dict get $block_means [$master getName]]
+      } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        set offset 0.0
+      } else {
+        continue
+      }
+      if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} {
+        continue
+      }
+      set arrival [clock_arrival $pin max]
+      if {$arrival ne ""} {
+        lappend loads $pin
+        lappend arrivals [expr {$arrival + $offset}]
+      }
+    }
+    if {[llength $loads]} {
+      lappend groups [list [$net getName] [mean $arrivals] $loads]
+    }
+  }
+  if {![llength $groups]} {
+    error "no clock leaf of $clock"
+  }
+  set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
+
+  set inserted 0
+  foreach group $groups {
+    lassign $group net_name arrival loads
+    set steps 0
+    while {$arrival < $latest - $tolerance && $steps < $most} {
+      set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+      lassign [[$driver getInst] getLocation] x y
+      set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      set before [clock_arrival [lindex $loads 0] max]
+      insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
+        -buffer_name clock_balance_buffer -net_name clock_balance
+      set net_name [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+      set after [clock_arrival [lindex $loads 0] max]
+      set arrival [expr {$arrival + $after - $before}]
+      incr steps
+      incr inserted
+    }
+    if {$steps} {
+      puts [format "clock balance: %-40s %d buffers, %6.1f ps of %6.1f" [lindex $group 0] $steps $arrival $latest]
+    }
+  }
+  return $inserted
 }
 
 proc report_stage {file} {

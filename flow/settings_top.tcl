@@ -70,6 +70,10 @@ set pin_groups {
 # the strongest buffer.
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 
+# Once routed, leaves and partition pins more than this before the latest
+# get buffers ahead of their loads
+set clock_balance_tolerance 12
+
 # ------------------------------------------------------------
 # Threshold recovery
 # ------------------------------------------------------------
