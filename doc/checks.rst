@@ -167,7 +167,7 @@ TOP_SPEF                  build/top/final_CORNER.spef          parasitics of eac
 SETUP_SPEF                build/setup/final_CORNER.spef
 SLICE_SPEF                build/slice/final_CORNER.spef
 FLAT_UNANNOTATED_LIMIT    0                                    drivers allowed without parasitics; 0 at sign-off
-FLAT_SKEW_LIMITS          clk_core 80 clk_fabric 21.4          flip-flop skew allowed for each clock (ps)
+FLAT_SKEW_LIMITS          clk_core 60 clk_fabric 10            flip-flop skew allowed for each clock (ps)
 FLAT_SKEW_CORNERS         SS                                   corners where the skew limits apply
 FLAT_SKEW_MODES           func                                 modes where the skew limits apply
 FLAT_OUT                  build/flat_timing/MODE               logs, slack summaries and worst paths

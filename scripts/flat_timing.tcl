@@ -293,7 +293,7 @@ close $handle
 # edge at each clock pin. Clock gates and macro clock pins are clocked
 # ahead on purpose, so they are listed apart, each with its lead on the
 # mean of its own level's flip-flops.
-set skew_limits  [setting FLAT_SKEW_LIMITS {clk_core 80 clk_fabric 21.4}]
+set skew_limits  [setting FLAT_SKEW_LIMITS {clk_core 60 clk_fabric 10}]
 set skew_corners [setting FLAT_SKEW_CORNERS {SS}]
 set skew_modes   [setting FLAT_SKEW_MODES {func}]
 set groups {top u_setup u_slice0 u_slice1 u_slice2 u_slice3}
