@@ -70,40 +70,66 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/4_route.spef
 read_spef $build_dir/4_route.spef
 
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
 }
+
+# The nets of every new or moved cell lose their wires and are routed again
+proc reroute_changed {places} {
+  global build_dir congestion_report route_iterations
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $congestion_report
+  detailed_route -output_drc $build_dir/4_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  return [dict size $changed]
+}
+
+set places [cell_places]
 global_route -start_incremental
 if {$clock_balance_tolerance ne ""} {
   puts "clock balance: [balance_clock_leaves clk_core $clock_balance_tolerance $clock_balance_buffer 3] buffers"
 }
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $extracted_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 repair_shift_hold $route_hold_margin
 detailed_placement
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name] || [dict get $placed $name] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
+set rerouted [reroute_changed $places]
+
+# The repair moves and resizes cells beside the tree's leaves, so the
+# balance is taken once more on the repaired level's extracted wires
+if {$clock_balance_tolerance ne ""} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/4_route.spef
+  read_spef $build_dir/4_route.spef
+  set places [cell_places]
+  global_route -start_incremental
+  puts "clock balance again: [balance_clock_leaves clk_core $clock_balance_tolerance $clock_balance_buffer 3] buffers"
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+  incr rerouted [reroute_changed $places]
 }
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $congestion_report
-detailed_route -output_drc $build_dir/4_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set summary [open $build_dir/4_route_violations.txt w]
-puts $summary "router violations $violations\nnets rerouted after repair [dict size $changed]"
+puts $summary "router violations $violations\nnets rerouted after repair $rerouted"
 close $summary
 
 # The kit's LEF has no antenna rules. The check runs to show that nothing is found.

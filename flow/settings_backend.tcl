@@ -69,6 +69,11 @@ if {![info exists slvt_recovery_margin]} {
 set cts_setup_margin    25
 set cts_hold_margin     12
 set route_setup_margin  10
+
+# Setup margin of the repair on extracted wires, where a level asks none
+if {![info exists extracted_setup_margin]} {
+  set extracted_setup_margin 0
+}
 set route_hold_margin   10
 set slew_margin         10
 

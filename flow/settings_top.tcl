@@ -74,6 +74,11 @@ set clock_trunk_buffer BUFx12_ASAP7_75t_L
 # get buffers ahead of their loads
 set clock_balance_tolerance 12
 
+# Global routes read the strip's record bus about 280 ps worse than its
+# extraction, so the repair there cannot be trusted to leave margin; the
+# repair on extracted wires aims this far past the clock instead
+set extracted_setup_margin 60
+
 # ------------------------------------------------------------
 # Threshold recovery
 # ------------------------------------------------------------
