@@ -371,7 +371,18 @@ registers that feed them. The macros need 50 ps of hold on their inputs
 at every corner, and the early clock meets it with few delay buffers,
 where buffer chains on every macro input would add thousands of cells
 to each slice. The stage that ends at the macro inputs gives up the same
-40 ps, and the read stage gains it.
+40 ps, and the read stage gains it. Each macro's clock pin sits behind a
+clock gate of its own (section Power recovery), which is placed beside
+the pin with a BUFx8 behind it, and the gate's clock pin is what hangs
+on the tree.
+
+The partitions' trees are built without looking at the data paths.
+Left to time them, the tree builder kept 42 ps of the 25 ps skew limit
+back for routing and spent skew on purpose between the gated branches:
+in release 1.2 the slice's record queue entries were clocked 30 ps
+before its output FIFO entries, 48.4 ps of skew over the slice's
+flip-flops, where release 1.1's tree of the same kind had given
+26.9 ps.
 
 Scan and clock gating
 =====================
