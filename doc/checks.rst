@@ -45,6 +45,14 @@ ECO change       scripts/eco_diff.py --base    the base and the revision's final
                  --metal-only                                                         layers whose wiring changed
 ===============  ============================  =====================================  ==========================================
 
+scripts/power_breakdown.py is a report rather than a check. It groups a
+level's power from the sign-off run's instance table and activity (the
+clock tree, the clock gates, the flip-flops' clock pins and data,
+combinational logic by module, hold, repair and spare cells, and the
+macros), gives each clock gate's enable duty and the registers clocked
+while they hold, and fails on a line it cannot read or when its groups
+and the fixed SRAM estimate miss the sign-off's power_mw by over 0.5%.
+
 Unknown values after reset
 ==========================
 
@@ -364,6 +372,10 @@ Flat timing     the same SPEF files with the netlists of a later       8,519 dri
                 placement, whose net names differ                      them, FAIL, exit 1
 Flat timing     the release 1.0 layouts with FLAT_SKEW_LIMITS set to   ``REGISTERS SS clk_core 22753 flops ... skew 49.6 ps ... limit
                 clk_core 10                                            10 ps: FAIL``, func at SS FAIL skew, exit 1
+Flat timing     a run 16 top whose repair had moved its clock leaves,  ``REGISTERS SS clk_core 22876 flops ... skew 63.9 ps ... limit
+                at the default limits of 60 and 10 ps                  60 ps: FAIL``, ``flat_timing: FAIL``, exit 1
+Power groups    copy of the slice's power/instances.tsv with one       ``FAIL ... instances.tsv line 5000: power is not a number``,
+                power written as nan-ish                               exit 1
 ECO cases       make bench-eco-crossed ECO_CASES=tests/cases, so the   ``base-rtl-eco-cases +test=edge_cases: pass, FAIL wanted``,
                 base RTL runs the base cases where the revision's      exit 2
                 belong

@@ -38,7 +38,7 @@ COMPONENTS = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_po
 GROUP_RULES = [
     ("taps and fill",      "master", r"^(TAPCELL|FILLER|DECAP)"),
     ("spare cells",        "name",   r"^spare_"),
-    ("clock tree buffers", "name",   r"^(clkbuf_|clkload|memory_clock_buffer)"),
+    ("clock tree buffers", "name",   r"^(clkbuf_|clkload|memory_clock_buffer|memory_gate_buffer|clock_balance_buffer)"),
     ("clock gates",        "master", r"^ICG"),
     ("flip-flops",         "master", r"^(DFF|SDF|DHL|DLL)"),
     ("macros",             "master", r"^fake(ram|regfile)_"),
