@@ -885,13 +885,13 @@ In the partitions the clusters are placed by the placement script after
 global placement, scan stitching, the first repair and the first
 detailed placement, so that the cells of each unit region already stand
 in their region. At the top they are placed by the clock tree script,
-after the port buffers and the tree, because both put cells along the
-die's edges (the trunk runs along the strip's south rows) where the
-placed logic is sparse. The top's port pins are covered as if they were
+after the port buffers, which stand along the die's edges where the
+placed logic is sparse, and ahead of the tree, so that the tree builder
+balances the spare flip-flops with the rest. Joined to the finished
+tree's leaves in release 1.2, they came up to 19 ps after clk_fabric's
+other flip-flops. The top's port pins are covered as if they were
 cells, since routing repair buffers the bin port's nets beside them
-later. A spare flip-flop placed after the tree joins the nearest leaf of
-the ungated tree (a net named clknet_*_clk_core or clknet_*_clk_fabric),
-which adds about 1 fF to a leaf of 10 to 30 sinks. A
+later. A
 greedy cover then counts the placed standard cells in bins of 2 um and
 takes, one at a time, the bin whose cells' mean place reaches the most
 cells not yet covered, until every cell is within the reach. Each centre
@@ -902,8 +902,7 @@ them. The cluster nearest each of the TS loop's decision registers
 takes the dense mix. A first version gave these registers a cover of
 their own at 15 um, which added clusters and took the slice over 2%.
 
-The reach and the counts by level are listed below, from the placement of
-run 14 (plan figures until that run is recorded). The reach of 20 um
+The reach and the counts by level are listed below, from run 17. The reach of 20 um
 leaves 5 um for legalization and for the cells that the clock tree and
 routing repair add later, so that no standard cell of a level ends
 farther than 25 um (Manhattan) from a cluster. The share of 1% to 2% of
@@ -911,19 +910,19 @@ the level's placed cells is the plan's own rule.
 
 =========  =====  =====  ============  ========  ===========================
 Level      Reach  Dense  Clusters      Spares    Share of the placed cells,
-                  reach  (dense)                 taps included (without)
+                  reach  (dense)                 taps included
 =========  =====  =====  ============  ========  ===========================
-Slice      20 um  20 um  22 (6)        356       1.76% (1.95%)
-Setup      20 um  none   18            252       1.10% (1.18%)
-Top        20 um  none   41            328       1.69% (1.90%)
+Slice      20 um  20 um  17 (5)        278       1.37%
+Setup      20 um  none   17            238       1.03%
+Top        20 um  none   44            352       1.43%
 =========  =====  =====  ============  ========  ===========================
 
-These are the counts of run 14. A first cover at 15 um for the TS loop's
+Release 1.2 (run 14) had 22, 18 and 41 clusters. A first cover at 15 um for the TS loop's
 registers, before the general one, gave 27 slice clusters and 2.3%, so
 the dense mix now goes to the nearest general clusters instead. At the
 top, clusters placed at global placement left 125 cells up to 122 um
 away, all port buffers, clock buffers and repair buffers added later,
-which led to the placement after the tree described above.
+which led to the placement after the port buffers described above.
 
 The top's own cells lie in a strip 650 um long and up to 30 um high, in
 the west column and, for a few port buffers, in the north margin. A

@@ -109,48 +109,50 @@ Insertion delay
 ---------------
 
 The chip balances each clock pin against the block's insertion delay.
-The figures of release 1.2 (run 15) are listed below beside those of
-release 1.1 (run 13). A level's own figures are the mean clk_core
-arrival at its registers from its views at SS, and their skew. The
-flat figures come from the flat timing of the whole hierarchy: the
-arrival at the flip-flops of each level, and the skew over every
-flip-flop of the block, both on the late arrival at SS.
+The figures of release 1.3 (run 17) are listed below beside those of
+release 1.2 (run 15). They come from the flat timing of the whole
+hierarchy: the skew of each level's own flip-flops and the arrival at
+the flip-flops of the whole block, on the late arrival at SS.
 
 ==================================  ========================  ========================
-Scope                               Release 1.1, run 13 (ps)  Release 1.2, run 15 (ps)
+Scope                               Release 1.2, run 15 (ps)  Release 1.3, run 17 (ps)
 ==================================  ========================  ========================
-genet_slice, own, mean and skew     222.5, 26.9               210.3, 48.4
-genet_setup, own, mean and skew     202.5, 16.4               187.2, 14.8
-genet_bin, own, mean and skew       542.6, 38.2               524.1, 52.4
-Flat, top's flip-flops, mean        556.0                     548.5
-Flat, u_setup, mean                 555.4                     559.6
-Flat, u_slice0 to 3, means          557.0 to 572.2            541.2 to 563.9
-Flat, clk_core flip-flops           533.4 to 593.2, 59.9      522.0 to 599.5, 77.5
-Flat, clk_fabric flip-flops         121.7 to 126.3, 4.7       151.5 to 169.7, 18.2
-Flat, clk_core flip-flops, FF       332.1 to 360.5, 28.4      317.1 to 361.5, 44.4
+Slice, own skew                     48.4                      27.1
+Setup, own skew                     14.8                      11.7
+Top, own skew                       52.4                      28.4
+Flat, top's flip-flops, mean        548.5                     643.1
+Flat, u_setup, mean                 559.6                     638.7
+Flat, u_slice0 to 3, means          541.2 to 563.9            639.3 to 660.3
+Flat, clk_core flip-flops           522.0 to 599.5, 77.5      627.2 to 676.3, 49.2
+Flat, clk_fabric flip-flops         151.5 to 169.7, 18.2      129.1 to 136.1, 7.1
+Flat, clk_core flip-flops, FF       317.1 to 361.5, 44.4      378.6 to 416.1, 37.5
 ==================================  ========================  ========================
 
-The limits are 80 ps of flip-flop skew for clk_core and 21.4 ps for
-clk_fabric, and 618.6 ps of insertion. On the early arrival of the
-first and the late arrival of the last flip-flop, which adds the 5%
-derate on either side of the whole insertion, the clk_core spread is
-138.2 ps (120.5 in run 13) and the clk_fabric spread 40.1 ps (23.0 in
-run 13). The spare flip-flops are sinks of the tree and count in these
-figures.
+The limits are 60 ps of flip-flop skew for clk_core and 10 ps for
+clk_fabric. The insertion is about 77 ps later than in release 1.2 and
+over the 618.6 ps that releases 1.0 to 1.2 kept: the top's clock is
+balanced on extracted wires by delaying its early leaves and partition
+pins to the latest group, and the partitions' trees are built without
+timing. On the early arrival of the first and the late arrival of the
+last flip-flop, which adds the 5% derate on either side, the clk_core
+spread is 126.3 ps and the clk_fabric spread 24.1 ps. The spare
+flip-flops are sinks of the trees and count in these figures.
 
 Clock gates and macro clock pins are clocked ahead of their registers
 on purpose and are listed apart below, with their lead on the mean of
-their level's flip-flops at SS (run 15).
+their level's flip-flops at SS (run 17). Each macro's clock pin now sits
+behind a clock gate of its own with a BUFx8 after it, and the macro
+figures are those of the macro pins.
 
 ===================  =========  ========================
 Sinks                Count      Lead, min / mean / max (ps)
 ===================  =========  ========================
-top, clock gates     47         73.5 / 88.7 / 129.7
-setup, clock gates   28         64.4 / 102.0 / 112.9
-setup, macros        3          27.6 / 39.6 / 61.1
-slice, clock gates   23 each    49.4 / 112.7 / 164.4
-slice, macros        6 each     29.3 / 41.3 / 51.1
-clk_fabric gates     3          59.6 / 70.4 / 85.8
+top, clock gates     47         124.3 / 171.7 / 244.1
+setup, clock gates   34         66.9 / 102.6 / 115.0
+setup, macros        3          32.3 / 34.1 / 36.2
+slice, clock gates   29 each    75.5 / 119.9 / 151.9
+slice, macros        6 each     24.3 / 37.9 / 54.5
+clk_fabric gates     3          68.7 / 69.3 / 70.6
 ===================  =========  ========================
 
 The ECO revision's figures equal these.
@@ -252,39 +254,45 @@ Power
 =====
 
 The power of each level comes from the workload run of the
-specification at TT (0.70 V, 25 C), with clk_core at 1.112 ns and
-clk_fabric at 2.5 ns, from run 15's sign-off. The figures are listed
-below.
+specification at TT (0.70 V, 25 C), with clk_core at 1.111 ns and
+clk_fabric at 2.5 ns, from run 17's sign-off, over the whole run. The
+figures are listed below beside release 1.2's and the specification's
+budget.
 
-===============  =========  ===============  ===============
-Level            Instances  Each (mW)        In the block (mW)
-===============  =========  ===============  ===============
-genet_slice      4          37.2             148.9
-genet_setup      1          23.6             23.6
-top's own cells  1          3.4              3.4
-genet_bin                                    175.9
-===============  =========  ===============  ===============
+===============  =========  ===========  ===========  ===============  ===============
+Level            Instances  Budget (mW)  Each (mW)    In the block     Release 1.2
+                                                      (mW)             (mW)
+===============  =========  ===========  ===========  ===============  ===============
+genet_slice      4          35.0         30.0         120.1            148.9
+genet_setup      1          20.0         12.3         12.3             23.6
+top's own cells  1          5.0          5.0          5.0              3.4
+genet_bin                   165.0                     137.4            175.9
+===============  =========  ===========  ===========  ===============  ===============
 
+Each macro's clock pin runs only in the cycles in which its enable is
+high. The macros' Liberty charges each clock edge, so the chip's own
+estimate of SRAM power should count the enabled cycles, not the clock.
 The activity comes from a run without cell delays, so glitch power is
 left out. Both revisions give the same figures.
 
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 1.5% in each partition and 1.5% in the top. Each
 partition is measured from its M6 supply pins, and the top from its M7
-straps down to the partitions' pins. The worst drops of release 1.2
-(run 15) are listed below beside those of release 1.1 (run 13).
+straps down to the partitions' pins. The worst drops of release 1.3
+(run 17) are listed below beside those of release 1.2 (run 15).
 
 ===============  ========================  ========================
-Level            Release 1.1, run 13       Release 1.2, run 15
+Level            Release 1.2, run 15       Release 1.3, run 17
 ===============  ========================  ========================
-genet_slice      0.86%, 6.0 mV             0.64%, 4.5 mV
-genet_setup      0.52%, 3.7 mV             0.52%, 3.7 mV
-genet_bin top    0.33%, 2.3 mV             0.33%, 2.3 mV
+genet_slice      0.64%, 4.5 mV             0.65%, 4.5 mV
+genet_setup      0.52%, 3.7 mV             0.40%, 2.8 mV
+genet_bin top    0.33%, 2.3 mV             0.26%, 1.8 mV
 ===============  ========================  ========================
 
 The drops add down the hierarchy. The worst point lies in a slice, at
-0.64% plus the top's 0.33%, or 0.97% of the 3% budget (1.19% in release
-1.1), and setup's sum is 0.85%.
+0.65% plus the top's 0.26%, or 0.91% of the 3% budget (0.97% in release
+1.2), and setup's sum is 0.66%.
+
 
 These drops assume ideal supplies at the block's M7 straps. The chip
 grid's own drop to those straps comes on top of them.
@@ -353,8 +361,8 @@ tri_data[184], no_store            carried, ignored                      a trian
                                                                          stored as an occluder
 tri_data[185], no_cull             carried, ignored                      a triangle with it set is never
                                                                          culled
-Slice cells                        18,220, 356 of them spares            18,220, 352 spares left free
-Top setup slack (SS), hold slack   +98.4 ps, +15.3 ps                    +98.4 ps, +15.3 ps
+Slice cells                        18,229, 278 of them spares            18,229, 274 spares left free
+Top setup slack (SS), hold slack   +34.6 ps, +16.7 ps                    +34.6 ps, +16.7 ps
 =================================  ====================================  ====================================
 
 A no_cull triangle that a stored occluder hides is emitted but never
@@ -369,9 +377,10 @@ Every level carries clusters of spare cells, so that a late change of
 function can be made in the metal and via layers alone. Each cluster is
 a compact group of cells named spare_N_CELL_K around its tie cell
 spare_N_TIELOx1_0, whose net spare_N_tie_low holds every spare input
-low. Outputs are open. Each cluster's SDFHx1 is clocked from the tree
-and stays off the scan chains while its D, SI and SE are tied. The
-clusters of each level are listed below, from run 14. The farthest cell
+low. Outputs are open. Each cluster's SDFHx1 is a sink of the tree,
+placed before the tree is built at every level, and stays off the scan
+chains while its D, SI and SE are tied. The
+clusters of each level are listed below, from run 17. The farthest cell
 is the largest Manhattan distance from a standard cell to a cluster's
 bounding box. The layout pictures in doc/ outline every cluster.
 
@@ -379,13 +388,13 @@ bounding box. The layout pictures in doc/ outline every cluster.
 Level      Clusters  Spares  Mix of one cluster                                    Farthest
                                                                                    cell
 =========  ========  ======  ====================================================  =========
-Slice      22        356     INVx1 x2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2,      20.0 um
+Slice      17        278     INVx1 x2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2,      20.7 um
                              AOI21x1, OAI21x1, XOR2x1, XNOR2x1, AO22x1, SDFHx1,
-                             TIELOx1; the 6 clusters nearest the TS loop add
+                             TIELOx1; the 5 clusters nearest the TS loop add
                              AND2x2, OR2x2, NAND2x1, NOR2x1, INVx2, BUFx4,
                              AOI22x1, OAI22x1
-Setup      18        252     as the slice's general cluster                        19.6 um
-Top        41        328     INVx1, NAND2x1, NOR2x1, AOI21x1, XOR2x1, AO22x1,      24.4 um
+Setup      17        238     as the slice's general cluster                        19.2 um
+Top        44        352     INVx1, NAND2x1, NOR2x1, AOI21x1, XOR2x1, AO22x1,      24.8 um
                              SDFHx1, TIELOx1
 =========  ========  ======  ====================================================  =========
 

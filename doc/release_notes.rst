@@ -4,10 +4,99 @@ Genet-BIN Release Notes
 
 .. sectnum::
 
+Release 1.3
+===========
+
+Release 1.3 replaces release 1.2 for chip integration. It is a power
+recovery: the block draws 137.4 mW at TT on the workload, against
+175.9 mW in release 1.2 and the specification's 165 mW. It is made
+from commit db28a17 and signed off by run 17, one ``make signoff`` of
+that commit from a clean checkout under the release bars. Its ports,
+registers, cycle behavior, function and constraints equal release
+1.2's. The changes are listed below, each with its reason.
+
+====================================  ==========================================================================
+Change                                Reason
+====================================  ==========================================================================
+Each memory's clock pin behind a      The macros' Liberty charges every clock edge, enabled or not: 72.6 mW of
+clock gate of its own, enabled by     the block's 175.9 mW. The memories are enabled in half the cycles or
+the memory's own enable               fewer. Saving 7.20 mW a slice and 11.35 mW in setup (plan 7.30, 11.40).
+Partition trees built without         The timed build spent skew on purpose between gated branches; the
+timing                                slice's own skew falls from 48.4 to 27.1 ps.
+The top's spare clusters placed       Spare flip-flops joined to the finished tree came up to 19 ps late;
+ahead of its tree                     clk_fabric's skew falls from 18.2 to 7.1 ps.
+The top's clock balanced on           The tree's estimates along the strip are up to 45 ps off the extraction;
+extracted wires, twice                the flat clk_core skew falls from 77.5 to 49.2 ps.
+SLVT cells with 40 ps of slack take   3,375 of the top's 4,204 SLVT cells were slew repair buffers with slack;
+LVT at the top once routed            the top's SLVT share falls from 24.4% to 3.7%.
+The top's repair on extracted wires   Its global routes read the strip 280 ps worse than extraction, which left
+aims 60 ps past the clock             the balanced top at +6.2 ps of setup slack; it is +34.6 ps at sign-off.
+Flat skew limits lowered to 60 and    So that a later release cannot give the margins away unseen.
+10 ps
+The ECO looks through a buffer        The base's repair put one buffer on ts_cull_ok for both terms; the change
+shared by both of its terms           stays metal-only.
+====================================  ==========================================================================
+
+The chip team must take the new layouts and timing views of every
+level. The clock insertion of the block is later than in release 1.2
+(see the weaknesses below). Release 1.2 (commit 3577ed2) stays
+buildable from its commit.
+
+Targets of release 1.3
+----------------------
+
+The main figures of run 17 are listed below, with release 1.2's.
+
+=======================================  ===========================  ==================================  ===========================
+Target                                   Specification                Run 17                              Run 15
+=======================================  ===========================  ==================================  ===========================
+Block power at TT on the workload        at most 165 mW               137.4 mW                            175.9 mW
+Level power, slice / setup / top's own   35 / 20 / 5 mW (budget)      30.0 / 12.3 / 5.0 mW                37.2 / 23.6 / 3.4 mW
+Core clock, setup slack at SS            1.111 ns, slack >= 0         slice +66.6, setup +56.4,           +74.8, +40.1, +98.4 ps
+                                                                      top +34.6 ps
+Hold slack at SS, TT and FF              >= 0                         slice +14.5, setup +13.0,           +13.2, +12.8, +15.3 ps
+                                                                      top +16.7 ps
+Flat timing, func                        slack >= 0                   +16.4 ps (SS), hold +13.2 ps (FF)   +32.7, +12.9 ps
+Flat clk_core skew over the flip-flops   <= 60 ps (was 80)            49.2 ps                             77.5 ps
+Slice's own flip-flop skew               <= 30 ps (release aim)       27.1 ps                             48.4 ps
+Flat clk_fabric skew                     <= 10 ps (was 21.4)          7.1 ps                              18.2 ps
+Flat clk_core insertion at SS            <= 618.6 ps (release 1.0)    627.2 to 676.3 ps, missed           522.0 to 599.5 ps
+SLVT share                               at most 25% (top aim 20%)    slice 8.3%, setup 9.1%, top 3.7%    7.1, 7.8, 24.4%
+Static IR drop                           1.5% per level, 3% summed    slice 0.65%, setup 0.40%, top       0.64%, 0.52%, 0.33%
+                                                                      0.26%; worst sum 0.91%              (sum 0.97%)
+Throughput, workload and peak            3.2 and 3.9                  3.820 and 3.992                     3.820, 3.992
+Spare cells                              1% to 2%, within 25 um       1.37%, 1.03%, 1.43%; farthest       1.76%, 1.10%, 1.69%
+                                                                      20.7, 19.2, 24.8 um
+ECO, cells added, removed, moved or      0 (metal-only)               0; 10 nets rerouted (2 tie nets);   0; 9 nets
+resized                                                               TS loop +123.9 ps before and after
+=======================================  ===========================  ==================================  ===========================
+
+Known weaknesses of release 1.3
+-------------------------------
+
+Nothing stands open in the pending lists. Those of release 1.2 still
+hold unless listed as fixed above, and the items below are new.
+
+- The flat clk_core insertion at SS is 627.2 to 676.3 ps, over the
+  618.6 ps that releases 1.0 to 1.2 kept. The balance on extracted
+  wires delays every early leaf and partition pin to the latest group,
+  and the partitions' trees built without timing are about 15 ps
+  deeper. A balance aimed below the latest group, with its late leaves
+  fed from earlier tree nets, is the next step.
+- The top's setup slack is +34.6 ps, against +98.4 ps in release 1.2,
+  and its own power rose from 3.4 to 5.0 mW: it has 22,544 placed cells
+  against 17,258, 573 clock balance buffers and 2,613 hold buffers
+  against 1,267, from the balance and the repair at 60 ps.
+- A memory clock gate's enable held at 1 alone changes power and nothing
+  that any bench sees. With the testbench fixed for this release, no
+  assertion was added (tests/mutants/README.rst).
+- Power and its saving rest on the macros' typical-only Liberty views,
+  so they are estimates.
+
 Release 1.2
 ===========
 
-Release 1.2 replaces release 1.1 for chip integration. It is made from
+Release 1.2 replaced release 1.1 for chip integration. It is made from
 commit 3577ed2 and signed off by run 15, one ``make signoff`` of that
 commit from a clean checkout under the release bars, which gave SIGNOFF
 PASS at all five configurations and passed the project's own checks on
