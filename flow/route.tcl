@@ -78,10 +78,17 @@ proc cell_places {} {
   return $places
 }
 
-# The nets of every new or moved cell lose their wires and are routed again
-proc reroute_changed {places} {
+# The nets of every new or moved cell, and any net named, lose their
+# wires and are routed again
+proc reroute_changed {places {nets {}}} {
   global build_dir congestion_report route_iterations
   set changed {}
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      dict set changed $name $net
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
@@ -103,6 +110,27 @@ proc reroute_changed {places} {
   return [dict size $changed]
 }
 
+# Late gated branches and block pins hang from earlier tree nets, ahead
+# of the balance, which can only hold leaves back
+set rerouted 0
+if {$clock_retap_reach ne ""} {
+  for {set round 1} {$round <= $clock_retap_rounds} {incr round} {
+    set places [cell_places]
+    global_route -start_incremental
+    set retapped [retap_late_branches clk_core $clock_balance_tolerance $clock_retap_reach $clock_retap_band \
+      $build_dir/4_route_retap_$round.rpt]
+    puts "clock retap, round $round: [llength $retapped] nets changed"
+    detailed_placement
+    incr rerouted [reroute_changed $places $retapped]
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/4_route.spef
+    read_spef $build_dir/4_route.spef
+    if {![llength $retapped]} {
+      break
+    }
+  }
+}
+
 set places [cell_places]
 global_route -start_incremental
 if {$clock_balance_tolerance ne ""} {
@@ -112,7 +140,7 @@ repair_timing -setup -setup_margin $extracted_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 repair_shift_hold $route_hold_margin
 detailed_placement
-set rerouted [reroute_changed $places]
+incr rerouted [reroute_changed $places]
 
 # The repair moves and resizes cells beside the tree's leaves, so the
 # balance is taken once more on the repaired level's extracted wires

@@ -57,6 +57,17 @@ if {![info exists clock_balance_tolerance]} {
 }
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 
+# No clock gate or block pin is hung from an earlier tree net unless a
+# level asks for it: clock_retap_reach (um) and clock_retap_rounds. A
+# move may fall this far short of its target (ps); a tap buffer ahead of
+# two or more nodes counts this delay.
+if {![info exists clock_retap_reach]} {
+  set clock_retap_reach {}
+}
+set clock_retap_band   40
+set clock_tap_buffer   BUFx12_ASAP7_75t_L
+set clock_tap_delay    35
+
 # No threshold recovery unless a level asks for it
 if {![info exists slvt_recovery_margin]} {
   set slvt_recovery_margin {}
@@ -269,12 +280,291 @@ proc block_register_means {} {
   return $means
 }
 
+# Nets of a clock's tree that the port reaches through buffers alone, so
+# no gated or inverted net
+proc clock_tree_nets {port} {
+  set block [ord::get_db_block]
+  set nets {}
+  set visited [dict create]
+  set frontier [list [[$block findBTerm $port] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc iterm_place {iterm} {
+  set box [$iterm getBBox]
+  list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]
+}
+
+# The clock network below a net, as nodes: each buffer and clock gate
+# (by its input pin) and each block's clock pin. A node's groups are the
+# leaf groups below it: the mean arrival of the flip-flops on each net,
+# and a block pin's arrival plus the mean of the block's registers.
+proc clock_subtree {net block_means} {
+  upvar 1 nodes nodes
+  set groups {}
+  set children {}
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set arrival [clock_arrival $pin max]
+    if {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+      continue
+    }
+    if {[$master isBlock] && [dict exists $block_means [$master getName]]} {
+      if {$arrival ne ""} {
+        set value [expr {$arrival + [dict get $block_means [$master getName]]}]
+        lappend groups $value
+        lappend children $iterm
+        dict set nodes $iterm [dict create arrival $arrival groups [list $value] children {} nets {} block 1]
+      }
+      continue
+    }
+    if {[string match BUF* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$output eq "NULL" || $arrival eq ""} {
+      continue
+    }
+    lassign [clock_subtree $output $block_means] below below_children below_nets
+    if {[llength $below]} {
+      lappend groups {*}$below
+      lappend children $iterm
+      dict set nodes $iterm [dict create arrival $arrival groups $below children $below_children \
+        nets $below_nets block 0]
+    }
+  }
+  if {[llength $arrivals]} {
+    lappend groups [mean $arrivals]
+  }
+  set nets [list $net]
+  foreach child $children {
+    lappend nets {*}[dict get $nodes $child nets]
+  }
+  list $groups $children $nets
+}
+
+# The tree builder, left without timing, takes a clock gate's clock pin
+# as a leaf like a flip-flop's, reaches some gates two stages deeper than
+# others, and the gate's own tree then comes on top: in release 1.3 the
+# top's gated registers came up to 57 ps after the partitions' registers,
+# and the balance below held every other leaf back to them. On extracted
+# wires, each buffer, clock gate and block clock pin of the tree is taken
+# with the leaf groups below it (the mean arrival of the flip-flops on a
+# net; a block pin's arrival plus the mean of the block's registers). The
+# target is the latest block. From the root down, on each net, the clock
+# gates and block pins whose groups all come more than the tolerance after
+# the target are hung from an earlier net: one alone directly, two or more
+# behind a tap buffer of their own at their mean place, so that the new
+# net takes one pin. The net is one that the port reaches through buffers
+# alone, outside the nodes' own branches, within the reach, taken by no
+# other move of the round, and the one whose estimate comes nearest the
+# need of the latest group without passing it by more than half the
+# tolerance or falling short by more than the band: its driver's arrival,
+# 3 + 0.002 d^2 ps for an added wire of d um (a BUFx12 driving M4 and M5
+# at SS), and the tap buffer's delay. Nothing behind a gate moves, so no
+# register loses its gating. A buffer left without a load goes. Returns
+# the nets whose pins changed; the caller routes them, extracts, and calls
+# again for the next round.
+proc retap_late_branches {port tolerance reach band report_file} {
+  global clock_tap_buffer clock_tap_delay
+  set tap_buffer $clock_tap_buffer
+  set tap_delay $clock_tap_delay
+  set block [ord::get_db_block]
+  set block_means [block_register_means]
+  set nodes [dict create]
+  set root [[$block findBTerm $port] getNet]
+  lassign [clock_subtree $root $block_means] all_groups top_children all_nets
+  set targets [lmap node [dict keys $nodes] {
+    expr {[dict get $nodes $node block] ? [lindex [dict get $nodes $node groups] 0] : [continue]}
+  }]
+  if {![llength $targets]} {
+    error "no block clock pin on the tree of $port"
+  }
+  set target [tcl::mathfunc::max {*}$targets]
+
+  # Candidate nets, ungated, with their driver's arrival and pin places
+  set candidates {}
+  foreach net [clock_tree_nets $port] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] max]
+    if {$arrival ne ""} {
+      lappend candidates [list $net $arrival [lmap iterm [$net getITerms] {iterm_place $iterm}]]
+    }
+  }
+
+  set out [open $report_file w]
+  puts $out [format "target %.1f ps, the latest of %d blocks; %d nodes, latest group %.1f ps" \
+    $target [llength $targets] [dict size $nodes] [tcl::mathfunc::max {*}$all_groups]]
+  set changed {}
+  set emptied {}
+  set added {}
+  # The nets of the tree from the root down; on each, the nodes whose
+  # groups all come late are moved, alone or, two or more, behind a tap
+  # buffer of their own
+  set net_queue [list $root]
+  while {[llength $net_queue]} {
+    set parent [lindex $net_queue 0]
+    set net_queue [lrange $net_queue 1 end]
+    set late {}
+    foreach iterm [$parent getITerms] {
+      if {![$iterm isInputSignal] || ![dict exists $nodes $iterm]} {
+        continue
+      }
+      set node [dict get $nodes $iterm]
+      set groups [dict get $node groups]
+      set latest [tcl::mathfunc::max {*}$groups]
+      set earliest [tcl::mathfunc::min {*}$groups]
+      set master [[[$iterm getInst] getMaster] getName]
+      set kind [expr {[dict get $node block] ? "block" : ([string match ICG* $master] ? "gate" : "buffer")}]
+      if {$latest <= $target + $tolerance} {
+        continue
+      }
+      if {$earliest > $target + $tolerance && $kind ne "buffer"} {
+        lappend late [list $iterm $kind $earliest $latest]
+      } elseif {$kind eq "buffer" && [dict get $node children] ne ""} {
+        lappend net_queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {![llength $late]} {
+      continue
+    }
+    # What the late nodes need, and where they stand
+    set required {}
+    set own {}
+    set xs {}
+    set ys {}
+    foreach entry $late {
+      lassign $entry iterm kind earliest latest
+      set need [expr {[dict get $nodes $iterm arrival] - ($latest - $target)}]
+      set required [expr {$required eq "" ? $need : min($required, $need)}]
+      lappend own {*}[dict get $nodes $iterm nets]
+      lassign [iterm_place $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set tap [expr {[llength $late] > 1}]
+    set tap_x [mean $xs]
+    set tap_y [mean $ys]
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate net net_arrival places
+      if {$net eq $parent || [lsearch -exact $own $net] >= 0 || [dict exists $added [$net getName]]} {
+        continue
+      }
+      set distance [tcl::mathfunc::min {*}[lmap place $places {
+        expr {abs([lindex $place 0] - $tap_x) + abs([lindex $place 1] - $tap_y)}
+      }]]
+      if {$distance > $reach} {
+        continue
+      }
+      set estimate [expr {$net_arrival + 3.0 + 0.002 * $distance * $distance + ($tap ? $tap_delay : 0.0)}]
+      if {$estimate > $required + $tolerance / 2.0 || $estimate < $required - $band} {
+        continue
+      }
+      if {$best eq "" || abs($required - $estimate) < abs($required - [lindex $best 1])} {
+        set best [list $net $estimate $distance]
+      }
+    }
+    set names [lmap entry $late {
+      set iterm [lindex $entry 0]
+      expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
+    }]
+    if {$best eq ""} {
+      puts $out [format "%-40s %2d late, needs %6.1f: no net within %.0f um and %.0f ps  %s" \
+        [$parent getName] [llength $late] $required $reach $band [lrange $names 0 2]]
+      continue
+    }
+    lassign $best net estimate distance
+    dict set added [$net getName] 1
+    dict set changed [$parent getName] 1
+    dict set changed [$net getName] 1
+    if {$tap} {
+      set pins [lmap name $names {get_pins $name}]
+      set buffer [get_full_name [insert_buffer -buffer_cell $tap_buffer -load_pins $pins \
+        -location [list $tap_x $tap_y] -buffer_name clock_tap_buffer -net_name clock_tap]]
+      set input [[$block findInst $buffer] findITerm A]
+      $input disconnect
+      $input connect $net
+      set moved "$buffer ahead of [llength $late]"
+    } else {
+      set iterm [lindex $late 0 0]
+      $iterm disconnect
+      $iterm connect $net
+      set moved [lindex $names 0]
+    }
+    lappend emptied $parent
+    puts $out [format "%-40s %2d late, needs %6.1f: %s from %s, %.1f um, about %.1f" \
+      [$parent getName] [llength $late] $required $moved [$net getName] $distance $estimate]
+  }
+
+  # Buffers left without a load go, up the tree
+  while {[llength $emptied]} {
+    set net [lindex $emptied 0]
+    set emptied [lrange $emptied 1 end]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set driver [$net getFirstOutput]
+    if {[llength $loads] || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    puts $out "removed [$buffer getName], left without a load"
+    dict unset changed [$net getName]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      dict set changed [$input getName] 1
+      lappend emptied $input
+    }
+  }
+  close $out
+  return [dict keys $changed]
+}
+
 # The tree is built on estimated wires, which along the top's strip come
 # out up to 45 ps off the extracted ones. On extracted wires, each leaf of
 # the clock and each block's clock pin is grouped with the mean arrival
 # of the registers it clocks, and a group that comes more than the
 # tolerance before the latest gets buffers ahead of its loads, each at
-# the net's driver, until it is within reach.
+# the net's driver, until it is within reach. A buffer that would take a
+# group more than half the tolerance past the latest is taken back: such
+# steps had raised the latest from 616.8 to 640.4 ps between the two
+# balances of release 1.3's top.
 proc balance_clock_leaves {clock tolerance buffer most} {
   set block [ord::get_db_block]
   set block_means [block_register_means]
@@ -316,6 +606,8 @@ proc balance_clock_leaves {clock tolerance buffer most} {
     error "no clock leaf of $clock"
   }
   set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
+  set latest_group [lindex [lsort -real -decreasing -index 1 $groups] 0]
+  puts [format "clock balance: latest %s at %.1f ps" [lindex $latest_group 0] $latest]
 
   set inserted 0
   foreach group $groups {
@@ -326,10 +618,26 @@ proc balance_clock_leaves {clock tolerance buffer most} {
       lassign [[$driver getInst] getLocation] x y
       set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       set before [clock_arrival [lindex $loads 0] max]
-      insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
-        -buffer_name clock_balance_buffer -net_name clock_balance
-      set net_name [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+      set added [get_full_name [insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
+        -buffer_name clock_balance_buffer -net_name clock_balance]]
       set after [clock_arrival [lindex $loads 0] max]
+      # A step that would pass the latest by more than half the tolerance
+      # is taken back, so that the next round's latest does not creep up
+      if {$arrival + $after - $before > $latest + $tolerance / 2.0} {
+        set added [[ord::get_db_block] findInst $added]
+        set input [[$added findITerm A] getNet]
+        set output [[$added findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $added
+        odb::dbNet_destroy $output
+        break
+      }
+      set net_name [get_full_name [get_nets -of_objects [lindex $loads 0]]]
       set arrival [expr {$arrival + $after - $before}]
       incr steps
       incr inserted

@@ -74,6 +74,14 @@ set clock_trunk_buffer BUFx12_ASAP7_75t_L
 # get buffers ahead of their loads
 set clock_balance_tolerance 12
 
+# Once routed, clock gates and partition pins whose registers all come
+# more than the tolerance after the latest partition's registers hang
+# from an earlier tree net within this reach (um), in two rounds, each
+# routed and extracted before the next. Further rounds moved the same
+# gates back and forth.
+set clock_retap_reach  80
+set clock_retap_rounds 2
+
 # Global routes read the strip's record bus about 280 ps worse than its
 # extraction, so the repair there cannot be trusted to leave margin; the
 # repair on extracted wires aims this far past the clock instead
