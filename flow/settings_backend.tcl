@@ -618,7 +618,14 @@ proc balance_clock_leaves {clock tolerance buffer most} {
       lassign [[$driver getInst] getLocation] x y
       set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       set before [clock_arrival [lindex $loads 0] max]
-      set added [get_full_name [insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
+      # The step takes the cell that drives the loads now, which the tree
+      # builder sized for them: a BUFx4 ahead of 32 flip-flops had given
+      # them 60.2 ps of clock slew at TT, over the limit of 60
+      set cell $buffer
+      if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set cell [[[$driver getInst] getMaster] getName]
+      }
+      set added [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
         -buffer_name clock_balance_buffer -net_name clock_balance]]
       set after [clock_arrival [lindex $loads 0] max]
       # A step that would pass the latest by more than half the tolerance
