@@ -291,3 +291,41 @@ No.   Failing case                                          Severity  Fix       
 28    Gates on ungated registers were said to cost what     low       Dropped as too small to matter (0.3 mW).                Implementation, section Power recovery
       they save; a gate draws under 1 uW against 0.28 mW.
 ====  ====================================================  ========  ======================================================  ==============================================
+
+
+Release 1.3 review
+==================
+
+Release 1.2 was read again for its power and for the margins that it
+had given away, and release 1.3 for what it had given away in turn. The
+cases below held, and each was fixed. The figures are in
+runs/16_power.rst, runs/17_release.rst, runs/18_clock_insertion.rst,
+runs/19_release_attempt.rst and runs/20_release.rst.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+29    Release 1.2 drew 175.9 mW on the workload with        high      Breakdown by the sign-off's components and by group     scripts/power_breakdown.py on runs 15 and 17;
+      nothing done for power, and where it went was not               (scripts/power_breakdown.py), and a plan with each      review rows 22 to 28
+      known.                                                          lever's saving and cost, read before it was built
+                                                                      (Implementation, section Power recovery).
+30    Each memory's clock pin drew 2.42 mW at 900 MHz,      high      A clock gate on each memory's clock pin, enabled by     sign-off power of every level (runs 17 and
+      enabled or not, 72.6 mW in all.                                 the memory's own enable, in the RTL, beside the pin;    20); RTL proof, coverage and mutants of every
+                                                                      the specification's power budget of 165 mW.             level; mutants README for the enable miss
+31    Release 1.2 gave away clock and Vt margins without    medium    Traced in runs/16_power.rst: partition trees without    flat timing with the 60 and 10 ps limits, seen
+      a traced cause: flat clk_core skew 77.5 ps, the                 timing, the top's spares ahead of its tree, its clock   to fail at 63.9 ps; SLVT share check (runs 17
+      slice's own 48.4 ps, clk_fabric 18.2 ps, top SLVT               balanced on extracted wires, SLVT recovery; the flat
+      24.4%.                                                          timing limits lowered to 60 and 10 ps.                  and 20)
+32    The base slice's repair put one buffer on             medium    flow/eco.tcl looks through a buffer that serves both    genet_slice_eco (frozen, eco_base_cells_changed
+      ts_cull_ok for both ECO terms, and the ECO script               terms and leaves loads that reach only the scan         0), eco_diff.py (runs 17 and 20)
+      stopped on it.                                                  chain; still metal-only.
+33    Release 1.3 clocked the hierarchy's flip-flops at up  medium    The top's late clock gates and partition pins hang      flat timing of func, insertion per clock
+      to 676.3 ps, against 599.5 ps in release 1.2: its               from earlier tree nets on extracted wires, two or       (runs 18 and 20)
+      tree reached its gates two stages deeper than the               more behind a tap buffer, in two rounds; a balance
+      partitions' pins, and the balance held every other              step that passes the latest by more than half the
+      leaf back to the gates' registers.                              tolerance is taken back.
+34    Each balance step was a BUFx4 that took over all of   medium    Each step copies the cell that drives the loads, a      sign-off clock slew at TT (run 20; run 19
+      a leaf's loads: 32 flip-flops got 60.2 ps of clock              BUFx4 only where a clock gate drives them.              failed it)
+      slew at TT against the limit of 60 ps, and release
+      1.3's worst was within 2 ps of it.
+====  ====================================================  ========  ======================================================  ==============================================

@@ -384,6 +384,28 @@ before its output FIFO entries, 48.4 ps of skew over the slice's
 flip-flops, where release 1.1's tree of the same kind had given
 26.9 ps.
 
+The top's tree is built without timing too, and is then put right on
+extracted wires in the route step, in two parts:
+
+- Late branches move up. The builder takes a clock gate's clock pin as
+  a leaf like a flip-flop's, and reaches the gates in the strip's east
+  part two or three stages deeper than the partitions' pins; the gate's
+  own tree then comes on top. Each clock gate and partition pin whose
+  registers all come more than 12 ps after the latest partition's mean
+  is hung from an earlier net of the ungated tree within 80 um, one
+  alone directly, two or more behind a BUFx12 tap buffer of their own.
+  Nothing behind a gate moves, so no register loses its gating. Two
+  rounds are made, each routed and extracted before the next (runs 18
+  and 19).
+- Early leaves are held back. Every leaf net of the top's flip-flops and
+  every partition pin (with its partition's mean) that comes more than
+  12 ps before the latest gets up to three cells ahead of its loads,
+  each a copy of the cell that drives them (a BUFx4 where a clock gate
+  does), so that the loads keep the slew the tree builder gave them. A
+  step that would pass the latest by more than 6 ps is taken back. The
+  balance is taken again after the repair on extracted wires, which
+  moves the leaves by up to 14 ps (runs 16 and 18).
+
 Scan and clock gating
 =====================
 
@@ -595,7 +617,7 @@ Setup late and record stages (6)   0.145   910     0.32
 Top broadcast and repeater (2)     0.145   730     0.18
 Top output lanes (4)               0.43    108     0.06
 Top counters (8)                   0.002   256     0.09
-                                   to 0.91
+                                   0.91
 =================================  ======  ======  ==========================
 
 Registers on a clock that runs every cycle while their value holds are
