@@ -109,45 +109,46 @@ Insertion delay
 ---------------
 
 The chip balances each clock pin against the block's insertion delay.
-The figures of release 1.3 (run 17) are listed below beside those of
-release 1.2 (run 15). They come from the flat timing of the whole
-hierarchy: the skew of each level's own flip-flops and the arrival at
-the flip-flops of the whole block, on the late arrival at SS.
+The figures of release 1.3.1 (run 20) are listed below beside those of
+releases 1.3 (run 17) and 1.2 (run 15). They come from the flat timing
+of the whole hierarchy: the skew of each level's own flip-flops and the
+arrival at the flip-flops of the whole block, on the late arrival at SS.
 
-==================================  ========================  ========================
-Scope                               Release 1.2, run 15 (ps)  Release 1.3, run 17 (ps)
-==================================  ========================  ========================
-Slice, own skew                     48.4                      27.1
-Setup, own skew                     14.8                      11.7
-Top, own skew                       52.4                      28.4
-Flat, top's flip-flops, mean        548.5                     643.1
-Flat, u_setup, mean                 559.6                     638.7
-Flat, u_slice0 to 3, means          541.2 to 563.9            639.3 to 660.3
-Flat, clk_core flip-flops           522.0 to 599.5, 77.5      627.2 to 676.3, 49.2
-Flat, clk_fabric flip-flops         151.5 to 169.7, 18.2      129.1 to 136.1, 7.1
-Flat, clk_core flip-flops, FF       317.1 to 361.5, 44.4      378.6 to 416.1, 37.5
-==================================  ========================  ========================
+==================================  ====================  ====================  ====================
+Scope                               Release 1.2, run 15   Release 1.3, run 17   Release 1.3.1, run
+                                    (ps)                  (ps)                  20 (ps)
+==================================  ====================  ====================  ====================
+Slice, own skew                     48.4                  27.1                  27.1
+Setup, own skew                     14.8                  11.7                  11.7
+Top, own skew                       52.4                  28.4                  28.6
+Flat, top's flip-flops, mean        548.5                 643.1                 594.1
+Flat, u_setup, mean                 559.6                 638.7                 600.1
+Flat, u_slice0 to 3, means          541.2 to 563.9        639.3 to 660.3        587.4 to 594.1
+Flat, clk_core flip-flops           522.0 to 599.5, 77.5  627.2 to 676.3, 49.2  576.2 to 610.1, 33.8
+Flat, clk_fabric flip-flops         151.5 to 169.7, 18.2  129.1 to 136.1, 7.1   129.1 to 136.2, 7.1
+Flat, clk_core flip-flops, FF       317.1 to 361.5, 44.4  378.6 to 416.1, 37.5  351.6 to 393.2, 41.6
+==================================  ====================  ====================  ====================
 
 The limits are 60 ps of flip-flop skew for clk_core and 10 ps for
-clk_fabric. The insertion is about 77 ps later than in release 1.2 and
-over the 618.6 ps that releases 1.0 to 1.2 kept: the top's clock is
-balanced on extracted wires by delaying its early leaves and partition
-pins to the latest group, and the partitions' trees are built without
-timing. On the early arrival of the first and the late arrival of the
-last flip-flop, which adds the 5% derate on either side, the clk_core
-spread is 126.3 ps and the clk_fabric spread 24.1 ps. The spare
-flip-flops are sinks of the trees and count in these figures.
+clk_fabric. Release 1.3.1 clocks the block 66 ps earlier than release
+1.3 at the latest flip-flop, but still 10.6 ps after release 1.2: the
+top's clock gates hang from earlier tree nets on extracted wires, and
+five of them found none near enough (runs/18_clock_insertion.rst). On
+the early arrival of the first and the late arrival of the last
+flip-flop, which adds the 5% derate on either side, the clk_core spread
+is 103.3 ps and the clk_fabric spread 24.1 ps. The spare flip-flops are
+sinks of the trees and count in these figures.
 
 Clock gates and macro clock pins are clocked ahead of their registers
 on purpose and are listed apart below, with their lead on the mean of
-their level's flip-flops at SS (run 17). Each macro's clock pin now sits
+their level's flip-flops at SS (run 20). Each macro's clock pin now sits
 behind a clock gate of its own with a BUFx8 after it, and the macro
 figures are those of the macro pins.
 
 ===================  =========  ========================
 Sinks                Count      Lead, min / mean / max (ps)
 ===================  =========  ========================
-top, clock gates     47         124.3 / 171.7 / 244.1
+top, clock gates     47         77.8 / 124.5 / 212.9
 setup, clock gates   34         66.9 / 102.6 / 115.0
 setup, macros        3          32.3 / 34.1 / 36.2
 slice, clock gates   29 each    75.5 / 119.9 / 151.9
@@ -248,14 +249,15 @@ cycles. Only the four flip-flops of the two reset synchronizers and the
 chain. The 14 AHB address-phase flip-flops, which rst_fabric_n
 clears directly, are on chain 11 behind scan multiplexers, so
 rst_fabric_n must stay high during shift. In shift the flat timing has
-+582.8 ps of setup slack at SS and +17.1 ps of hold slack at FF.
++496.7 ps of setup slack at SS and +16.9 ps of hold slack at FF (run
+20).
 
 Power
 =====
 
 The power of each level comes from the workload run of the
 specification at TT (0.70 V, 25 C), with clk_core at 1.111 ns and
-clk_fabric at 2.5 ns, from run 17's sign-off, over the whole run. The
+clk_fabric at 2.5 ns, from run 20's sign-off, over the whole run. The
 figures are listed below beside release 1.2's and the specification's
 budget.
 
@@ -265,8 +267,8 @@ Level            Instances  Budget (mW)  Each (mW)    In the block     Release 1
 ===============  =========  ===========  ===========  ===============  ===============
 genet_slice      4          35.0         30.0         120.1            148.9
 genet_setup      1          20.0         12.3         12.3             23.6
-top's own cells  1          5.0          5.0          5.0              3.4
-genet_bin                   165.0                     137.4            175.9
+top's own cells  1          5.0          4.8          4.8              3.4
+genet_bin                   165.0                     137.1            175.9
 ===============  =========  ===========  ===========  ===============  ===============
 
 Each macro's clock pin runs only in the cycles in which its enable is
@@ -278,11 +280,12 @@ left out. Both revisions give the same figures.
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 1.5% in each partition and 1.5% in the top. Each
 partition is measured from its M6 supply pins, and the top from its M7
-straps down to the partitions' pins. The worst drops of release 1.3
-(run 17) are listed below beside those of release 1.2 (run 15).
+straps down to the partitions' pins. The worst drops of release 1.3.1
+(run 20, equal to release 1.3's) are listed below beside those of
+release 1.2 (run 15).
 
 ===============  ========================  ========================
-Level            Release 1.2, run 15       Release 1.3, run 17
+Level            Release 1.2, run 15       Release 1.3.1, run 20
 ===============  ========================  ========================
 genet_slice      0.64%, 4.5 mV             0.65%, 4.5 mV
 genet_setup      0.52%, 3.7 mV             0.40%, 2.8 mV
@@ -380,7 +383,7 @@ spare_N_TIELOx1_0, whose net spare_N_tie_low holds every spare input
 low. Outputs are open. Each cluster's SDFHx1 is a sink of the tree,
 placed before the tree is built at every level, and stays off the scan
 chains while its D, SI and SE are tied. The
-clusters of each level are listed below, from run 17. The farthest cell
+clusters of each level are listed below, from run 20. The farthest cell
 is the largest Manhattan distance from a standard cell to a cluster's
 bounding box. The layout pictures in doc/ outline every cluster.
 

@@ -4,10 +4,81 @@ Genet-BIN Release Notes
 
 .. sectnum::
 
+Release 1.3.1
+=============
+
+Release 1.3.1 replaces release 1.3 for chip integration. It takes back
+most of the clock insertion that release 1.3 gave away: the block's
+flip-flops are clocked at 576.2 to 610.1 ps at SS, against 627.2 to
+676.3 ps in release 1.3, with 33.8 ps of skew against 49.2 ps. It is
+made from commit 608ef0a and signed off by run 20, one ``make signoff``
+of that commit from a clean checkout under the release bars. Only the
+top's layout changed: its RTL, ports, registers, function, constraints
+and the partitions' layouts equal release 1.3's. The changes are listed
+below, each with its reason (runs/18_clock_insertion.rst).
+
+====================================  ==========================================================================
+Change                                Reason
+====================================  ==========================================================================
+The top's late clock gates and        The tree builder, without timing, reached the gates in the strip's east
+partition pins hang from earlier      part two or three stages deeper than the partitions' pins, and the
+tree nets on extracted wires, two or  balance held every other leaf back to the gates' registers (616.8 ps
+more behind a tap buffer, in two      before it, 591.1 ps now).
+rounds
+A balance step that passes the        Steps of 26 to 40 ps had passed the latest, and the second balance then
+latest by more than 6 ps is taken     aimed 24 ps later than the first.
+back
+Each balance step copies the cell     A BUFx4 took over all of a leaf's loads: the first release build of this
+that drives the leaf's loads          flow (run 19) failed the clock slew check at TT with 60.186 ps on three
+                                      flip-flops; release 1.3 was within 2 ps of the limit.
+====================================  ==========================================================================
+
+The chip team must take the new layout and timing views of the top;
+the partitions' equal release 1.3's.
+
+Targets of release 1.3.1
+------------------------
+
+The main figures of run 20 are listed below, with release 1.3's.
+
+=======================================  ===========================  ==================================  ===========================
+Target                                   Specification                Run 20                              Run 17
+=======================================  ===========================  ==================================  ===========================
+Block power at TT on the workload        at most 165 mW               137.1 mW                            137.4 mW
+Level power, slice / setup / top's own   35 / 20 / 5 mW (budget)      30.0 / 12.3 / 4.8 mW                30.0 / 12.3 / 5.02 mW
+Core clock, setup slack at SS            1.111 ns, slack >= 0         slice +66.6, setup +56.4,           top +34.6 ps
+                                                                      top +34.3 ps
+Hold slack at SS, TT and FF              >= 0                         slice +14.5, setup +13.0,           top +16.7 ps
+                                                                      top +14.3 ps
+Flat timing, func                        slack >= 0                   +12.4 ps (SS), hold +13.2 ps (FF)   +16.4, +13.2 ps
+Flat timing, shift                       slack >= 0                   +496.7 ps (SS), hold +16.9 ps (FF)  +497.7, +20.7 ps
+Flat clk_core skew over the flip-flops   <= 60 ps                     33.8 ps                             49.2 ps
+Flat clk_fabric skew                     <= 10 ps                     7.1 ps                              7.1 ps
+Flat clk_core insertion at SS            <= 599.5 ps (release 1.2)    576.2 to 610.1 ps, missed by        627.2 to 676.3 ps
+                                                                      10.6 ps
+Top's clock tree cells, power            none                         547 cells, 1.36 mW                  810 cells, 1.62 mW
+SLVT share                               at most 25% (top aim 20%)    slice 8.3%, setup 9.1%, top 3.4%    top 3.7%
+Static IR drop                           1.5% per level, 3% summed    as release 1.3; top 0.26%           top 0.26%
+Spare cells, top                         1% to 2%, within 25 um       1.45%, farthest 24.8 um             1.43%, 24.8 um
+=======================================  ===========================  ==================================  ===========================
+
+Known weaknesses of release 1.3.1
+---------------------------------
+
+Nothing stands open in the pending lists. Those of release 1.3 still
+hold, except that the top's own power is now within its share, and:
+
+- The flat clk_core insertion ends at 610.1 ps, 10.6 ps after release
+  1.2's latest flip-flop. Five lane FIFO clock gates in the strip's east
+  part found no earlier tree net within 80 um; a trunk that reaches
+  that part two stages earlier is the next step.
+- The top's setup slack is +34.3 ps and its hold slack +14.3 ps at FF,
+  against +34.6 and +16.7 ps in release 1.3.
+
 Release 1.3
 ===========
 
-Release 1.3 replaces release 1.2 for chip integration. It is a power
+Release 1.3 replaced release 1.2 for chip integration. It is a power
 recovery: the block draws 137.4 mW at TT on the workload, against
 175.9 mW in release 1.2 and the specification's 165 mW. It is made
 from commit db28a17 and signed off by run 17, one ``make signoff`` of

@@ -33,6 +33,9 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 13    all       283f057      release PASS       +49.7      0         +11.5      0         0      -           13_release.rst
 14    all       8182824      sign-off PASS      +40.1      0         +12.8      0         0      -           14_spares.rst
 15    all       3577ed2      release PASS       +40.1      0         +12.8      0         0      -           15_release.rst
-16    all       db28a17      sign-off, recorded +34.6      0         +13.0      0         0      -           16_power.rst
+16    all       db28a17      recorded sign-off  +34.6      0         +13.0      0         0      -           16_power.rst
 17    all       db28a17      release PASS       +34.6      0         +13.0      0         0      -           17_release.rst
+18    top       608ef0a      flat timing pass   +37.2      0         +15.1      0         0      -           18_clock_insertion.rst
+19    all       ed5cdca      sign-off FAIL      +36.5      0         +13.0      0         0      -           19_release_attempt.rst
+20    all       608ef0a      release PASS       +34.3      0         +13.0      0         0      -           20_release.rst
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
