@@ -59,7 +59,7 @@ $(BUILD_ROOT)/top/synth.v: $(TOP_FILES) $(PARTITION_LIBS) constraints/genet_bin.
 # Bench
 # ------------------------------------------------------------
 # Each run passes when its last line is BENCH PASS, as sign-off reads it
-PERIOD_ARG := +period_ns=1.111
+PERIOD_ARG := +period_ns=1.0
 
 bench: bench-two-state bench-four-state bench-probe
 

@@ -16,7 +16,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 # ------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------
-set core_period   [dict get {func 1111 shift 10000} $mode]
+set core_period   [dict get {func 1000 shift 10000} $mode]
 set fabric_period [dict get {func 2500 shift 10000} $mode]
 
 create_clock -name clk_core   -period $core_period   [get_ports clk_core]
@@ -107,10 +107,10 @@ set_output_delay {*}$fabric -max $scan_late  $fabric_scan_output
 # ------------------------------------------------------------
 # clk_core and clk_fabric are asynchronous. Their handshakes cross through
 # two-flop synchronizers and hold registers that stay still during a
-# transfer, so each path between the clocks is bounded to 1000 ps, under one
+# transfer, so each path between the clocks is bounded to 900 ps, under one
 # clk_core cycle, in place of a setup check, and has no hold check.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 900 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay -ignore_clock_latency 900 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
@@ -128,7 +128,7 @@ set fabric_reset_sync [get_pins {u_fabric_reset_sync.*/RESETN}]
 
 # rst_core_n reaches nothing but its two-flop synchronizer, so it is an
 # asynchronous input, bounded like a crossing with no removal check.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n] -to $core_reset_sync
+set_max_delay -ignore_clock_latency 900 -from [get_ports rst_core_n] -to $core_reset_sync
 # No removal check: the core synchronizer absorbs a release near the edge
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_sync
 

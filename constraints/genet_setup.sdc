@@ -16,7 +16,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 # ------------------------------------------------------------
 # clk_core
 # ------------------------------------------------------------
-set core_period [dict get {func 1111 shift 10000} $mode]
+set core_period [dict get {func 1000 shift 10000} $mode]
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
@@ -65,7 +65,7 @@ set_output_delay {*}$core -max 520 [get_ports tri_ready]
 # Ports facing the south strip
 # ------------------------------------------------------------
 # Each of these ports meets a register of the top's south strip over at most
-# 320 um of repeated M4 or M6. The top keeps 400 ps of the 1111 ps cycle for
+# 320 um of repeated M4 or M6. The top keeps 400 ps of the 1000 ps cycle for
 # that register's clock to output (about 60 ps at SS), the repeated wire
 # (about 200 ps) and its setup time, with the rest as margin. The earliest
 # arrival is a strip register's clock to output at FF, at least 30 ps.

@@ -3,12 +3,12 @@ kit = "asap7"
 cells = 38000
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.9
 
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
