@@ -73,11 +73,12 @@ bench-two-state:
 	done; exit $$failed
 
 # The port bench again with checkers inside the design: the crossings' hold
-# registers, every macro enable and the divider's clock gates. Sign-off's
-# mutant runs flatten the RTL, so this bench runs here and in CI, not under
-# the sign-off command.
+# registers, every macro enable, every memory clock and the divider's clock
+# gates. Sign-off's mutant runs flatten the RTL, so this bench runs here and
+# in CI, not under the sign-off command.
 PROBE_FILES := $(BENCH_FILES) tb/genet_bin_tb_crossing_check.sv tb/genet_bin_tb_slice_access_check.sv \
-               tb/genet_bin_tb_queue_access_check.sv tb/genet_bin_tb_divider_gate_check.sv tb/genet_bin_probe_tb.sv
+               tb/genet_bin_tb_queue_access_check.sv tb/genet_bin_tb_divider_gate_check.sv \
+               tb/genet_bin_tb_memory_gate_check.sv tb/genet_bin_probe_tb.sv
 PROBE_RUNS  := workload reset_both ahb_errors ratio
 
 bench-probe:

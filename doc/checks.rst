@@ -53,6 +53,12 @@ macros), gives each clock gate's enable duty and the registers clocked
 while they hold, and fails on a line it cannot read or when its groups
 and the fixed SRAM estimate miss the sign-off's power_mw by over 0.5%.
 
+scripts/path_classes.py is a report as well. It reads the endpoint
+summaries that the flat timing writes (every setup endpoint within
+100 ps of failing, every hold endpoint within 30 ps) and groups them by
+path class, with the count that fails and the worst slack of each. It
+fails on a line it cannot read.
+
 Unknown values after reset
 ==========================
 
@@ -223,7 +229,9 @@ The probe bench genet_bin_probe_tb runs the top-level testbench
 unchanged and adds checkers on the RTL's internal signals: the two
 hold-register crossings, the slice macros' and the input queue's
 enables against the specification's access rules, the divider's clock
-gate enables against its clocking rule, and the macros' access counts
+gate enables against its clocking rule, every memory's clock pin
+against its enable (a pulse exactly in the cycles whose enable the
+gate latched high, in func out of reset), and the macros' access counts
 of the workload against the reference model. The
 testbench's description, section Probe bench, gives the rules. Its
 paths exist only in the hierarchical RTL, so it never runs on a
@@ -232,8 +240,9 @@ paths do not exist either, so the probe bench is not among the
 sign-off's benches. make bench-probe runs it (workload, reset_both,
 ahb_errors and ratio), and so does CI. The mutants that only it
 catches (the control crossing's capture and a score macro's enable at
-the top, a divider clock gate held open in setup) therefore still count
-as survivors in the sign-off's mutant tally,
+the top, a memory clock gate held open in the slice and in setup, a
+divider clock gate held open in setup) therefore still count as
+survivors in the sign-off's mutant tally,
 and the section Seen to fail below shows the probe bench
 failing on each.
 
@@ -398,6 +407,12 @@ Input queue     that copy with the queue macros' read_enable tied      ``input q
 Divider clocks  copy of rtl/ with the enable of divider stage 7's      ``divider stage 7 clock enable 1, the rule gives 0`` at
                 gate reduced to advance (setup mutant 97), probe       31.692 ns, BENCH FAIL; genet_bin_tb passes workload,
                 bench, +test=workload                                  reset_both, ahb_errors and ratio on the same copy
+Memory clocks   copies of rtl/ with one memory clock gate held open    ``memory clock ... pulses with enable 0`` from 31 ns,
+                out of reset (slice mutant 93, setup mutant 94) or a   BENCH FAIL on each; the unmutated copy passes
+                score macro's ce_in held at 1 (top mutant 29), probe   (tests/mutants/run_memory_gate.sh, tests/mutants/README.rst
+                bench, +test=workload                                  section 2.1)
+Partition row   the placed top of run 21, whose first netlist at       ``FAIL place u_slice0 x 511.056 um, planned 83.376 um``,
+                1.0 ns put u_slice0 at the east end                    ``FAILED: 2 items failed``, exit 1
 Access counts   copy of tests/cases with SCORE reads of slice 2 in     ``SCORE macros of slice 2: 12566 reads, the model gives 12567``,
                 workload.cnt raised by one, +test=workload             BENCH FAIL
                 +cases=COPY

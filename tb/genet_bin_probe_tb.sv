@@ -4,8 +4,8 @@
 
 `timescale 1ns/1ps
 
-// Runs genet_bin_tb unchanged and adds checkers on the RTL's crossings, macro pins and divider clock gates. Their
-// paths exist only in the RTL, so this bench never runs on a netlist.
+// Runs genet_bin_tb unchanged and adds checkers on the RTL's crossings, macro pins and clock gates. Their paths
+// exist only in the RTL, so this bench never runs on a netlist.
 module genet_bin_probe_tb;
 
   localparam string KIND_NAME [4] = '{"DEPTH_A", "DEPTH_C", "SCORE", "QUEUE"};
@@ -153,13 +153,57 @@ module genet_bin_probe_tb;
   );
 
   // ------------------------------------------------------------
+  // Memory clocks
+  // ------------------------------------------------------------
+  // 24 slice SRAMs and the read and write ports of setup's 3 register files
+  localparam int MEMORY_GATES = 30;
+
+  // Bound to the wrapper modules, so every instance is checked
+  bind genet_sram_256x128 genet_bin_tb_memory_gate_check u_gate_check (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enable    (u_macro.ce_in),
+    .gated_clk (u_macro.clk),
+    .done      (genet_bin_probe_tb.bench.traffic_done)
+  );
+
+  bind genet_sram_256x64 genet_bin_tb_memory_gate_check u_gate_check (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enable    (u_macro.ce_in),
+    .gated_clk (u_macro.clk),
+    .done      (genet_bin_probe_tb.bench.traffic_done)
+  );
+
+  bind genet_regfile_64x64 genet_bin_tb_memory_gate_check u_read_gate_check (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enable    (u_macro.ren_in),
+    .gated_clk (u_macro.rclk),
+    .done      (genet_bin_probe_tb.bench.traffic_done)
+  );
+
+  bind genet_regfile_64x64 genet_bin_tb_memory_gate_check u_write_gate_check (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enable    (u_macro.wen_in),
+    .gated_clk (u_macro.wclk),
+    .done      (genet_bin_probe_tb.bench.traffic_done)
+  );
+
+  // ------------------------------------------------------------
   // Result
   // ------------------------------------------------------------
   int total_errors;
   int count_errors = 0;
 
   always_comb begin
-    total_errors = crossing_errors + queue_errors + divider_errors + count_errors;
+    total_errors = crossing_errors + queue_errors + divider_errors + count_errors +
+                   genet_bin_tb_memory_gate_pkg::errors;
     for (int k = 0; k < 4; k++)
       total_errors += slice_errors[k];
   end
@@ -180,6 +224,13 @@ module genet_bin_probe_tb;
 
   initial begin
     wait (bench.traffic_done);
+    $display("memory clock gates: %0d bound, %0d edges judged, %0d pulses", genet_bin_tb_memory_gate_pkg::checkers,
+             genet_bin_tb_memory_gate_pkg::cycles, genet_bin_tb_memory_gate_pkg::pulses);
+    if (genet_bin_tb_memory_gate_pkg::checkers != MEMORY_GATES) begin
+      count_errors++;
+      $display("ERROR %0.3f ns: %0d memory clock gate checkers bound, %0d expected", $realtime,
+               genet_bin_tb_memory_gate_pkg::checkers, MEMORY_GATES);
+    end
     if (bench.test_name == "workload") begin
       if (!bench.case_access_given) begin
         count_errors++;
