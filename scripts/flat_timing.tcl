@@ -266,6 +266,12 @@ set setup [worst_slack max $out_dir/setup_$corner.txt]
 set hold  [worst_slack min $out_dir/hold_$corner.txt]
 report_checks -path_delay max -group_path_count 5 -format end > $out_dir/setup_${corner}_paths.txt
 report_checks -path_delay min -group_path_count 5 -format end > $out_dir/hold_${corner}_paths.txt
+
+# Every endpoint within 100 ps of failing, for the path classes of a run record
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100 \
+  -format summary > $out_dir/setup_${corner}_near.txt
+report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 30 \
+  -format summary > $out_dir/hold_${corner}_near.txt
 # Insertion delay and skew of each clock over every register and macro of
 # the hierarchy, rising edges
 report_clock_latency -digits 1 > $out_dir/latency_$corner.txt
