@@ -795,6 +795,158 @@ needs two cycles of the receiving clock to pass its synchronizer, and
 request. The asynchronous reset inputs rst_core_n and rst_fabric_n are
 bounded in the same way.
 
+Speed grade at 1.0 GHz
+======================
+
+Release 2.0 runs clk_core at 1.000 ns at SS on the floorplan, pins,
+memories and function of release 1.3.1, whose 1.111 ns left the slice
++66.6 ps, setup +56.4 ps, the top +34.3 ps and the flat hierarchy
++12.4 ps. The crossings' and asynchronous resets' bound falls to 0.9 ns
+so that it stays under one clk_core cycle. Run 21 laid out every level
+of release 1.3.1's RTL and flow at 1.0 ns (runs/21_speed_grade_trial.rst).
+This section gives, for each path class of that run, its cause, its fix,
+the slack the fix is expected to gain and its costs. It was written
+before the fixes were built, and the figures of the release run replace
+none of it.
+
+Classes and fixes
+-----------------
+
+The classes of run 21 and their planned fixes are listed below. Slacks
+are flat setup at SS unless a level is named.
+
+=============================  ============  ============================================  ==============  ==============================
+Class                          Run 21 (ps)   Fix                                           Expected gain   Cost
+=============================  ============  ============================================  ==============  ==============================
+Synthesis and repair           levels        none: every level is synthesized and          none            setup +79 um2 of cells
+                               +28.8,        repaired at 1.0 ns with the margins of                        (1.2 points of utilization)
+                               +33.4, -9.2   release 1.3.1
+Partition row                  -7.5 (record  the floorplan script sorts the slice names,   +36 on the      none
+                               bus), skew    not the instance objects; the floorplan       record bus,
+                               60.2          check holds every partition's place           90 ps less
+                                                                                           insertion
+Triangle link (tri\_ into      -16.7, top    setup's tri\_ input budget 0.520 to 0.575     +55 flat and    setup's tri\_valid fan-out
+setup)                         -9.2          ns, the top's part as measured (input and     at the top      sized up, a few um2
+                                             hold buffer, 74 ps at SS)
+clk_fabric skew                21.3 (21b)    the top's balance on extracted wires takes    skew under      up to 10 BUFx4, under 0.01 mW
+                                             clk_fabric's leaves too, within 4 ps          10 ps
+Record bus and result lanes    +28.5,        none; repeater register places, M4 and M6     none            none
+                               +46.5 (21b)   layers and widths stay
+TS loop and its banks          +133.5        none; the 80 ps reserve for the ECO's         none            none
+                               (level)       terms is kept
+Setup arithmetic, input queue  +34.1, +81.5  none; one triangle every two cycles, no       none            none
+                                             multicycle path
+Crossings, reset release       +445.2,       none; the 0.9 ns bound holds with 445 ps      none            none
+                               +40.9         to spare
+=============================  ============  ============================================  ==============  ==============================
+
+A change of RTL is planned for none of them, because no report shows a
+path that sizing, Vt and placement cannot close. Every port keeps its
+cycle behaviour.
+
+Partition row
+-------------
+
+The floorplan script put u_slice0 at the east end of the row in run 21.
+It sorted the slice instances as objects, in memory order, which
+release 1.3.1's netlist happened to give in name order. The broadcast
+register at setup's south-east corner then drove u_slice0 over 430 um
+through 16 repeaters, and the clock tree's trunk ran to the far slice
+for slice 0's pin as well as slice 3's. With the names sorted, the
+record bus keeps +28.5 ps and the flip-flops are clocked at 523.8 to
+574.3 ps (run 21, trial 21b), below release 1.3.1's 576.2 to 610.1 ps.
+The floorplan check gets an item for each partition's place, which
+fails on trial 21a's top.
+
+Triangle link
+-------------
+
+The triangle ports keep the specification's budget of 0.500 ns in both
+directions. Setup's tri\_ inputs are timed against its own mean clock
+arrival, as every port budget is, with 0.520 ns: the top's 0.500 ns and
+20 ps for the top's part of the path. At 1.0 ns that part is 74 ps at
+SS (39.7 ps in the input buffer and 34.3 ps in a hold buffer that the
+top's repair puts on tri\_valid against setup's view), and a path from
+a top port also gives up the 5% derate on the whole capture clock tree,
+about 55 ps, where a path between registers shares most of it. Setup's
+budget becomes 0.575 ns in, which leaves setup 1,000 - 575 - 35 = 390 ps
+for its own path. The output keeps 0.520 ns, since tri\_ready passed with
+its 20 ps. The gain is the 55 ps of the budget, at the top and in the
+flat timing.
+
+clk_fabric
+----------
+
+clk_fabric's tree hangs the AHB slave's read gate from its root and
+builds two buffer stages behind it, so the 58 flip-flops behind it come
+16 to 21 ps after the other 41. The top's balance on extracted wires,
+which held back only clk_core's early leaves, takes clk_fabric's too,
+with a tolerance of 4 ps, so that the clock's skew stays under its
+10 ps limit.
+
+Budgets at 1.0 ns
+-----------------
+
+The top's port budgets are the specification's and stay in ns. The
+strip's budgets stay 0.400 ns in and out, because they cover a strip
+register's clock-to-output delay, the repeated wire and its setup time,
+which do not scale with the clock. A partition keeps
+1,000 - 400 - 35 = 565 ps for its part of a strip path (676 ps at
+1.111 ns). The scan budgets are those of a 10 ns shift and do not
+change. The crossings' bound of 0.9 ns stays under one clk_core cycle,
+and a request still needs two cycles of its receiving clock (2.0 ns or
+5.0 ns) to pass its synchronizer, so the data keep well ahead of it.
+The reset synchronizers take rst_core_n within the same 0.9 ns bound.
+
+TS loop
+-------
+
+The TS loop keeps +133.5 ps at SS at 1.0 ns (run 21), 9.6 ps more than
+at 1.111 ns, because synthesis rebuilt it for the faster clock. The
+functional ECO adds one OR2 to a term outside the loop's worst path,
+and its measured change of the loop's slack is 0 ps, with +3.6 ps on the
+ts_cull_ok path that it lengthens. The specification's 80 ps, two gate
+levels, is kept as the reserve: it is what the ECO provision promises a
+later change, not what this ECO took, and the loop has it with 53 ps to
+spare.
+
+Costs
+-----
+
+The costs of the speed grade, estimated from run 20 and run 21, are
+listed below.
+
+=======================  ===========================  =====================================================
+Figure                   Release 1.3.1                Estimate at 1.0 GHz
+=======================  ===========================  =====================================================
+Block power, TT          137.1 mW                     152 mW: dynamic power scales with the clock (x 1.111),
+                                                      leakage is under 0.2 mW; under 165 mW
+SLVT share               8.3 / 9.1 / 3.4%             12.4 / 12.3 / 2.9% (run 21), under 25% per level;
+                                                      the leakage of the SLVT cells is inside the estimate
+IR drop, static          0.65 / 0.40 / 0.26%,         0.72 / 0.44 / 0.29%, about 1.0% summed: current
+                         0.91% summed                 scales with power
+Hold at FF               +14.5 / +13.0 / +14.3 ps,    +13.9 / +12.6 / +12.4 ps, flat +12.5 ps (run 21)
+                         flat +13.2 ps
+Flat clk_core skew       33.8 ps                      about 50 ps (run 21, trial 21b), under 60 ps
+Utilization, setup       57.9%                        59.1% (run 21), over the band's 58%
+=======================  ===========================  =====================================================
+
+Setup's utilization
+-------------------
+
+Setup takes one triangle every two cycles and shares its multipliers
+and divider between them, so its arithmetic has no multicycle path to
+give. At 1.0 ns synthesis builds the adders of that arithmetic faster,
+198 fewer full adders for more XOR, AO21 and OR2 cells, and the
+partition places at 59.1% against 57.9% at 1.111 ns. The band allows
+58%. What the clock needs in area has to come back from setup itself,
+and the attempts are planned in this order: synthesis aimed at the
+sign-off derate instead of 5% past it, a longer synthesis search (effort
+max, several tries), a higher fan-out limit at placement, synthesis for
+area, and synthesis with LVT and SLVT cells only, whose faster cells may
+let it keep the slower adders. A target still missed after them stays
+open with its best figure.
+
 Record queue depth
 ==================
 
