@@ -329,3 +329,47 @@ No.   Failing case                                          Severity  Fix       
       slew at TT against the limit of 60 ps, and release
       1.3's worst was within 2 ps of it.
 ====  ====================================================  ========  ======================================================  ==============================================
+
+
+Release 2.0 review
+==================
+
+The plan for the 1.0 GHz speed grade (Implementation, section Speed
+grade at 1.0 GHz) was read before it was built, against the trial
+layouts of run 21, by a reader who had not written it. The cases below
+held, each with its fix. The figures are in runs/21_speed_grade_trial.rst
+and runs/22_speed_grade_closure.rst.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+35    Raising setup's tri\_ input budget to 0.575 ns gains  high      The plan claims only what setup's repair takes off      flat timing of func and the top's own timing
+      nothing by itself, since the top's port keeps                   its part, and the fix stands only if the flat timing    of the triangle link (run 22)
+      0.500 ns, and 575 ps leaves 1 ps over the 74 ps                 and the top's own timing of the link come out
+      measured at the top.                                            positive.
+36    Trial 21b's top fails its own timing by -16.4 ps      high      Traced: it is the same tri\_valid path into setup,      the top's timing report (runs 21 and 22)
+      with no cause given.                                            through the top's input and hold buffers, so the
+                                                                      triangle link's fix covers it.
+37    Setup's spare share would fall under 1% (0.998%)      medium    Setup's synthesis without RVT cells leaves fewer        check_spares.py --final on setup (run 22)
+      at 1.0 ns, failing the spare check.                             cells; the share is measured on the final layout.
+38    The utilization plan's last attempt cannot save       medium    Laid out, not argued: without RVT cells synthesis       floorplan check of setup (run 22); the
+      area, because the Vt flavours share footprints;                 keeps slower adders and places at 58.2%, with a         attempts' table in the implementation plan
+      79 um2 is 1.5 points, not 1.2.                                  fan-out limit of 48 at 57.9%. Both figures of area
+                                                                      are now given apart (synthesis and placement).
+39    The top's own power at 1.0 GHz, 4.78 x 1.111 =        medium    The block and each level are measured at 1.0 GHz by    sign-off power of every level (run 22)
+      5.3 mW, passes its 5.0 mW share, and the plan's                 the sign-off; the leakage figure is corrected to
+      leakage of 0.2 mW should be 3.6 mW.                             3.6 mW; the specification shares the budget again if
+                                                                      the top's own stays over 5.0 mW.
+40    clk_fabric's fix is a trim after routing whose        medium    The balance's steps may take a stronger buffer where    flat timing, clk_fabric flip-flops with the
+      steps of about 20 ps cannot split a 16 to 21 ps                 the copy of the driver overshoots, so a step can be     10 ps limit (run 22)
+      gap, with 2 ps left to the 10 ps limit.                         shorter; the result is judged by the flat timing.
+41    The flat clk_core skew rose from 33.8 to 50.5 ps,     medium    Measured again after every change of the top; the       flat timing, clk_core flip-flops with the
+      leaving 9.5 ps to the 60 ps limit.                              figure is reported with its insertion.                  60 ps limit (run 22)
+42    The timing budgets and the specification still        medium    Budgets and the specification restated at 1.0 ns:       Implementation, Timing budgets; Specification,
+      gave 1.111 ns, the 1.0 ns bound and 676 ps, and                 0.9 ns bound, 565 ps, 1.0 GHz; the TS loop is no        Clocks and Targets
+      called the TS loop the critical path.                           longer called the critical path at 1.0 ns.
+43    The reset release was listed with the crossings,      low       A class of its own; it moved with the slices'           path classes of runs 21 and 22
+      although its paths are clk_core paths.                          places (+69.8 to +40.9 ps) and keeps 40 ps.
+44    Some figures were not in the trial's record (the      low       The record gives the ECO summary's figures and         runs/21_speed_grade_trial.rst
+      ts_cull_ok slack) or misread (the TS loop's gain).              the loop's shorter path (120.6 ps).
+====  ====================================================  ========  ======================================================  ==============================================

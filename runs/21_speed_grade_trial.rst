@@ -44,8 +44,12 @@ SLVT share, slice / setup / top          8.3 / 9.1 / 3.4%      12.4 / 12.3 / 2.9
 Synthesis at 1.0 ns rebuilt setup's arithmetic with faster adders: 198
 fewer full adders and more XOR, AO21 and OR2 cells, 79 um2 more than a
 synthesis of the same commit at 1.111 ns, which places at 57.9% like
-run 20. The TS loop gained 9.6 ps from the new synthesis, so it keeps
-more than the specification's 80 ps at 1.0 ns.
+run 20. The TS loop keeps +133.5 ps, against +123.9 ps at 1.111 ns,
+because synthesis at 1.0 ns built its path 120.6 ps shorter, so it keeps
+more than the specification's 80 ps. The ECO summary gives the same
+loop slack before and after the ECO, and +366.5 ps before and +370.1 ps
+after on the ts_cull_ok path, which the ECO lengthens but whose wires
+are extracted again.
 
 Flat timing
 ===========
