@@ -741,7 +741,7 @@ A register's clock-to-output delay is about 90 ps at SS and 40 ps at FF,
 and its setup time about 17 ps at SS (plan figures). A register-to-register
 path over 320 um of M4 therefore takes 90 + 199 + 17 = 306 ps, 321 ps
 with the 5% derate, and 356 ps with the 35 ps uncertainty, well within
-the 1,111 ps cycle.
+the 1,000 ps cycle.
 
 Partition ports
 ---------------
@@ -752,7 +752,7 @@ the strip wires above. They are listed below.
 ============  ==========================================  =============  ===========
 Partition     Ports                                       Input (ns)     Output (ns)
 ============  ==========================================  =============  ===========
-setup         tri\_                                       0.05, 0.520    0.520
+setup         tri\_                                       0.05, 0.575    0.520
 setup         rst_n, cfg\_*, rec_ready                    0.030, 0.400
 setup         rec_valid, rec_data, evt\_*                                0.400
 slice         rst_n, slice_index, rec_valid, rec_data,    0.030, 0.400
@@ -762,8 +762,10 @@ both, shift   scan\_*                                     0.20, 4.300    4.300
 ============  ==========================================  =============  ===========
 
 The top's triangle pins stand straight above setup's, 4 um away, so
-setup's tri\_ budget is the top's plus 20 ps for the top's port buffer
-and that wire.
+setup's tri\_ budget is the top's plus the top's part of the path: 20 ps
+for the port buffer and that wire out, and 75 ps in, where the top's
+input buffer and a hold buffer take 74 ps at SS (section Speed grade at
+1.0 GHz).
 
 A port facing the strip meets a strip register over at most 320 um of
 repeated M4 or M6. An input arrives at most 90 + 199 = 289 ps after the
@@ -771,7 +773,7 @@ clock edge, 303 ps with the derate. An output must reach the strip
 register 199 + 17 = 216 ps before the edge, 227 ps with the derate. Both
 budgets are set to 400 ps, which leaves about 100 ps for the skew
 between the strip's registers and the partition's and for detours. The
-partition keeps 1,111 - 400 - 35 = 676 ps for its own path between the
+partition keeps 1,000 - 400 - 35 = 565 ps for its own path between the
 port and its register. The earliest input arrival is taken as 30 ps,
 below the clock-to-output delay of a strip register at FF.
 
@@ -782,16 +784,16 @@ top's 4.000 ns plus 0.300 ns.
 Internal paths
 --------------
 
-The TS loop of the slice is the critical path. In the base revision it
-keeps at least 80 ps of setup slack at SS, two gate levels, for the terms
-that the functional ECO adds. The slice's timing report shows this
-slack.
+The TS loop of the slice was the critical path at 1.111 ns. In the base
+revision it keeps at least 80 ps of setup slack at SS, two gate levels,
+for the terms that the functional ECO adds. The ECO summary shows this
+slack, which is more than the slice's worst at 1.0 ns.
 
 The paths between clk_core and clk_fabric are bounded by set_max_delay
-of 1.0 ns in both directions, without clock latency and without a hold
+of 0.9 ns in both directions, without clock latency and without a hold
 check. The crossings' data wait in hold registers beside a request that
 needs two cycles of the receiving clock to pass its synchronizer, and
-1.0 ns, less than one clk_core cycle, keeps the data ahead of the
+0.9 ns, less than one clk_core cycle, keeps the data ahead of the
 request. The asynchronous reset inputs rst_core_n and rst_fabric_n are
 bounded in the same way.
 
@@ -825,9 +827,9 @@ Partition row                  -7.5 (record  the floorplan script sorts the slic
                                bus), skew    not the instance objects; the floorplan       record bus,
                                60.2          check holds every partition's place           90 ps less
                                                                                            insertion
-Triangle link (tri\_ into      -16.7, top    setup's tri\_ input budget 0.520 to 0.575     +55 flat and    setup's tri\_valid fan-out
-setup)                         -9.2          ns, the top's part as measured (input and     at the top      sized up, a few um2
-                                             hold buffer, 74 ps at SS)
+Triangle link (tri\_ into      -16.7, top    setup's tri\_ input budget 0.520 to 0.575     up to +55,      setup's tri\_valid fan-out
+setup)                         -16.4 (21b)   ns, the top's part as measured (input and     what setup's    sized up, a few um2
+                                             hold buffer, 74 ps at SS)                     repair gains
 clk_fabric skew                21.3 (21b)    the top's balance on extracted wires takes    skew under      up to 10 BUFx4, under 0.01 mW
                                              clk_fabric's leaves too, within 4 ps          10 ps
 Record bus and result lanes    +28.5,        none; repeater register places, M4 and M6     none            none
@@ -836,8 +838,11 @@ TS loop and its banks          +133.5        none; the 80 ps reserve for the ECO
                                (level)       terms is kept
 Setup arithmetic, input queue  +34.1, +81.5  none; one triangle every two cycles, no       none            none
                                              multicycle path
-Crossings, reset release       +445.2,       none; the 0.9 ns bound holds with 445 ps      none            none
-                               +40.9         to spare
+Crossings                      +445.2        none; the 0.9 ns bound holds with 445 ps      none            none
+                                             to spare
+Reset release                  +69.8 (21a),  none; the reset pipe's clk_core paths to      none            none
+                               +40.9 (21b)   the partitions' rst_n pins moved with the
+                                             slices' places
 =============================  ============  ============================================  ==============  ==============================
 
 A change of RTL is planned for none of them, because no report shows a
@@ -871,18 +876,30 @@ a top port also gives up the 5% derate on the whole capture clock tree,
 about 55 ps, where a path between registers shares most of it. Setup's
 budget becomes 0.575 ns in, which leaves setup 1,000 - 575 - 35 = 390 ps
 for its own path. The output keeps 0.520 ns, since tri\_ready passed with
-its 20 ps. The gain is the 55 ps of the budget, at the top and in the
-flat timing.
+its 20 ps. The top's port keeps its 0.500 ns, so the budget gains nothing by
+itself: the flat timing and the top gain what setup's repair then takes
+off its own part of these paths, up to the 55 ps of the budget. The
+worst endpoints are the register files' write clock gates and the queue
+write pointer, whose clocks come about 90 ps before setup's flip-flops,
+so setup's own part is nearer 300 ps than 390 ps. The fix is taken only
+if the flat timing and the top's own timing of the triangle link come
+out positive.
 
 clk_fabric
 ----------
 
 clk_fabric's tree hangs the AHB slave's read gate from its root and
 builds two buffer stages behind it, so the 58 flip-flops behind it come
-16 to 21 ps after the other 41. The top's balance on extracted wires,
-which held back only clk_core's early leaves, takes clk_fabric's too,
-with a tolerance of 4 ps, so that the clock's skew stays under its
-10 ps limit.
+16 to 21 ps after the other 41 in trial 21b. Trial 21a's tree of the
+same netlist, built around slices in other places, gave 5.0 ps, so the
+tree builder's result is not stable here. The top's balance on
+extracted wires, which held back only clk_core's early leaves, takes
+clk_fabric's too: a leaf more than 4 ps before the latest gets a step,
+and a step that passes the latest by more than 4 ps is taken back. The
+flip-flops then lie within about 8 ps, with 2 ps left against the
+limit of 10 ps for the repair that follows, which moved clk_core's
+leaves by up to 14 ps in run 16 but moves clk_fabric's few leaves
+little. The flat timing is the judge.
 
 Budgets at 1.0 ns
 -----------------
@@ -901,11 +918,13 @@ The reset synchronizers take rst_core_n within the same 0.9 ns bound.
 TS loop
 -------
 
-The TS loop keeps +133.5 ps at SS at 1.0 ns (run 21), 9.6 ps more than
-at 1.111 ns, because synthesis rebuilt it for the faster clock. The
-functional ECO adds one OR2 to a term outside the loop's worst path,
-and its measured change of the loop's slack is 0 ps, with +3.6 ps on the
-ts_cull_ok path that it lengthens. The specification's 80 ps, two gate
+The TS loop keeps +133.5 ps at SS at 1.0 ns (run 21), against +123.9 ps
+at 1.111 ns: synthesis at the faster clock built its path 120.6 ps
+shorter. The functional ECO adds one OR2 to a term outside the loop's
+worst path, and the loop's slack is the same before and after it. The
+ts_cull_ok path, which the ECO lengthens, reads +366.5 ps before and
++370.1 ps after (run 21's ECO summary), because its wires are extracted
+again. The specification's 80 ps, two gate
 levels, is kept as the reserve: it is what the ECO provision promises a
 later change, not what this ECO took, and the loop has it with 53 ps to
 spare.
@@ -919,10 +938,13 @@ listed below.
 =======================  ===========================  =====================================================
 Figure                   Release 1.3.1                Estimate at 1.0 GHz
 =======================  ===========================  =====================================================
-Block power, TT          137.1 mW                     152 mW: dynamic power scales with the clock (x 1.111),
-                                                      leakage is under 0.2 mW; under 165 mW
+Block power, TT          137.1 mW                     146 mW: all but the fixed SRAM estimate (68.5 mW) and
+                                                      leakage (3.6 mW in the breakdown of section Power
+                                                      recovery, more with SLVT) scales with the clock
+                                                      (x 1.111); under 165 mW
+Top's own power          4.78 mW                      5.3 mW, over its 5.0 mW share
 SLVT share               8.3 / 9.1 / 3.4%             12.4 / 12.3 / 2.9% (run 21), under 25% per level;
-                                                      the leakage of the SLVT cells is inside the estimate
+                                                      leakage grows with the SLVT cells, about 1 mW
 IR drop, static          0.65 / 0.40 / 0.26%,         0.72 / 0.44 / 0.29%, about 1.0% summed: current
                          0.91% summed                 scales with power
 Hold at FF               +14.5 / +13.0 / +14.3 ps,    +13.9 / +12.6 / +12.4 ps, flat +12.5 ps (run 21)
@@ -937,15 +959,31 @@ Setup's utilization
 Setup takes one triangle every two cycles and shares its multipliers
 and divider between them, so its arithmetic has no multicycle path to
 give. At 1.0 ns synthesis builds the adders of that arithmetic faster,
-198 fewer full adders for more XOR, AO21 and OR2 cells, and the
-partition places at 59.1% against 57.9% at 1.111 ns. The band allows
-58%. What the clock needs in area has to come back from setup itself,
-and the attempts are planned in this order: synthesis aimed at the
-sign-off derate instead of 5% past it, a longer synthesis search (effort
-max, several tries), a higher fan-out limit at placement, synthesis for
-area, and synthesis with LVT and SLVT cells only, whose faster cells may
-let it keep the slower adders. A target still missed after them stays
-open with its best figure.
+198 fewer full adders for more XOR, AO21 and OR2 cells (79 um2 more at
+synthesis), and the partition places at 59.1% (3,187 um2 of cells)
+against 57.9% (3,123 um2) at 1.111 ns. The band allows 58%. What the
+clock needs in area has to come back from setup itself. The attempts,
+each laid out to placement, are listed below.
+
+==============================================  ============  ==================
+Attempt                                         Utilization   Slack at placement
+==============================================  ============  ==================
+Synthesis aimed at the sign-off derate (1.05)   59.3%         +52.3 ps
+Synthesis aimed at no derate (1.00)             58.7%         +51.6 ps
+Effort max, and four tries at high              59.1%         same netlist
+Fan-out limit at placement 32, and 48           59.1%, 59.0%  +36.2, +43.2 ps
+Synthesis for area                              59.5%
+Synthesis without RVT cells                     58.2%         +50.0 ps
+Without RVT, and the fan-out limit at 48        57.9%         +39.9 ps
+==============================================  ============  ==================
+
+Without RVT cells synthesis reaches the clock with slower adders again
+(46.6 um2 more full adders, 87 um2 less of the rest), so LVT and SLVT
+buy back area that the faster adders took. The fan-out limit of 24 is
+the project's own, since neither Liberty nor the SDC limits fan-out;
+setup's repair of slew, load and timing stays. Both are taken for setup
+only. The cost is leakage: setup's cells move from RVT to LVT and its
+SLVT share rises to about 16%.
 
 Record queue depth
 ==================

@@ -10,7 +10,8 @@ Design
 Genet-BIN bins triangles into 64x64-pixel screen tiles and drops a
 triangle from a tile when one stored occluder hides it there. It sits
 between primitive assembly on its north edge and the bin-list writer on
-its south edge, in ASAP7 at 900 MHz.
+its south edge, in ASAP7 at 1.0 GHz. Releases up to 1.3.1 are the
+900 MHz grade of the same design.
 
 The setup partition takes one triangle every two cycles, computes its
 edge functions, depth plane and tile bounding box, and emits a setup
@@ -70,7 +71,7 @@ variation. Setup is met at SS (0.63 V, 100 C) and hold at SS, TT and FF.
 ===========  ===========  ===========  ==========================================
 Clock        func         shift        Use
 ===========  ===========  ===========  ==========================================
-clk_core     1.111 ns     10 ns        both partitions and the top's datapath
+clk_core     1.000 ns     10 ns        both partitions and the top's datapath
 clk_fabric   2.5 ns       10 ns        AHB-Lite slave and register file (HCLK)
 ===========  ===========  ===========  ==========================================
 
@@ -529,7 +530,7 @@ The supported clock periods are listed below.
 ===========  ==========  ==========  ==========================================
 Clock        Minimum     Maximum     Limited by
 ===========  ==========  ==========  ==========================================
-clk_core     1.111 ns    none        setup timing of the core paths
+clk_core     1.000 ns    none        setup timing of the core paths
 clk_fabric   2.5 ns      none        setup timing of the AHB-Lite paths
 ===========  ==========  ==========  ==========================================
 
@@ -714,7 +715,7 @@ the hierarchy, in both revisions.
 =======================================  =====================================================
 Target                                   Value
 =======================================  =====================================================
-Core clock                               900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV
+Core clock                               1.0 GHz (1.000 ns) at SS, 0.63 V, 100 C, 5% OCV
 Hold                                     met at SS, TT and FF
 Fabric clock                             400 MHz, asynchronous to the core
 Scan shift                               100 MHz, both clocks
@@ -741,7 +742,7 @@ Power budget
 
 The block's power is taken at TT over the whole workload run, in mode
 func, from the final netlists with extracted parasitics and the
-activity of that run at 900 MHz. It counts the cells' internal,
+activity of that run at 1.0 GHz. It counts the cells' internal,
 switching and leakage power, the clock trees and gates, the macros'
 Liberty power, and the fixed SRAM estimate above for each macro. It
 leaves out glitches, the SRAMs' real power, which their typical-only
