@@ -37,14 +37,20 @@ proc on_grid {x} {
 
 # Each partition meets the north margin, and each slice follows the
 # partition to its west across one channel
-set setup_partition [get_cells -filter "ref_name == genet_setup"]
-set partitions [concat $setup_partition [lsort -dictionary [get_cells -filter "ref_name == genet_slice"]]]
+# The slices go in the order of their names. A sort of the cell objects
+# themselves follows their places in memory, which a new netlist changes:
+# the first netlist at 1.0 ns put u_slice0 at the east end.
+proc partition_names {master} {
+  lmap cell [get_cells -filter "ref_name == $master"] {get_full_name $cell}
+}
+set setup_partition [partition_names genet_setup]
+set partitions [concat $setup_partition [lsort -dictionary [partition_names genet_slice]]]
 set east [expr {$setup_x - $partition_channel}]
 foreach partition $partitions {
-  set master [[$block findInst [get_full_name $partition]] getMaster]
+  set master [[$block findInst $partition] getMaster]
   set x [on_grid [expr {$east + $partition_channel}]]
   set y [expr {$partition_top - [$master getHeight] / double($dbu)}]
-  place_macro -macro_name [get_full_name $partition] -exact -location [list $x $y] -orientation R0
+  place_macro -macro_name $partition -exact -location [list $x $y] -orientation R0
   set east [expr {$x + [$master getWidth] / double($dbu)}]
 }
 if {$east > $die_width - $partition_halo} {
@@ -64,7 +70,7 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------
 # Each triangle pin stands straight above the setup pin on its net
 set layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
-set setup_inst [$block findInst [get_full_name $setup_partition]]
+set setup_inst [$block findInst $setup_partition]
 foreach port [get_ports $triangle_ports] {
   set name [get_full_name $port]
   set net  [[$block findBTerm $name] getNet]

@@ -408,6 +408,33 @@ def check_orientation(design, masters, settings, level, report):
             expect(master, [("*", "R0")])
 
 
+def check_partition_row(design, masters, settings, report):
+    """Setup at its planned x, then the slices in the order of their names,
+    each one channel east of the partition before it."""
+    dbu = design["dbu"]
+    grid = round(float(setting(settings, "partition_grid")) * dbu)
+    channel = float(setting(settings, "partition_channel")) * dbu
+    components = design["components"]
+    setup = [name for name, component in components.items() if component["master"] == "genet_setup"]
+    slices = sorted((name for name, component in components.items() if component["master"] == "genet_slice"),
+                    key=natural_key)
+    if len(setup) != 1 or not slices:
+        report.item(False, "partition row", f"{len(setup)} setup and {len(slices)} slice partitions found")
+        return
+    setup_x = round(float(setting(settings, "setup_x")) * dbu)
+    actual = components[setup[0]]["x"]
+    report.item(abs(actual - setup_x) <= grid, f"place {setup[0]}",
+                f"x {actual / dbu:.3f} um, planned {setup_x / dbu:.3f} um")
+    previous = setup[0]
+    for name in slices:
+        east = component_box(components[previous], masters, dbu)[2]
+        actual = components[name]["x"]
+        planned = east + channel
+        report.item(abs(actual - planned) <= grid, f"place {name}",
+                    f"x {actual / dbu:.3f} um, planned {planned / dbu:.3f} um, east of {previous}")
+        previous = name
+
+
 # Pins snap to the tracks of their layer, well within this distance (um)
 CLOCK_PIN_TOLERANCE = 0.5
 
@@ -720,6 +747,8 @@ def main():
         check_regions(design, masters, settings, arguments.level, report, site_size)
         check_halos(design, masters, settings, arguments.level, report, site_size)
         check_orientation(design, masters, settings, arguments.level, report)
+        if arguments.level == "top":
+            check_partition_row(design, masters, settings, report)
         check_pins(design, masters, settings, arguments.level, report)
         check_scan(design, masters, settings, arguments.level, report)
         check_layers(design, settings, report)
