@@ -51,13 +51,14 @@ set_load 5 [all_outputs]
 # Triangle link
 # ------------------------------------------------------------
 # The top's tri_ pins lie directly above these ports, so their budget is the
-# specification's 50 ps, 500 ps in and 500 ps out, with 20 ps added for the
-# top's port buffer and its short wire.
+# specification's 50 ps, 500 ps in and 500 ps out, with the top's own part
+# added: 20 ps for its port buffer and short wire out, and 75 ps in, where
+# the top's input buffer and hold buffer took 74 ps at SS at 1.0 ns.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 set_input_delay  {*}$core -min 50  [get_ports {tri_valid tri_data*}]
-set_input_delay  {*}$core -max 520 [get_ports {tri_valid tri_data*}]
+set_input_delay  {*}$core -max 575 [get_ports {tri_valid tri_data*}]
 set_output_delay {*}$core -min 0   [get_ports tri_ready]
 set_output_delay {*}$core -max 520 [get_ports tri_ready]
 
@@ -66,7 +67,7 @@ set_output_delay {*}$core -max 520 [get_ports tri_ready]
 # ------------------------------------------------------------
 # Each of these ports meets a register of the top's south strip over at most
 # 320 um of repeated M4 or M6. The top keeps 400 ps of the 1000 ps cycle for
-# that register's clock to output (about 60 ps at SS), the repeated wire
+# that register's clock to output (about 90 ps at SS), the repeated wire
 # (about 200 ps) and its setup time, with the rest as margin. The earliest
 # arrival is a strip register's clock to output at FF, at least 30 ps.
 set strip_inputs  [get_ports {rst_n cfg_* rec_ready}]

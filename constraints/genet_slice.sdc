@@ -52,7 +52,7 @@ set_load 5 [all_outputs]
 # ------------------------------------------------------------
 # Each of these ports meets a register of the top's south strip over at most
 # 320 um of repeated M4 or M6. The top keeps 400 ps of the 1000 ps cycle for
-# that register's clock to output (about 60 ps at SS), the repeated wire
+# that register's clock to output (about 90 ps at SS), the repeated wire
 # (about 200 ps) and its setup time, with the rest as margin. The earliest
 # arrival is a strip register's clock to output at FF, at least 30 ps.
 source /opt/signoff/sdc.tcl

@@ -41,7 +41,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "tri_*"
 modes = ["func", "shift"]
-input_ns = [0.05, 0.52]
+input_ns = [0.05, 0.575]
 output_ns = [0.0, 0.52]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
