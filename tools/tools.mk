@@ -45,6 +45,11 @@ MACRO_LIBS := \
 # and flops whose scan twin is missing
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* SDFL* DHL* DLL*
 
+# Setup maps without RVT cells. At 1.0 ns they had it build faster adders,
+# 1.2 points more utilization (59.1%) than at 1.111 ns and over its band,
+# where LVT and SLVT let it keep most of the full adders.
+DONT_USE_genet_setup := *_ASAP7_75t_R
+
 SLVT_SHARE := 0.25
 
 # ------------------------------------------------------------
@@ -62,7 +67,7 @@ define synthesize
 	  blackboxes '$(5)' \
 	  resets     '$(6)' \
 	  libs       '$(SS_CELL_LIBS) $(MACRO_LIBS) $(7)' \
-	  dont_use   '$(DONT_USE)' \
+	  dont_use   '$(DONT_USE) $(DONT_USE_$(2))' \
 	  threads    '$(THREADS)' \
 	  slvt_share '$(SLVT_SHARE)' \
 	  > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
