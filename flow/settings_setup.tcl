@@ -49,6 +49,13 @@ set pin_groups {
 set scan_chain_ports      {0 1}
 
 # ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+# Fan-out repair buffered 240 nets at the common limit of 24, 1.2% of the
+# partition's area, where slew, load and timing repair need fewer
+set max_fanout 48
+
+# ------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------
 set utilization_target    0.54
