@@ -117,8 +117,8 @@ if {$clock_retap_reach ne ""} {
   for {set round 1} {$round <= $clock_retap_rounds} {incr round} {
     set places [cell_places]
     global_route -start_incremental
-    set retapped [retap_late_branches clk_core $clock_balance_tolerance $clock_retap_reach $clock_retap_band \
-      $build_dir/4_route_retap_$round.rpt]
+    set retapped [retap_late_branches clk_core [lindex [dict get $clock_balance_tolerance clk_core] 0] $clock_retap_reach \
+      $clock_retap_band $build_dir/4_route_retap_$round.rpt]
     puts "clock retap, round $round: [llength $retapped] nets changed"
     detailed_placement
     incr rerouted [reroute_changed $places $retapped]
@@ -133,8 +133,8 @@ if {$clock_retap_reach ne ""} {
 
 set places [cell_places]
 global_route -start_incremental
-if {$clock_balance_tolerance ne ""} {
-  puts "clock balance: [balance_clock_leaves clk_core $clock_balance_tolerance $clock_balance_buffer 3] buffers"
+dict for {clock tolerance} $clock_balance_tolerance {
+  puts "clock balance: [balance_clock_leaves $clock {*}$tolerance $clock_balance_buffer 3] buffers"
 }
 repair_timing -setup -setup_margin $extracted_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
@@ -150,7 +150,9 @@ if {$clock_balance_tolerance ne ""} {
   read_spef $build_dir/4_route.spef
   set places [cell_places]
   global_route -start_incremental
-  puts "clock balance again: [balance_clock_leaves clk_core $clock_balance_tolerance $clock_balance_buffer 3] buffers"
+  dict for {clock tolerance} $clock_balance_tolerance {
+    puts "clock balance again: [balance_clock_leaves $clock {*}$tolerance $clock_balance_buffer 3] buffers"
+  }
   repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement
   incr rerouted [reroute_changed $places]

@@ -51,11 +51,13 @@ set macro_clock_trials  10
 # for when a tree net is chosen to feed it
 set memory_gate_delay   50
 
-# No clock balancing on extracted wires unless a level asks for it
+# No clock balancing on extracted wires unless a level asks for it, with a
+# tolerance and an overshoot (ps) for each clock
 if {![info exists clock_balance_tolerance]} {
   set clock_balance_tolerance {}
 }
 set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_stronger {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # No clock gate or block pin is hung from an earlier tree net unless a
 # level asks for it: clock_retap_reach (um) and clock_retap_rounds. A
@@ -565,7 +567,15 @@ proc retap_late_branches {port tolerance reach band report_file} {
 # group more than half the tolerance past the latest is taken back: such
 # steps had raised the latest from 616.8 to 640.4 ps between the two
 # balances of release 1.3's top.
-proc balance_clock_leaves {clock tolerance buffer most} {
+# Drive strength of a buffer from its name (BUFx12f is 12)
+proc drive_strength {cell} {
+  if {![regexp {^BUFx([0-9]+)} $cell -> strength]} {
+    error "no drive strength in $cell"
+  }
+  return $strength
+}
+
+proc balance_clock_leaves {clock tolerance overshoot buffer most} {
   set block [ord::get_db_block]
   set block_means [block_register_means]
   set groups {}
@@ -620,17 +630,28 @@ proc balance_clock_leaves {clock tolerance buffer most} {
       set before [clock_arrival [lindex $loads 0] max]
       # The step takes the cell that drives the loads now, which the tree
       # builder sized for them: a BUFx4 ahead of 32 flip-flops had given
-      # them 60.2 ps of clock slew at TT, over the limit of 60
+      # them 60.2 ps of clock slew at TT, over the limit of 60. Where that
+      # step is too long, stronger buffers make shorter ones.
       set cell $buffer
       if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set cell [[[$driver getInst] getMaster] getName]
       }
-      set added [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-        -buffer_name clock_balance_buffer -net_name clock_balance]]
-      set after [clock_arrival [lindex $loads 0] max]
-      # A step that would pass the latest by more than half the tolerance
-      # is taken back, so that the next round's latest does not creep up
-      if {$arrival + $after - $before > $latest + $tolerance / 2.0} {
+      set cells [list $cell]
+      foreach stronger $::clock_balance_stronger {
+        if {[lsearch -exact $cells $stronger] < 0 && [drive_strength $stronger] > [drive_strength $cell]} {
+          lappend cells $stronger
+        }
+      }
+      set after ""
+      foreach cell $cells {
+        set added [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+          -buffer_name clock_balance_buffer -net_name clock_balance]]
+        set after [clock_arrival [lindex $loads 0] max]
+        # A step that would pass the latest by more than the overshoot is
+        # taken back, so that the next round's latest does not creep up
+        if {$arrival + $after - $before <= $latest + $overshoot} {
+          break
+        }
         set added [[ord::get_db_block] findInst $added]
         set input [[$added findITerm A] getNet]
         set output [[$added findITerm Y] getNet]
@@ -642,6 +663,9 @@ proc balance_clock_leaves {clock tolerance buffer most} {
         }
         odb::dbInst_destroy $added
         odb::dbNet_destroy $output
+        set after ""
+      }
+      if {$after eq ""} {
         break
       }
       set net_name [get_full_name [get_nets -of_objects [lindex $loads 0]]]

@@ -70,9 +70,13 @@ set pin_groups {
 # the strongest buffer.
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 
-# Once routed, leaves and partition pins more than this before the latest
-# get buffers ahead of their loads
-set clock_balance_tolerance 12
+# Once routed, leaves and partition pins more than the clock's tolerance
+# (ps) before its latest get buffers ahead of their loads, and a step that
+# passes the latest by more than the overshoot is taken back. clk_fabric's
+# own tree put its read-gated branch 20 ps after the rest in the first
+# netlist at 1.0 ns, against a skew limit of 10 ps, and a step of its
+# leaves takes about 20 ps.
+set clock_balance_tolerance {clk_core {12 6} clk_fabric {4 4}}
 
 # Once routed, clock gates and partition pins whose registers all come
 # more than the tolerance after the latest partition's registers hang
@@ -141,3 +145,8 @@ set spare_stage cts
 # Routing repair strings buffers on the bin port's nets beside its pins,
 # after the clusters are placed, so the pins are covered too
 set spare_cover_pins 1
+
+# At 1.0 ns that repair put slew buffers along the south edge beside the
+# bin_ pins, up to 27.9 um from a cluster, and still 25.5 um with the pins
+# reached within 15 um, since a cluster legalizes away from its centre
+set spare_pin_reach 10.0

@@ -141,6 +141,11 @@ proc cover_points {points reach centres} {
 # mix if it lies within spare_dense_reach; registers farther from every
 # cluster get dense clusters of their own.
 set spare_centres [cover_points $spare_points $spare_reach {}]
+
+# Routing repair strings its buffers along the pins' edge, so pins are
+# reached again within spare_pin_reach of a cluster
+set pin_points [lsearch -all -inline -index 2 $spare_points -1]
+set spare_centres [cover_points $pin_points $spare_pin_reach $spare_centres]
 set dense_flags [lrepeat [llength $spare_centres] 0]
 set dense_limit [expr {round($spare_dense_reach * $dbu)}]
 set far_points {}
