@@ -96,6 +96,7 @@ set spare_dense_units {}
 set spare_limit       25.0
 set spare_stage       place
 set spare_cover_pins  0
+set spare_cover_bottom 0
 set spare_pin_reach   20.0
 
 # Legalized spares stay where they are

@@ -142,11 +142,11 @@ set spare_reach 20.0
 # other flip-flops.
 set spare_stage cts
 
-# Routing repair strings buffers on the bin port's nets beside its pins,
-# after the clusters are placed, so the pins are covered too
-set spare_cover_pins 1
-
-# At 1.0 ns that repair put slew buffers along the south edge beside the
-# bin_ pins, up to 27.9 um from a cluster, and still 25.5 um with the pins
-# reached within 15 um, since a cluster legalizes away from its centre
-set spare_pin_reach 10.0
+# Routing repair strings buffers on the bin port's nets beside its pins
+# and along the south edge, after the clusters are placed, so the pins and
+# the lowest row are reached again from the clusters' places. Within 20 um
+# that took 51 clusters and the share to 2.15%; 22 um leaves the farthest
+# cell at 21.3 um.
+set spare_cover_pins   1
+set spare_cover_bottom 1
+set spare_pin_reach    22.0

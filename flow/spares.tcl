@@ -137,15 +137,50 @@ proc cover_points {points reach centres} {
   return $centres
 }
 
+set spare_centres [cover_points $spare_points $spare_reach {}]
+
+# A cluster stands at the placed cell nearest its centre, so it starts
+# inside a row
+proc nearest_cell {centre} {
+  lassign $centre centre_x centre_y
+  set best_distance -1
+  foreach point $::spare_points {
+    lassign $point x y kind
+    if {$kind < 0} {
+      continue
+    }
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set place [list $x $y]
+    }
+  }
+  return $place
+}
+
+# A centre can lie far from any placed cell, and its cluster then stands
+# away from the cells and pins it was to reach. Routing repair later puts
+# buffers there, along the die's south edge: at 1.0 ns up to 27.9 um from
+# a cluster, below clusters at the strip's north side. Pins, and where a
+# level asks for it points every 5 um along the lowest row, are therefore
+# covered again from the clusters' places, within spare_pin_reach.
+set pin_points [lsearch -all -inline -index 2 $spare_points -1]
+if {$spare_cover_bottom} {
+  set core [$block getCoreArea]
+  set step [expr {round(5.0 * $dbu)}]
+  for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    lappend pin_points [list $x [expr {[$core yMin] + round($row_height * $dbu / 2)}] -1]
+  }
+}
+if {[llength $pin_points]} {
+  set places [lmap centre $spare_centres {nearest_cell $centre}]
+  set spare_centres [concat $spare_centres [lrange [cover_points $pin_points $spare_pin_reach $places] \
+    [llength $places] end]]
+}
+
 # The cluster nearest each register of the dense units takes the dense
 # mix if it lies within spare_dense_reach; registers farther from every
 # cluster get dense clusters of their own.
-set spare_centres [cover_points $spare_points $spare_reach {}]
-
-# Routing repair strings its buffers along the pins' edge, so pins are
-# reached again within spare_pin_reach of a cluster
-set pin_points [lsearch -all -inline -index 2 $spare_points -1]
-set spare_centres [cover_points $pin_points $spare_pin_reach $spare_centres]
 set dense_flags [lrepeat [llength $spare_centres] 0]
 set dense_limit [expr {round($spare_dense_reach * $dbu)}]
 set far_points {}
@@ -219,28 +254,15 @@ proc nearest_clock {x y} {
 # ------------------------------------------------------------
 # Clusters
 # ------------------------------------------------------------
-# Every cluster stands at the placed cell nearest its centre, so it starts
-# inside a row, and is legalized with the rest by the next detailed
-# placement. The clusters of the dense units take spare_dense_mix on top
+# Every cluster stands at the placed cell nearest its centre and is
+# legalized with the rest by the next detailed placement. The clusters of the dense units take spare_dense_mix on top
 # of spare_mix. A spare flip-flop is left free of dont_touch, since the
 # tree builder must move its clock pin to a leaf.
 set tie_low_spare [$db findMaster $spare_tie_low]
 set spare_count 0
 set cluster 0
 foreach centre $spare_centres {
-  lassign $centre centre_x centre_y
-  set best_distance -1
-  foreach point $spare_points {
-    lassign $point x y kind
-    if {$kind < 0} {
-      continue
-    }
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_distance $distance
-      set place [list $x $y]
-    }
-  }
+  set place [nearest_cell $centre]
   set clock_net [nearest_clock {*}$place]
 
   # A cluster inside an exclusive unit region joins the region's group, or
