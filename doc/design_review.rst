@@ -337,8 +337,8 @@ Release 2.0 review
 The plan for the 1.0 GHz speed grade (Implementation, section Speed
 grade at 1.0 GHz) was read before it was built, against the trial
 layouts of run 21, by a reader who had not written it. The cases below
-held, each with its fix. The figures are in runs/21_speed_grade_trial.rst
-and runs/22_speed_grade_closure.rst.
+held, each with its fix. The figures are in runs/21_speed_grade_trial.rst,
+runs/22_speed_grade_closure.rst and runs/23_release.rst.
 
 ====  ====================================================  ========  ======================================================  ==============================================
 No.   Failing case                                          Severity  Fix                                                     Covered by
@@ -372,4 +372,28 @@ No.   Failing case                                          Severity  Fix       
       although its paths are clk_core paths.                          places (+69.8 to +40.9 ps) and keeps 40 ps.
 44    Some figures were not in the trial's record (the      low       The record gives the ECO summary's figures and         runs/21_speed_grade_trial.rst
       ts_cull_ok slack) or misread (the TS loop's gain).              the loop's shorter path (120.6 ps).
+====  ====================================================  ========  ======================================================  ==============================================
+
+The items of the release itself are listed below, each with the run or
+test that covers it.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+45    At 1.0 ns nobody knew which paths would fail or       high      Every level laid out at 1.0 ns first, the flat paths    runs/21_speed_grade_trial.rst;
+      why.                                                            grouped by class (scripts/path_classes.py), and each    scripts/path_classes.py; Implementation,
+                                                                      class given its cause, fix and cost in a plan read      section Speed grade at 1.0 GHz
+                                                                      before it was built.
+46    Release 1.3.1 missed 1.0 ns at the top (-16.4 ps),    high      The fixes of rows 35 to 44 and of the plan, each        sign-off of every level and make checks at
+      flat (-16.7 ps), in clk_fabric's skew, setup's                  judged at layout (run 22).                              1.0 ns (runs 22 and 23)
+      utilization and the top's spare reach.
+47    The functional ECO was made on the 1.111 ns base.     medium    Made again by its script on the 2.0 base, metal-only,   genet_slice_eco and genet_bin_eco sign-off,
+                                                                      with the TS loop and ts_cull_ok slacks before and       ECO summary (run 23)
+                                                                      after at 1.0 ns.
+48    The README gave setup's utilization only as a         low       The README states it against the specification's 54%,   README, section Results
+      figure, not as over the specification's 54%.                    with its cause and the check's band of 4 points.
+49    A memory clock gate held open changes only power,     medium    The probe bench checks every memory's clock pin         make bench-probe; tests/mutants/run_memory_gate.sh
+      and no bench saw it (survivors 29, 93, 94).                     against its enable, and fails on each survivor.         (tests/mutants/README.rst, section 2.1)
+50    The integration notes' scan chain table named run     low       The table gives the chains of release 2.0's layout.     scan shift check of run 23
+      15.
 ====  ====================================================  ========  ======================================================  ==============================================

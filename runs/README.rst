@@ -39,4 +39,5 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 19    all       ed5cdca      sign-off FAIL      +36.5      0         +13.0      0         0      -           19_release_attempt.rst
 20    all       608ef0a      release PASS       +34.3      0         +13.0      0         0      -           20_release.rst
 21    all       4912ccb      routed, flat       -16.4      -         +12.4      0         0      -           21_speed_grade_trial.rst
+22    all       1472318      recorded sign-off  +36.2      0         +11.8      0         0      -           22_speed_grade_closure.rst
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
