@@ -402,9 +402,13 @@ extracted wires in the route step, in two parts:
   12 ps before the latest gets up to three cells ahead of its loads,
   each a copy of the cell that drives them (a BUFx4 where a clock gate
   does), so that the loads keep the slew the tree builder gave them. A
-  step that would pass the latest by more than 6 ps is taken back. The
+  step that would pass the latest by more than 6 ps is taken back, and
+  a BUFx8 or BUFx12 is tried in its place for a shorter step. The
   balance is taken again after the repair on extracted wires, which
-  moves the leaves by up to 14 ps (runs 16 and 18).
+  moves the leaves by up to 14 ps (runs 16 and 18). clk_fabric's leaves
+  are balanced the same way within 4 ps, with steps taken back past
+  4 ps, since its read-gated branch came 20 ps after the rest at 1.0 ns
+  (run 22).
 
 Scan and clock gating
 =====================
@@ -1103,13 +1107,16 @@ balances the spare flip-flops with the rest. Joined to the finished
 tree's leaves in release 1.2, they came up to 19 ps after clk_fabric's
 other flip-flops. The top's port pins are covered as if they were
 cells, since routing repair buffers the bin port's nets beside them
-later. A
-greedy cover then counts the placed standard cells in bins of 2 um and
+later. A greedy cover then counts the placed standard cells in bins of 2 um and
 takes, one at a time, the bin whose cells' mean place reaches the most
 cells not yet covered, until every cell is within the reach. Each centre
 is moved to the nearest placed cell, so that it lies in a row, the
 cluster's cells are put there, and the next detailed placement legalizes
-them. The cluster nearest each of the TS loop's decision registers
+them. At the top the pins, and points every 5 um along the lowest row,
+are then covered a second time within 22 um of the clusters' actual
+places: clusters on the strip's north side had left routing repair's
+buffers on the south edge up to 27.9 um from a cluster at 1.0 ns (run
+22). The cluster nearest each of the TS loop's decision registers
 (wb_culled, wb_push, wb_replace, wb_ranks, ts_cull_ok and the two flags)
 takes the dense mix. A first version gave these registers a cover of
 their own at 15 um, which added clusters and took the slice over 2%.

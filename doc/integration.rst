@@ -12,9 +12,10 @@ ASAP7. It contains one setup partition (genet_setup, u_setup), four
 slice partitions (genet_slice, u_slice0 to u_slice3) and 27 SRAM macros,
 all inside the outline. It is delivered in two revisions, the base
 revision and the functional ECO revision, with the same abstract and
-ports. Both were signed off in run 15, the release 1.2 rebuild of every
-level from a clean checkout of commit 3577ed2, and every figure below
-comes from that run unless a section names another source.
+ports. Both were signed off in run 23, the release 2.0 rebuild of every
+level from a clean checkout of commit 20245d8, with clk_core at
+1.0 GHz, and every figure below comes from that run unless a section
+names another source.
 
 The chip sees two clocks, two resets, the triangle link on the north
 edge, the bin link on the south edge, an AHB-Lite slave and twelve scan
@@ -30,8 +31,8 @@ Outline and pins
 
 The abstract (genet_bin.lef) is a CLASS BLOCK macro of 650 x 130 um
 with its origin at the south-west corner. Every signal pin is a shape
-0.024 um wide and 0.084 um deep at the die edge. The pins of run 15's abstract
-are listed below, x and y in um from the origin.
+0.024 um wide and 0.084 um deep at the die edge. The pins of release 2.0's abstract,
+unchanged since run 15, are listed below, x and y in um from the origin.
 
 ================================================  =====  =====  ================================
 Pins                                              Edge   Layer  Position (um)
@@ -90,7 +91,7 @@ asynchronous to each other. The supported clocks are listed below.
 ===========  ====================  ====================  =================================
 Clock        func                  shift (scan_en 1)     Domain
 ===========  ====================  ====================  =================================
-clk_core     900 MHz (1.111 ns)    100 MHz (10 ns)       partitions and the top's datapath
+clk_core     1.0 GHz (1.000 ns)    100 MHz (10 ns)       partitions and the top's datapath
 clk_fabric   400 MHz (2.5 ns)      100 MHz (10 ns)       AHB-Lite slave and register file
 ===========  ====================  ====================  =================================
 
@@ -103,57 +104,54 @@ bring-up. Only levels cross between the domains, through two-flop
 synchronizers and full request and acknowledge round trips, so a slower
 clock only lengthens a transfer (the specification, section Resets). The
 bench runs the control, clear and snapshot transfers and both resets
-with clk_core at 1.111, 2.5, 4.1 and 25 ns against clk_fabric at 2.5 ns.
+with clk_core at 1.0, 2.5, 4.1 and 25 ns against clk_fabric at 2.5 ns.
 
 Insertion delay
 ---------------
 
 The chip balances each clock pin against the block's insertion delay.
-The figures of release 1.3.1 (run 20) are listed below beside those of
-releases 1.3 (run 17) and 1.2 (run 15). They come from the flat timing
-of the whole hierarchy: the skew of each level's own flip-flops and the
-arrival at the flip-flops of the whole block, on the late arrival at SS.
+The figures of release 2.0 (run 23) are listed below beside those of
+releases 1.3.1 (run 20) and 1.2 (run 15). They come from the flat
+timing of the whole hierarchy: the skew of each level's own flip-flops
+and the arrival at the flip-flops of the whole block, on the late
+arrival at SS.
 
 ==================================  ====================  ====================  ====================
-Scope                               Release 1.2, run 15   Release 1.3, run 17   Release 1.3.1, run
-                                    (ps)                  (ps)                  20 (ps)
+Scope                               Release 1.2, run 15   Release 1.3.1, run    Release 2.0, run 23
+                                    (ps)                  20 (ps)               (ps)
 ==================================  ====================  ====================  ====================
-Slice, own skew                     48.4                  27.1                  27.1
-Setup, own skew                     14.8                  11.7                  11.7
-Top, own skew                       52.4                  28.4                  28.6
-Flat, top's flip-flops, mean        548.5                 643.1                 594.1
-Flat, u_setup, mean                 559.6                 638.7                 600.1
-Flat, u_slice0 to 3, means          541.2 to 563.9        639.3 to 660.3        587.4 to 594.1
-Flat, clk_core flip-flops           522.0 to 599.5, 77.5  627.2 to 676.3, 49.2  576.2 to 610.1, 33.8
-Flat, clk_fabric flip-flops         151.5 to 169.7, 18.2  129.1 to 136.1, 7.1   129.1 to 136.2, 7.1
-Flat, clk_core flip-flops, FF       317.1 to 361.5, 44.4  378.6 to 416.1, 37.5  351.6 to 393.2, 41.6
+Slice, own skew                     48.4                  27.1                  31.0
+Setup, own skew                     14.8                  11.7                  20.7
+Top, own skew                       52.4                  28.6                  25.9
+Flat, top's flip-flops, mean        548.5                 594.1                 577.5
+Flat, u_setup, mean                 559.6                 600.1                 583.2
+Flat, u_slice0 to 3, means          541.2 to 563.9        587.4 to 594.1        575.9 to 593.9
+Flat, clk_core flip-flops           522.0 to 599.5, 77.5  576.2 to 610.1, 33.8  556.3 to 605.2, 49.0
+Flat, clk_fabric flip-flops         151.5 to 169.7, 18.2  129.1 to 136.2, 7.1   138.7 to 146.7, 8.0
+Flat, clk_core flip-flops, FF       317.1 to 361.5, 44.4  351.6 to 393.2, 41.6  342.9 to 379.0, 36.1
 ==================================  ====================  ====================  ====================
 
 The limits are 60 ps of flip-flop skew for clk_core and 10 ps for
-clk_fabric. Release 1.3.1 clocks the block 66 ps earlier than release
-1.3 at the latest flip-flop, but still 10.6 ps after release 1.2: the
-top's clock gates hang from earlier tree nets on extracted wires, and
-five of them found none near enough (runs/18_clock_insertion.rst). On
-the early arrival of the first and the late arrival of the last
-flip-flop, which adds the 5% derate on either side, the clk_core spread
-is 103.3 ps and the clk_fabric spread 24.1 ps. The spare flip-flops are
+clk_fabric. On the early arrival of the first and the late arrival of
+the last flip-flop, which adds the 5% derate on either side, the
+clk_core spread is 113.5 ps and the clk_fabric spread 26.3 ps. The spare flip-flops are
 sinks of the trees and count in these figures.
 
 Clock gates and macro clock pins are clocked ahead of their registers
 on purpose and are listed apart below, with their lead on the mean of
-their level's flip-flops at SS (run 20). Each macro's clock pin now sits
+their level's flip-flops at SS (run 23). Each macro's clock pin now sits
 behind a clock gate of its own with a BUFx8 after it, and the macro
 figures are those of the macro pins.
 
 ===================  =========  ========================
 Sinks                Count      Lead, min / mean / max (ps)
 ===================  =========  ========================
-top, clock gates     47         77.8 / 124.5 / 212.9
-setup, clock gates   34         66.9 / 102.6 / 115.0
-setup, macros        3          32.3 / 34.1 / 36.2
-slice, clock gates   29 each    75.5 / 119.9 / 151.9
-slice, macros        6 each     24.3 / 37.9 / 54.5
-clk_fabric gates     3          68.7 / 69.3 / 70.6
+top, clock gates     47         77.7 / 112.5 / 159.7
+setup, clock gates   34         60.6 / 103.8 / 110.6
+setup, macros        3          34.5 / 36.2 / 37.1
+slice, clock gates   29 each    84.2 / 119.3 / 148.7
+slice, macros        6 each     30.7 / 44.6 / 57.5
+clk_fabric gates     3          62.0 / 62.7 / 64.0
 ===================  =========  ========================
 
 The ECO revision's figures equal these.
@@ -180,7 +178,7 @@ source, with the reference arrival of its corner added to an input
 delay and taken from an output delay. rst_fabric_n takes the AHB-Lite
 budget against clk_fabric, so its recovery and removal at the 14
 address-phase flip-flops that it clears directly are timed. rst_core_n
-reaches only its synchronizer and is bounded to 1.0 ns into the block,
+reaches only its synchronizer and is bounded to 0.9 ns into the block,
 without a hold check, like the paths between the two clocks.
 
 Resets
@@ -230,8 +228,9 @@ Scan
 Scan is full, with twelve chains and one scan enable, scan_en. In shift
 scan_en is 1 and both clocks run at 10 ns (100 MHz). The tester holds
 rst_core_n and rst_fabric_n high and scan_en high throughout the shift.
-The chains of run 15's layout are listed below, with the lengths that
-the project's scan shift check traced in the flat netlist.
+The chains of run 23's layout, release 2.0's, are listed below, with
+the lengths that the project's scan shift check traced in the flat
+netlist.
 
 =======  ===========  ===========  ==============================  ============
 Chain    Level        Clock        Ports                           Flip-flops
@@ -245,30 +244,30 @@ Chain    Level        Clock        Ports                           Flip-flops
 
 The chains hold 22,843 flip-flops, and the longest needs 2,581 shift
 cycles. Only the four flip-flops of the two reset synchronizers and the
-147 unused spare flip-flops, whose D, SI and SE are tied low, are on no
+138 unused spare flip-flops, whose D, SI and SE are tied low, are on no
 chain. The 14 AHB address-phase flip-flops, which rst_fabric_n
 clears directly, are on chain 11 behind scan multiplexers, so
 rst_fabric_n must stay high during shift. In shift the flat timing has
-+496.7 ps of setup slack at SS and +16.9 ps of hold slack at FF (run
-20).
++263.4 ps of setup slack at SS and +13.9 ps of hold slack at FF (run
+23).
 
 Power
 =====
 
 The power of each level comes from the workload run of the
-specification at TT (0.70 V, 25 C), with clk_core at 1.111 ns and
-clk_fabric at 2.5 ns, from run 20's sign-off, over the whole run. The
-figures are listed below beside release 1.2's and the specification's
-budget.
+specification at TT (0.70 V, 25 C), with clk_core at 1.000 ns and
+clk_fabric at 2.5 ns, from run 23's sign-off, over the whole run. The
+figures are listed below beside release 1.3.1's at 1.111 ns and the
+specification's budget.
 
 ===============  =========  ===========  ===========  ===============  ===============
-Level            Instances  Budget (mW)  Each (mW)    In the block     Release 1.2
+Level            Instances  Budget (mW)  Each (mW)    In the block     Release 1.3.1
                                                       (mW)             (mW)
 ===============  =========  ===========  ===========  ===============  ===============
-genet_slice      4          35.0         30.0         120.1            148.9
-genet_setup      1          20.0         12.3         12.3             23.6
-top's own cells  1          5.0          4.8          4.8              3.4
-genet_bin                   165.0                     137.1            175.9
+genet_slice      4          35.0         31.5         125.8            120.1
+genet_setup      1          20.0         13.3         13.3             12.3
+top's own cells  1          5.0          4.2          4.2              4.8
+genet_bin                   165.0                     143.3            137.1
 ===============  =========  ===========  ===========  ===============  ===============
 
 Each macro's clock pin runs only in the cycles in which its enable is
@@ -280,21 +279,20 @@ left out. Both revisions give the same figures.
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 1.5% in each partition and 1.5% in the top. Each
 partition is measured from its M6 supply pins, and the top from its M7
-straps down to the partitions' pins. The worst drops of release 1.3.1
-(run 20, equal to release 1.3's) are listed below beside those of
-release 1.2 (run 15).
+straps down to the partitions' pins. The worst drops of release 2.0
+(run 23) are listed below beside those of release 1.3.1 (run 20).
 
 ===============  ========================  ========================
-Level            Release 1.2, run 15       Release 1.3.1, run 20
+Level            Release 1.3.1, run 20     Release 2.0, run 23
 ===============  ========================  ========================
-genet_slice      0.64%, 4.5 mV             0.65%, 4.5 mV
-genet_setup      0.52%, 3.7 mV             0.40%, 2.8 mV
-genet_bin top    0.33%, 2.3 mV             0.26%, 1.8 mV
+genet_slice      0.65%, 4.5 mV             0.84%, 5.9 mV
+genet_setup      0.40%, 2.8 mV             0.23%, 1.6 mV
+genet_bin top    0.26%, 1.8 mV             0.28%, 2.0 mV
 ===============  ========================  ========================
 
 The drops add down the hierarchy. The worst point lies in a slice, at
-0.65% plus the top's 0.26%, or 0.91% of the 3% budget (0.97% in release
-1.2), and setup's sum is 0.66%.
+0.84% plus the top's 0.28%, or 1.12% of the 3% budget (0.91% in release
+1.3.1), and setup's sum is 0.51%.
 
 
 These drops assume ideal supplies at the block's M7 straps. The chip
@@ -364,8 +362,8 @@ tri_data[184], no_store            carried, ignored                      a trian
                                                                          stored as an occluder
 tri_data[185], no_cull             carried, ignored                      a triangle with it set is never
                                                                          culled
-Slice cells                        18,229, 278 of them spares            18,229, 274 spares left free
-Top setup slack (SS), hold slack   +34.6 ps, +16.7 ps                    +34.6 ps, +16.7 ps
+Slice cells                        18,599, 276 of them spares            18,599, 272 spares left free
+Top setup slack (SS), hold slack   +40.5 ps, +15.5 ps                    +40.5 ps, +15.5 ps
 =================================  ====================================  ====================================
 
 A no_cull triangle that a stored occluder hides is emitted but never
@@ -383,7 +381,7 @@ spare_N_TIELOx1_0, whose net spare_N_tie_low holds every spare input
 low. Outputs are open. Each cluster's SDFHx1 is a sink of the tree,
 placed before the tree is built at every level, and stays off the scan
 chains while its D, SI and SE are tied. The
-clusters of each level are listed below, from run 20. The farthest cell
+clusters of each level are listed below, from run 23. The farthest cell
 is the largest Manhattan distance from a standard cell to a cluster's
 bounding box. The layout pictures in doc/ outline every cluster.
 
@@ -391,13 +389,13 @@ bounding box. The layout pictures in doc/ outline every cluster.
 Level      Clusters  Spares  Mix of one cluster                                    Farthest
                                                                                    cell
 =========  ========  ======  ====================================================  =========
-Slice      17        278     INVx1 x2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2,      20.7 um
+Slice      18        276     INVx1 x2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2,      21.1 um
                              AOI21x1, OAI21x1, XOR2x1, XNOR2x1, AO22x1, SDFHx1,
-                             TIELOx1; the 5 clusters nearest the TS loop add
+                             TIELOx1; the 3 clusters nearest the TS loop add
                              AND2x2, OR2x2, NAND2x1, NOR2x1, INVx2, BUFx4,
                              AOI22x1, OAI22x1
-Setup      17        238     as the slice's general cluster                        19.2 um
-Top        44        352     INVx1, NAND2x1, NOR2x1, AOI21x1, XOR2x1, AO22x1,      24.8 um
+Setup      17        238     as the slice's general cluster                        19.0 um
+Top        49        392     INVx1, NAND2x1, NOR2x1, AOI21x1, XOR2x1, AO22x1,      21.3 um
                              SDFHx1, TIELOx1
 =========  ========  ======  ====================================================  =========
 

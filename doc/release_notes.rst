@@ -4,6 +4,91 @@ Genet-BIN Release Notes
 
 .. sectnum::
 
+Release 2.0
+===========
+
+Release 2.0 is the 1.0 GHz speed grade of the block: clk_core at
+1.000 ns at SS, 0.63 V, 100 C, with the floorplan, pins, memories,
+registers, cycle behaviour and function of release 1.3.1. Releases up to
+1.3.1 are the 900 MHz grade. The crossings' and asynchronous resets'
+bound falls from 1.0 to 0.9 ns, under one clk_core cycle. Every other
+target of release 1.3.1 is kept. Release 2.0 is made from commit
+20245d8 and signed off by run 23, one ``make signoff`` of that commit
+from a clean checkout under the release bars. No RTL changed. The
+changes are listed below, each with its reason (runs/21_speed_grade_trial.rst,
+runs/22_speed_grade_closure.rst).
+
+====================================  ==========================================================================
+Change                                Reason
+====================================  ==========================================================================
+clk_core at 1.000 ns in every         The chip team's faster part. Every level is synthesized and repaired at
+level's constraints and views         the new clock.
+The slices are placed in the order    The floorplan script sorted the instance objects, whose order follows
+of their names                        memory; the first 1.0 ns netlist put u_slice0 at the east end (record bus
+                                      -7.5 ps). The floorplan check now holds every partition's place.
+Setup's tri\_ input budget 0.575 ns   The top's input and hold buffers take 74 ps at SS, against the 20 ps that
+                                      the budget allowed; the triangle link failed by 16.4 ps at the top.
+clk_fabric balanced on extracted      Its read-gated branch came 20 ps after the other leaves, against a 10 ps
+wires, with finer steps               limit; a step may take a BUFx8 or BUFx12 where a copy of the driver
+                                      overshoots.
+Setup synthesized without RVT         At 1.0 ns synthesis built faster adders and setup placed at 59.1%, over
+cells, fan-out limit 48               its band's 58%; it now places at 57.9%.
+Spare clusters reach the top's pins   Routing repair put buffers on the south edge up to 27.9 um from a
+and lowest row from their places      cluster, over the 25 um of the plan.
+Probe bench: every memory's clock     The memory clock gate mutants change only power; they are now caught by
+against its enable                    the probe bench.
+====================================  ==========================================================================
+
+The chip team must take the new layouts and timing views of every
+level, at 1.0 GHz. Release 1.3.1 (commit 608ef0a) stays the signed-off
+900 MHz release and stays buildable from its commit.
+
+Targets of release 2.0
+----------------------
+
+The main figures of run 23 are listed below, with release 1.3.1's.
+
+=======================================  ===========================  ==================================  ===========================
+Target                                   Specification                Run 23                              Run 20 (1.111 ns)
+=======================================  ===========================  ==================================  ===========================
+Block power at TT on the workload        at most 165 mW               143.3 mW at 1.0 GHz                 137.1 mW at 900 MHz
+Level power, slice / setup / top's own   35 / 20 / 5 mW (budget)      31.5 / 13.3 / 4.2 mW                30.0 / 12.3 / 4.8 mW
+Core clock, setup slack at SS            1.000 ns, slack >= 0         slice +36.2, setup +43.5,           +66.6, +56.4, +34.3 ps
+                                                                      top +40.5 ps                        at 1.111 ns
+Hold slack at SS, TT and FF              >= 0                         slice +13.4, setup +11.8,           +14.5, +13.0, +14.3 ps
+                                                                      top +15.5 ps
+Flat timing, func                        slack >= 0                   +37.5 ps (SS), hold +11.9 ps (FF)   +12.4, +13.2 ps
+Flat timing, shift                       slack >= 0                   +263.4 ps (SS), hold +13.9 ps (FF)  +496.7, +16.9 ps
+Flat clk_core skew over the flip-flops   <= 60 ps                     49.0 ps, 556.3 to 605.2 ps          33.8 ps, 576.2 to 610.1 ps
+Flat clk_fabric skew                     <= 10 ps                     8.0 ps                              7.1 ps
+TS loop slack at SS, base and ECO        >= 80 ps                     +133.5 ps                           +123.9 ps
+Utilization, slice / setup               52% / 54%, +/- 4 points      54.0% / 57.9%                       52.6% / 57.9%
+SLVT share                               at most 25% per level        12.4 / 17.7 / 0.3%                  8.3 / 9.1 / 3.4%
+Static IR drop                           1.5% per level, 3% summed    0.84 / 0.23 / 0.28%, sum 1.12%      0.65 / 0.40 / 0.26%, 0.91%
+Spare cells, slice / setup / top         1% to 2%, within 25 um       1.34 / 1.00 / 1.95%, 21.3 um        1.37 / 1.03 / 1.45%, 24.8 um
+Throughput, workload / peak              >= 3.2 / 3.9                 3.824 / 3.992                       3.820 / 3.992
+ECO: cells changed, nets rewired         metal-only                   0, 8                                0, 10
+=======================================  ===========================  ==================================  ===========================
+
+Known weaknesses of release 2.0
+-------------------------------
+
+Nothing stands open in the pending lists. Those of release 1.3.1 still
+hold, except that the memory clock gate mutants are now caught by the
+probe bench and the flat insertion is 605.2 ps, and:
+
+- Setup's utilization is 57.9%, 0.1 point inside its band, and its
+  spare share 1.00%, at the bottom of the plan's range; the top's spare
+  share is 1.95%, near its top. A later change that adds cells to setup
+  or removes them from the top needs its area and spares recounted.
+- Setup's SLVT share rose to 17.7% (9.1% in release 1.3.1), within the 25% limit, and its
+  leakage with it.
+- The slice's own clock skew is 31.0 ps and setup's 20.7 ps, against
+  27.1 and 11.7 ps, and the flat clk_core skew 49.0 ps against 33.8 ps;
+  the rise was not traced.
+- The slice's IR drop is 0.84% against 0.65% at 900 MHz, as its current
+  rose with the clock.
+
 Release 1.3.1
 =============
 
