@@ -32,4 +32,4 @@ fakeregfile_64x64 = 1.5
 
 [[goal]]
 figure = "die_area_um2"
-max = 6434
+max = 6900

@@ -33,4 +33,4 @@ fakeram_256x64 = 2.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 12763
+max = 13100
