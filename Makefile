@@ -164,7 +164,7 @@ ci:
 # Every level is rebuilt to GDS and views, and the target fails if any run
 # or check fails. Each level's run stays in its default folder,
 # build/signoff/NAME, where the top's levels check reads the partitions'.
-.PHONY: signoff layouts checks
+.PHONY: signoff layouts checks area-report
 
 # The top reads the partitions' final views only where they exist when make
 # starts, so it is made in a second pass, after the partitions.
@@ -242,6 +242,13 @@ checks:
 	  tail -n 1 $(BUILD_ROOT)/check_spares_$$level.log; \
 	done; \
 	echo "$$failed checks failed"; exit $$failed
+
+# Cell area of each routed level by group
+area-report:
+	@for level in slice setup top; do \
+	  $(PYTHON) scripts/area_groups.py --level $$level --final $(BUILD_ROOT)/$$level/final.v \
+	    --synth $(BUILD_ROOT)/$$level/synth.v --lefs $(CELL_LEFS) || exit 1; \
+	done
 
 # The specification's pictures of the routed partitions, small enough to commit
 doc/slice_layout.png doc/setup_layout.png: doc/%_layout.png: $(BUILD_ROOT)/%/final.def flow/picture.tcl
