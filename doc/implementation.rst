@@ -272,6 +272,181 @@ the record bus and the result lanes. The 11,000 cells planned for the
 top are an estimate, not a target, and no cell is added to the top to
 reach them.
 
+Outlines of release 2.1
+-----------------------
+
+Release 2.0 placed the slice at 54.0% and setup at 57.9% of their rows,
+and the floorplan check judged those figures at placement, before the
+clock tree, the hold buffers and the repair on routes. Its routed levels
+carry 3,058 um² and 3,363 um² of cells, 62.9% and 62.3% of the same
+rows (run 23). Utilization counts clock cells and buffers, so release 2.1
+holds it at the routed level, where all of them stand, and derives the
+outlines from the routed cell area after recovery. This section was
+written before the release run, from the cell area report of run 23 and
+the trial layouts of run 24 (runs/24_outline_trial.rst).
+
+Cell area of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed cell area of run 23 is listed below by group, from the
+project's area report (make area-report). Logic cells that carry no
+unit in their names take the unit of the named cells on their nets.
+
+==============================  ================  ================
+Group                           Slice (um², %)    Setup (um², %)
+==============================  ================  ================
+Scan flip-flops                 1,521.8  49.8     1,265.3  37.6
+Logic, by unit                  805.7  26.4       1,681.1  50.0
+Hold buffers                    326.0  10.7       157.2  4.7
+Setup repair, rebuilt logic     103.6  3.4        48.1  1.4
+Setup repair, buffers           68.9  2.3         33.0  1.0
+Clock tree                      64.2  2.1         40.6  1.2
+Tap and end cells               59.8  2.0         42.3  1.3
+Slew, load and fan-out buffers  40.2  1.3         7.9  0.2
+Spares                          31.8  1.0         27.8  0.8
+Port buffers                    27.9  0.9         42.3  1.3
+Clock gates and tie cells       7.6  0.2          17.5  0.5
+Total                           3,057.5           3,363.0
+==============================  ================  ================
+
+Scan added 304.4 um² of the slice's flip-flop area and 253.0 um² of
+setup's over the plain flip-flops. Upsizing by timing repair added
+7.9 um² and 4.7 um², and the threshold swaps of 2,370 and 9,427 cells
+added no area.
+
+Recovery
+~~~~~~~~
+
+The hold buffers are the only large group that the function does not
+need. Of the slice's 4,120, 3,532 pad scan inputs in shift mode, and of
+setup's 2,077, 1,375 (the top's 2,420 hold buffers include 1,266 more).
+The chains are stitched by location after global placement, before the
+tree exists, so 3,325 of the slice's 4,173 scan links join flip-flops
+on different leaf nets. At FF their leaves' arrivals differ by up to
+18 ps, which with the 8 ps hold uncertainty, the SI hold time and the
+12 ps repair margin exceeds the 36 ps clock-to-QN of SDFHx1.
+
+Two changes take this back.
+
+* Once the tree is built, each chain keeps its flip-flops and its ends,
+  and the flip-flops between the ends are regrouped so that those on one
+  leaf net follow each other (flow/scan_reorder.tcl). In run 24, links
+  across leaf nets fall from 3,325 to 319 in the slice, from 1,673 to
+  218 in setup and from 1,176 to 177 in the top. Shift-mode hold is
+  still repaired on the remaining links.
+* Hold repair may take the kit's delay cells HB1xp67 to HB4xp67, which
+  give more delay for their area than BUFx2 (0.058 against 0.073 um²),
+  and no other step sees them.
+
+In run 24 these leave the slice 744 hold buffers (43.6 um²) and setup
+about 900 (54 um²), and the routed cell area falls to 2,776 um² (slice,
+9.2% less) and about 3,275 um² (setup, 2.6% less). The scan inputs'
+wires grow within a leaf's cluster, the shift paths keep their slack at
+10 ns, the delay cells are RVT (no SLVT), and about 4,600 fewer buffers
+draw less power. Hold slack at FF stays above +12 ps at every level.
+The functional ECO looks through delay cells as through buffers, and
+no longer counts a scan input as a load of a term's register, since a
+term's register can now feed a chain neighbour.
+
+Lower hold margins, fewer port buffers and power recovery by sizing were
+not taken: flat timing reads hold inside a partition a few ps worse than
+the partition alone, the port buffers set the partitions' timing views,
+and sizing down spends setup slack at 1.0 GHz. No RTL change is planned,
+since no report shows cells that the function does not need.
+
+Outlines
+~~~~~~~~
+
+The slice keeps its width and its macro band along the north edge, and
+grows south by band rows. At 52% its 2,776 um² need 5,338 um² of rows,
+474 um² more than release 2.0's 4,864 um². Each band row adds 0.27 x
+133.27 um = 35.98 um², so 13 rows are added, 47 in all, from y 0.27 to
+12.96 um, and the slice has 5,332 um² of rows (52.1%). The macros stand
+at the first multiple of the 0.048 um M4 pitch at least 1 um above the
+band, y 13.968 um, so the slice is 13.968 + 84.000 + 0.528 = 98.496 um
+high and 134.352 um wide, 13,233 um².
+
+Setup keeps its width and its register files under the north edge, and
+grows south by full-width rows. At 54% its 3,275 um² would need 6,065
+um² of rows, 670 um² more than release 2.0's 5,395 um², or 40 rows of
+0.27 x 61.99 um = 16.74 um². The strip under setup then keeps 9.2 um,
+and the top's global route overflowed there (1,293 gcell edges at
+placement, 1,644 on routes, run 24). Setup therefore grows by 27 rows
+(7.29 um), to 109.296 um on the 0.048 um grid, which leaves the strip
+12.7 um and global route 3 and 12 edges over, as in release 2.0. It is
+63.072 x 109.296 um, 6,893 um², with 5,847 um² of rows, and reads 56.0%
+at the routed level. A fourth outline took setup 4 um into the north
+margin (113.28 um high, 54.1%), whose rows above setup held only counter
+flip-flops and spares, but the west column's 831 nets then had 666
+tracks to leave by, and global route failed at its east edge. Setup's
+utilization therefore stays open at 56.0%, limited by the strip and the
+north margin that the west column and the record bus need.
+
+The specification's die-area goals of 13,100 um² (slice) and 6,900 um²
+(setup) were taken from the placed cell area at the target utilization.
+The slice's routed cell area needs 13,233 um², 1.0% more, so that goal
+stays open with this reason. At 13,100 um² the routed slice would read
+53.5%. Setup stays inside its goal.
+
+Row of partitions
+~~~~~~~~~~~~~~~~~
+
+Nothing moves along x. The west column (12.096 um), setup (63.072 um),
+four 8.208 um channels, four slices (134.352 um) and 4.592 um at the east
+edge still add up to 650 um, the partition pitch stays 142.56 um, and
+the M7 straps keep their 11.88 um pitch and offset astride each
+partition. The north edges stay at y 122 with the 8 um north margin, so
+setup stands at y 12.704 and the slices at y 23.504. The strip is 12.7
+um high under setup, where it was 20 um, and 23.5 um under the slices,
+where it was 27 um. Its rows lie below each partition's 4 um halo, y 0
+to 8.7 um under setup and y 0 to 19.5 um under the slices. The top's
+M6 straps in the strip fall from three pairs to two under setup and from
+five to four under the slices. The drop is judged by sign-off at every
+level.
+
+The strip holds the record bus (366 wires), three result lanes of 29
+wires, about 25 credit and event wires, their repeaters and registers,
+the top's hold buffers and the spare clusters. In the routed top of
+run 24 the horizontal wires that cross x = 70 um, under setup's east
+end, are 415 (163 on M2, 155 on M4 and 97 on M6), and at x = 500 um,
+under the slices, 492 (165, 212 and 131), against 413 and 496 in
+release 2.0's 20 and 27 um. The top's hold buffers fall from 2,420 to
+about 1,200 with the regrouped chains, which leaves the strip's rows
+room for the repeaters and spares.
+
+The partitions' pins keep their edges and ranges. The slice's pins keep
+their coordinates, and setup's record pins move by up to 0.6 um along
+its south edge, since the pin placer runs on the new outline. Each
+partition's clock pin stays at the middle of its south edge, and the
+top's tree reaches the slices' pins 3.5 um and setup's 7.3 um further
+south. The top's pins keep their edges and ranges, and the placer moves
+some of them within their ranges; the integration notes list them.
+
+Each choice is judged at placement and global route: utilization per
+partition, the top's strip overflow, and the record bus and result
+lanes' flat slack at 1.0 ns. The final figures are those of the release
+run.
+
+Clock skew
+~~~~~~~~~~
+
+Release 2.0 raised the slice's own clk_core skew from 27.1 to 31.0 ps,
+setup's from 11.7 to 20.7 ps and the flat skew from 33.8 to 49.0 ps
+(runs/24_outline_trial.rst gives the leaves, traced by make
+clock-leaves). In the slice a spare flip-flop sat alone on a leaf buffer
+and came 5.6 ps before every other flip-flop. In setup the tree builder
+sized a buffer that fed three clock gates, with 216 flip-flops behind
+them, as a BUFx4, and that branch came 14 ps late. At the top the
+post-route balance left slice 1's pin 18 ps before slices 2 and 3
+inside clk_core's 12 ps band. All three come from the tree builder's
+choices on release 2.0's netlists and placements, whose options did
+not change. In run 24's layouts setup's gate-feeding buffers are
+BUFx12, the slices' pins lie within 4.5 ps, and the flat skew is
+37.5 ps. Three fixes were tried on run 24 (spare flip-flops moved onto
+working leaves, buffers ahead of gates resized to BUFx12, and a narrow
+balance band for partition pins), and each made the skew larger (slice
+up to 55.5 ps, flat 42.6 ps), so none is kept.
+
 Utilization
 -----------
 
