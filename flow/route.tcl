@@ -48,8 +48,7 @@ global_route -start_incremental
 repair_scan_enable
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
-repair_shift_hold $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
@@ -137,8 +136,7 @@ dict for {clock tolerance} $clock_balance_tolerance {
   puts "clock balance: [balance_clock_leaves $clock {*}$tolerance $clock_balance_buffer 3] buffers"
 }
 repair_timing -setup -setup_margin $extracted_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
-repair_shift_hold $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 incr rerouted [reroute_changed $places]
 
@@ -153,7 +151,7 @@ if {$clock_balance_tolerance ne ""} {
   dict for {clock tolerance} $clock_balance_tolerance {
     puts "clock balance again: [balance_clock_leaves $clock {*}$tolerance $clock_balance_buffer 3] buffers"
   }
-  repair_timing -hold -hold_margin $route_hold_margin
+  repair_hold $route_hold_margin func
   detailed_placement
   incr rerouted [reroute_changed $places]
 }

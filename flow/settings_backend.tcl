@@ -152,6 +152,29 @@ proc read_built_constraints {} {
 
 # The scan paths are timed in shift alone, where the scan enable is 1. Hold
 # on them is repaired with that mode's constraints, then func's come back.
+# Hold repair may take delay cells where a level names them: they give
+# more delay for their area than the buffers the repair takes otherwise.
+# Only hold repair sees them; every other step keeps them out.
+if {![info exists hold_delay_cells]} {
+  set hold_delay_cells {}
+}
+
+proc repair_hold {margin {modes {func shift}}} {
+  global hold_delay_cells
+  if {$hold_delay_cells ne ""} {
+    unset_dont_use $hold_delay_cells
+  }
+  if {"func" in $modes} {
+    repair_timing -hold -hold_margin $margin
+  }
+  if {"shift" in $modes} {
+    repair_shift_hold $margin
+  }
+  if {$hold_delay_cells ne ""} {
+    set_dont_use $hold_delay_cells
+  }
+}
+
 proc repair_shift_hold {margin} {
   set ::env(SIGNOFF_MODE) shift
   read_built_constraints
