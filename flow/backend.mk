@@ -66,7 +66,7 @@ views-$(1):  $$(foreach corner,ss tt ff,$$($(1)_backend_views)/$$($(1)_backend_d
 
 # Clock tree and repair
 $$($(1)_backend_dir)/cts.sums: backend-inputs-changed $$($(1)_backend_dir)/2_place.odb $$($(1)_block_all_libs)
-	$$(call backend_sums,$$($(1)_backend_dir)/2_place.odb $$($(1)_backend_inputs) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/spares.tcl \
+	$$(call backend_sums,$$($(1)_backend_dir)/2_place.odb $$($(1)_backend_inputs) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_reorder.tcl \
 	  $$($(1)_block_all_libs) $$($(1)_block_arrivals))
 
 $$($(1)_backend_dir)/3_cts.odb: $$($(1)_backend_dir)/cts.sums

@@ -380,6 +380,11 @@ dict for {name sinks} $memory_clocks {
 close $memory_report
 detailed_placement
 
+# ------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------
+source $flow_dir/scan_reorder.tcl
+
 
 # ------------------------------------------------------------
 # Constraints behind the tree
@@ -394,8 +399,7 @@ report_stage $build_dir/3_cts_tree_timing.rpt
 repair_scan_enable
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
-repair_shift_hold $cts_hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
 check_placement -verbose
 
