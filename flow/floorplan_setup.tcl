@@ -31,6 +31,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set queue_macros [lsort -dictionary [get_cells -filter "ref_name == fakeregfile_64x64"]]
+set macro_top    [expr {$die_height - $macro_top_margin}]
 set macro_bottom [expr {$macro_top - 28.0}]
 set x $macro_first_x
 foreach macro $queue_macros {

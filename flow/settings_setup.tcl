@@ -4,7 +4,7 @@
 
 set design_name   genet_setup
 set die_width     63.072
-set die_height    102.0
+set die_height    109.296
 set top_layer     M6
 
 # ------------------------------------------------------------
@@ -12,7 +12,7 @@ set top_layer     M6
 # ------------------------------------------------------------
 # Three register files along the north edge, pins east, each facing a
 # channel of its own that takes the triangle bits from the pins above.
-set macro_top        101.472
+set macro_top_margin 0.528
 set macro_first_x    0.540
 set macro_pitch      19.0
 set macro_orient     MY
@@ -59,10 +59,25 @@ set max_fanout 48
 # Floorplan check
 # ------------------------------------------------------------
 set utilization_target    0.54
-set utilization_tolerance 0.04
+set utilization_tolerance 0.01
+
+# Placement reads 2.8 points under the routed level, which adds the
+# tree, the hold buffers and late repair, so a placed run is held to
+# 3 points under the target, within 1.5
+set utilization_place_offset    0.03
+set utilization_place_tolerance 0.015
 
 # ------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------
 # Denser where late changes are likeliest
 set spare_dense_units {}
+
+# A reach of 20 um gave 19 clusters, 1.16% of the routed level's cells
+set spare_reach 18.0
+
+# ------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------
+# The kit's delay cells, for hold repair only (see settings_backend.tcl)
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

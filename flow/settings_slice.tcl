@@ -4,7 +4,7 @@
 
 set design_name   genet_slice
 set die_width     134.352
-set die_height    94.992
+set die_height    98.496
 set top_layer     M6
 
 # ------------------------------------------------------------
@@ -77,7 +77,14 @@ set scan_chain_ports      {0 1}
 # Floorplan check
 # ------------------------------------------------------------
 set utilization_target    0.52
-set utilization_tolerance 0.04
+set utilization_tolerance 0.01
+
+# Placement reads 2.9 points under the routed level, which adds the
+# tree, the hold buffers and late repair, so a placed run is held to
+# 3 points under the target, within 1.5
+set utilization_place_offset    0.03
+set utilization_place_tolerance 0.015
+
 set region_density_limit  0.60
 
 # ------------------------------------------------------------
@@ -85,3 +92,9 @@ set region_density_limit  0.60
 # ------------------------------------------------------------
 # Denser where late changes are likeliest
 set spare_dense_units {u_occluder_test.wb_culled* u_occluder_test.wb_push* u_occluder_test.wb_replace* u_occluder_test.wb_ranks* u_read_stage.ts_cull_ok* u_read_stage.ts_*_flag*}
+
+# ------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------
+# The kit's delay cells, for hold repair only (see settings_backend.tcl)
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -11,12 +11,13 @@ set top_layer     M7
 # Partition row
 # ------------------------------------------------------------
 # West column 12 um, then setup and slices 0 to 3 with 8.208 um channels,
-# each partition 8 um under the north edge, so the south strip is 20 um
-# high under setup and 27 um under the shorter slices. The north margin
-# keeps rows above the halo for the triangle ports' buffers. x origins go
-# on a 0.432 um grid, where the M3, M5 and site pitches meet, so the
-# partitions' pins land on the top's tracks. The widths and the channel
-# are multiples of the same grid.
+# each partition 8 um under the north edge, so the south strip is 12.7 um
+# high under setup and 23.5 um under the slices. The strip under setup and
+# the north margin carry the west column's nets east: with setup 4 um
+# higher, global route failed at the column's east edge. x origins go on a
+# 0.432 um grid, where the M3, M5 and site pitches meet, so the partitions'
+# pins land on the top's tracks. The widths and the channel are multiples
+# of the same grid.
 set partition_grid    0.432
 set partition_top     122.0
 set setup_x           12.0
@@ -122,15 +123,14 @@ set spare_dense_units {}
 set spare_clocks      {clk_core clk_fabric}
 
 # The strip is 650 um long and up to 30 um high, so a reach of 25 um takes
-# nearly 40 clusters: the top's clusters are lean, and AND, OR, XNOR and
-# buffers are made of two spares where the strip's slack allows
+# nearly 40 clusters: the top's clusters are lean, and other gates are made
+# of these where the strip's slack allows. With the top's hold buffers
+# halved in release 2.1, XOR and AO22 spares left the share at 2.2%.
 set spare_mix {
   INVx1_ASAP7_75t_L    1
   NAND2x1_ASAP7_75t_L  1
   NOR2x1_ASAP7_75t_L   1
   AOI21x1_ASAP7_75t_L  1
-  XOR2x1_ASAP7_75t_L   1
-  AO22x1_ASAP7_75t_L   1
   SDFHx1_ASAP7_75t_L   1
 }
 set spare_reach 20.0
