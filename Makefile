@@ -164,7 +164,7 @@ ci:
 # Every level is rebuilt to GDS and views, and the target fails if any run
 # or check fails. Each level's run stays in its default folder,
 # build/signoff/NAME, where the top's levels check reads the partitions'.
-.PHONY: signoff layouts checks area-report
+.PHONY: signoff layouts checks area-report clock-leaves
 
 # The top reads the partitions' final views only where they exist when make
 # starts, so it is made in a second pass, after the partitions.
@@ -235,7 +235,7 @@ checks:
 	  tail -n 3 $(BUILD_ROOT)/flat_timing_$$mode.log; \
 	done; \
 	for level in slice setup top; do \
-	  $(MAKE) -s check-floorplan-$$level > $(BUILD_ROOT)/check_floorplan_$$level.log 2>&1 || failed=$$((failed + 1)); \
+	  $(MAKE) -s check-floorplan-final-$$level > $(BUILD_ROOT)/check_floorplan_$$level.log 2>&1 || failed=$$((failed + 1)); \
 	  tail -n 1 $(BUILD_ROOT)/check_floorplan_$$level.log; \
 	  $(PYTHON) scripts/check_spares.py --level $$level --def $(BUILD_ROOT)/$$level/final.def --final \
 	    > $(BUILD_ROOT)/check_spares_$$level.log 2>&1 || failed=$$((failed + 1)); \
@@ -248,6 +248,15 @@ area-report:
 	@for level in slice setup top; do \
 	  $(PYTHON) scripts/area_groups.py --level $$level --final $(BUILD_ROOT)/$$level/final.v \
 	    --synth $(BUILD_ROOT)/$$level/synth.v --lefs $(CELL_LEFS) || exit 1; \
+	done
+
+# Earliest and latest clock leaves of the hierarchy and of each partition
+clock-leaves:
+	@mkdir -p $(BUILD_ROOT)/clock_leaves
+	@for level in flat slice setup; do \
+	  LEAVES_LEVEL=$$level $(FLAT_SPEFS) sta -threads $(THREADS) -no_splash -exit scripts/clock_leaves.tcl \
+	    > $(BUILD_ROOT)/clock_leaves/$$level.log 2>&1 || { tail -n 3 $(BUILD_ROOT)/clock_leaves/$$level.log; exit 1; }; \
+	  grep -h "^GROUP" $(BUILD_ROOT)/clock_leaves/$$level.log; \
 	done
 
 # The specification's pictures of the routed partitions, small enough to commit

@@ -25,7 +25,7 @@ SDC_top   ?= constraints/genet_bin.sdc
 
 PNR_RUN = $(PLACE_ROUTE) -threads $(THREADS) -no_splash -exit
 
-.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) abstract-$(level) check-floorplan-$(level) check-place-$(level))
+.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) abstract-$(level) check-floorplan-$(level) check-floorplan-final-$(level) check-place-$(level))
 .PHONY: $(foreach level,$(LEVELS),check-spares-$(level))
 .PHONY: stage-inputs-changed
 
@@ -53,7 +53,14 @@ floorplan-$(1): $$($(1)_dir)/1_floorplan.odb
 place-$(1): $$($(1)_dir)/2_place.odb $$($(1)_dir)/2_place.png
 abstract-$(1): $$(foreach corner,$(CORNERS),$$($(1)_dir)/$$(design_$(1))_$$(corner).lib) $$($(1)_dir)/$$(design_$(1)).lef
 check-floorplan-$(1): $$($(1)_dir)/2_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$($(1)_dir)/2_place.def --flow $(FLOW_DIR) \
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --stage place --def $$($(1)_dir)/2_place.def --flow $(FLOW_DIR) \
+	  --pending signoff/pending \
+	  --lefs $$($(1)_block_lefs)
+
+# The same check on the routed level, where utilization meets its target
+check-floorplan-final-$(1):
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --stage final --def $$($(1)_dir)/final.def --flow $(FLOW_DIR) \
+	  --pending signoff/pending \
 	  --lefs $$($(1)_block_lefs)
 
 # Spare clusters: their mix and their reach over the placed cells; the

@@ -271,13 +271,38 @@ def natural_key(name):
 # Checks
 # ------------------------------------------------------------
 class Report:
-    def __init__(self):
+    """An item that fails and has a row in the pending list is printed as
+    OPEN with the row's reason, and counted apart from the failures."""
+
+    def __init__(self, pending=None):
         self.failures = 0
+        self.open = 0
+        self.pending = pending or {}
 
     def item(self, passed, name, detail):
+        if not passed and name in self.pending:
+            print(f"OPEN  {name:<22} {detail}; pending: {self.pending[name]}")
+            self.open += 1
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
         if not passed:
             self.failures += 1
+
+
+def read_pending(path, design):
+    """Rows DESIGN:floorplan:ITEM of the pending list, by item."""
+    rows = {}
+    if path is None:
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if not words:
+                continue
+            parts = words[0].split(":")
+            if len(parts) == 3 and parts[0] == design and parts[1] == "floorplan":
+                rows[parts[2]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def is_standard_cell(master):
@@ -288,7 +313,7 @@ def is_fill(name, master):
     return "SPACER" in master["class"] or name.startswith("DECAP") or name.startswith("FILLER")
 
 
-def check_utilization(design, masters, settings, report, site_size):
+def check_utilization(design, masters, settings, report, site_size, stage):
     dbu = design["dbu"]
     cell_area = 0.0
     spare_area = 0.0
@@ -324,9 +349,18 @@ def check_utilization(design, masters, settings, report, site_size):
         report.item(True, "utilization", detail + ", no target at this level")
         return
     target = float(target)
-    tolerance = float(setting(settings, "utilization_tolerance"))
-    passed = abs(utilization - target) <= tolerance
-    report.item(passed, "utilization", detail + f", target {100 * target:.0f}% +/- {100 * tolerance:.0f}")
+    if stage == "final":
+        tolerance = float(setting(settings, "utilization_tolerance"))
+        passed = abs(utilization - target) <= tolerance
+        report.item(passed, "utilization", detail + f", target {100 * target:.0f}% +/- {100 * tolerance:.0f}")
+        return
+    # The placement lacks the tree, the hold buffers and the later repair
+    offset = float(setting(settings, "utilization_place_offset"))
+    tolerance = float(setting(settings, "utilization_place_tolerance"))
+    expected = target - offset
+    passed = abs(utilization - expected) <= tolerance
+    report.item(passed, "utilization", detail + f", target {100 * target:.0f}% at the final layout, "
+                f"{100 * expected:.1f}% +/- {100 * tolerance:.1f} at placement")
 
 
 def check_regions(design, masters, settings, level, report, site_size):
@@ -718,7 +752,10 @@ def main():
     parser.add_argument("--level", required=True, choices=["slice", "setup", "top"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", default="flow", help="folder of the flow's settings")
+    parser.add_argument("--stage", default="place", choices=["place", "final"],
+                        help="the DEF's stage: placement, or the final layout")
     parser.add_argument("--lefs", nargs="*", default=[], help="LEF abstracts of the partitions")
+    parser.add_argument("--pending", help="the pending list, whose DESIGN:floorplan:ITEM rows stand open")
     arguments = parser.parse_args()
 
     try:
@@ -741,9 +778,10 @@ def main():
             raise CheckError(f"no LEF for {sorted(missing)}")
         site_size = (float(setting(settings, "site_width")), float(setting(settings, "row_height")))
 
-        print(f"Floorplan check of {arguments.level}: {arguments.def_file}")
-        report = Report()
-        check_utilization(design, masters, settings, report, site_size)
+        stage = {"place": "placement", "final": "the final layout"}[arguments.stage]
+        print(f"Floorplan check of {arguments.level} at {stage}: {arguments.def_file}")
+        report = Report(read_pending(arguments.pending, setting(settings, "design_name")))
+        check_utilization(design, masters, settings, report, site_size, arguments.stage)
         check_regions(design, masters, settings, arguments.level, report, site_size)
         check_halos(design, masters, settings, arguments.level, report, site_size)
         check_orientation(design, masters, settings, arguments.level, report)
@@ -757,7 +795,8 @@ def main():
         return 2
 
     # A check that cannot run ends with 2, never with a pass
-    print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} items failed")
+    opened = f", {report.open} open on the pending list" if report.open else ""
+    print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} items failed{opened}")
     return 1 if report.failures else 0
 
 
