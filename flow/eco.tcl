@@ -101,7 +101,12 @@ proc reached_groups {start_inst} {
           continue
         }
         set next [$load getInst]
-        if {[is_register $next]} {
+        set pin  [[$load getMTerm] getName]
+        if {($pin eq "SI" && [is_register $next]) || ($pin eq "B1" && [string match *_scan_mux [$next getName]])} {
+          # Chains are grouped by clock leaf, so a term's register can feed
+          # a neighbour's scan input, which the change must not gate
+          dict set groups other 1
+        } elseif {[is_register $next]} {
           dict set groups [register_group [$next getName]] 1
         } else {
           lappend pending $next
@@ -138,7 +143,7 @@ while {[llength $pending_nets] > 0} {
       lappend cull_loads $load
     } elseif {$groups eq {replace}} {
       lappend replace_loads $load
-    } elseif {[string match BUF* [[$inst getMaster] getName]] && [lsort $groups] eq {cull replace}} {
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [lsort $groups] eq {cull replace}} {
       set output [[$inst findITerm Y] getNet]
       dict set term_sources cull $output
       dict set term_sources store $output
