@@ -61,7 +61,7 @@ set max_fanout 48
 set utilization_target    0.54
 set utilization_tolerance 0.01
 
-# Placement reads 2.8 points under the routed level, which adds the
+# Placement reads 2.3 points under the routed level, which adds the
 # tree, the hold buffers and late repair, so a placed run is held to
 # 3 points under the target, within 1.5
 set utilization_place_offset    0.03
