@@ -290,7 +290,7 @@ class Report:
 
 
 def read_pending(path, design):
-    """Rows DESIGN:floorplan:ITEM of the pending list, by item."""
+    """Rows floorplan:DESIGN:ITEM of the pending list, by item."""
     rows = {}
     if path is None:
         return rows
@@ -300,7 +300,7 @@ def read_pending(path, design):
             if not words:
                 continue
             parts = words[0].split(":")
-            if len(parts) == 3 and parts[0] == design and parts[1] == "floorplan":
+            if len(parts) == 3 and parts[0] == "floorplan" and parts[1] == design:
                 rows[parts[2]] = words[1].strip() if len(words) > 1 else ""
     return rows
 
@@ -755,7 +755,7 @@ def main():
     parser.add_argument("--stage", default="place", choices=["place", "final"],
                         help="the DEF's stage: placement, or the final layout")
     parser.add_argument("--lefs", nargs="*", default=[], help="LEF abstracts of the partitions")
-    parser.add_argument("--pending", help="the pending list, whose DESIGN:floorplan:ITEM rows stand open")
+    parser.add_argument("--pending", help="the pending list, whose floorplan:DESIGN:ITEM rows stand open")
     arguments = parser.parse_args()
 
     try:
