@@ -356,7 +356,7 @@ No.   Failing case                                          Severity  Fix       
       area, because the Vt flavours share footprints;                 keeps slower adders and places at 58.2%, with a         attempts' table in the implementation plan
       79 um2 is 1.5 points, not 1.2.                                  fan-out limit of 48 at 57.9%. Both figures of area
                                                                       are now given apart (synthesis and placement).
-39    The top's own power at 1.0 GHz, 4.78 x 1.111 =        medium    The block and each level are measured at 1.0 GHz by    sign-off power of every level (run 22)
+39    The top's own power at 1.0 GHz, 4.78 x 1.111 =        medium    The block and each level are measured at 1.0 GHz by     sign-off power of every level (run 22)
       5.3 mW, passes its 5.0 mW share, and the plan's                 the sign-off; the leakage figure is corrected to
       leakage of 0.2 mW should be 3.6 mW.                             3.6 mW; the specification shares the budget again if
                                                                       the top's own stays over 5.0 mW.
@@ -370,7 +370,7 @@ No.   Failing case                                          Severity  Fix       
       called the TS loop the critical path.                           longer called the critical path at 1.0 ns.
 43    The reset release was listed with the crossings,      low       A class of its own; it moved with the slices'           path classes of runs 21 and 22
       although its paths are clk_core paths.                          places (+69.8 to +40.9 ps) and keeps 40 ps.
-44    Some figures were not in the trial's record (the      low       The record gives the ECO summary's figures and         runs/21_speed_grade_trial.rst
+44    Some figures were not in the trial's record (the      low       The record gives the ECO summary's figures and          runs/21_speed_grade_trial.rst
       ts_cull_ok slack) or misread (the TS loop's gain).              the loop's shorter path (120.6 ps).
 ====  ====================================================  ========  ======================================================  ==============================================
 
@@ -396,4 +396,60 @@ No.   Failing case                                          Severity  Fix       
       and no bench saw it (survivors 29, 93, 94).                     against its enable, and fails on each survivor.         (tests/mutants/README.rst, section 2.1)
 50    The integration notes' scan chain table named run     low       The table gives the chains of release 2.0's layout.     scan shift check of run 23
       15.
+====  ====================================================  ========  ======================================================  ==============================================
+
+
+Release 2.1 review
+==================
+
+The plan for release 2.1's outlines (Implementation, section Outlines of
+release 2.1) was read before the release run, against the trial layouts
+of run 24, by a reader who had not written it. The cases below held,
+each with its fix. The figures are in runs/24_outline_trial.rst and
+runs/25_release.rst.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+51    The first outlines broke both die-area goals (slice   high      Setup is sized inside its goal (6,893 um²); the         sign-off goals of genet_slice and genet_setup;
+      13,233, setup 7,115 um²) and the specification's                slice's goal stays open with its reason, and the        signoff/pending; Specification, section
+      outline target.                                                 specification gives the new outlines.                   Targets
+52    With setup 112.8 um high the strip under it kept      high      Setup is 109.296 um high, leaving 12.7 um; global       run 24 (outlines B and C); top global route of
+      9.2 um, and global route overflowed there (1,293                route ends with 3 and 12 edges over, as in release      the release run
+      edges at placement, 1,644 on routes).                           2.0; setup's utilization stays open at 56.0%.
+53    The top's M6 straps under the strip drop from three   medium    Sign-off's drop analysis on the release layouts, at     sign-off ir of every level (run 25)
+      pairs to two under setup, and no drop was measured.             every level and summed.
+54    The TS loop's slack fell to +95.3 ps, 15 ps over the  medium    The plan states it; the ECO's summary gives it          ECO summary of the release run
+      80 ps reserve, and the ECO's spares stand 17 um from            before and after, and the reserve holds.
+      their loads.
+55    clk_fabric's flat skew read 9.2 ps against 10 ps in   medium    Measured again on the final layouts, where the top's    flat timing of make checks (run 25)
+      one trial.                                                      spare mix is settled.
+56    The top's spare mix and setup's reach changed, but    medium    The spare chapter gives both and their reasons.         Implementation, section Spare cells;
+      the spare chapter did not.                                                                                              check_spares of the release run
+57    Chains grouped by leaf can join a term's register to  medium    The ECO script counts no scan input as a term's load,   make eco; bench-eco (CI)
+      a neighbour's scan input, which the ECO would gate,             and looks through delay cells.
+      and the ECO did not see delay cells as buffers.
+58    clk_core and rst_core_n stand at y 19.9 um on the     low       Kept: the pins stay in their range in the west          top floorplan check of the release run
+      west edge, above the 12.7 um strip under setup.                 column, whose rows hold the clock's entry.
+59    The plan's figures did not all match run 24.          low       The plan gives run 24's final layouts' figures.         runs/24_outline_trial.rst
+60    Other sections of the plan kept release 2.0's         low       The outline tables, the partitions' sizes, the          Implementation, sections Outline, Slice
+      figures.                                                        utilization rule, the scan chains and the spares        partition, Setup partition, Utilization, Scan
+                                                                      were brought up to date.                                chains, Spare cells
+====  ====================================================  ========  ======================================================  ==============================================
+
+The items of the release itself are listed below, each with the run or
+test that covers it.
+
+====  ====================================================  ========  ======================================================  ==============================================
+No.   Failing case                                          Severity  Fix                                                     Covered by
+====  ====================================================  ========  ======================================================  ==============================================
+61    Release 2.0 met utilization only through a band of    high      Utilization is held at the routed level within 1        make checks (floorplan check, final stage);
+      4 points, judged at placement.                                  point; the narrowed check fails on release 2.0's        CI check-floorplan; runs/24_outline_trial.rst
+                                                                      setup (62.3% routed, 57.9% placed).
+62    Nobody knew where the routed cell area went.          medium    make area-report gives each level's cells by group.     runs/24_outline_trial.rst
+63    Most hold buffers padded scan links between leaves.   high      Chains regrouped by clock leaf after the tree, and      scan shift check and sign-off of the release
+                                                                      delay cells for hold repair.                            run
+64    The skew rise of release 2.0 was not traced.          medium    make clock-leaves traces each level's earliest and      runs/24_outline_trial.rst
+                                                                      latest leaves; three fixes were tried and none kept.
+65    The functional ECO was made on the 2.0 base.          medium    Made again by its script on the 2.1 base, metal-only.   genet_slice_eco and genet_bin_eco sign-off
 ====  ====================================================  ========  ======================================================  ==============================================

@@ -34,14 +34,13 @@ Region         Extent (um)         Contents
 West column    x 0 to 12           AHB-Lite slave, register file, fabric side
                                    of the crossings, reset synchronizers,
                                    clock and reset entry
-Partition row  y 20 to 122         setup, then slices 0 to 3, 8.208 um
+Partition row  y 12.704 to 122     setup, then slices 0 to 3, 8.208 um
                                    channels, north edges aligned at y 122
-North margin   y 122 to 130        partition halo, then rows for the port
-                                   buffers of the triangle link
-South strip    y 0 to 20 under     broadcast and repeater registers, credit
-               setup, y 0 to       return, result registers, lane FIFOs, bin
-               27.008 under the    output register, counters, reset pipelines
-               slices
+North margin   y 122 to 130        partition halo, then rows above setup
+South strip    y 0 to 12.704       broadcast and repeater registers, credit
+               under setup, y 0    return, result registers, lane FIFOs, bin
+               to 23.504 under     output register, counters, reset pipelines
+               the slices
 =============  ==================  ==========================================
 
 The partitions are placed as below. Each x origin lies on a 0.432 um
@@ -52,37 +51,39 @@ channel are multiples of the same grid.
 =========  ===========  ==========  ==========  ==========  ====================
 Instance   Module       x (um)      y (um)      Width (um)  Space to the east (um)
 =========  ===========  ==========  ==========  ==========  ====================
-u_setup    genet_setup  12.096      20.000      63.072      8.208
-u_slice0   genet_slice  83.376      27.008      134.352     8.208
-u_slice1   genet_slice  225.936     27.008      134.352     8.208
-u_slice2   genet_slice  368.496     27.008      134.352     8.208
-u_slice3   genet_slice  511.056     27.008      134.352     4.592 to the die edge
+u_setup    genet_setup  12.096      12.704      63.072      8.208
+u_slice0   genet_slice  83.376      23.504      134.352     8.208
+u_slice1   genet_slice  225.936     23.504      134.352     8.208
+u_slice2   genet_slice  368.496     23.504      134.352     8.208
+u_slice3   genet_slice  511.056     23.504      134.352     4.592 to the die edge
 =========  ===========  ==========  ==========  ==========  ====================
 
 The widths add up to 12.096 + 63.072 + 4 x 134.352 + 4 x 8.208 + 4.592
-= 650 um. Setup is 102 um high and the slices 94.992 um, and both end
-8 um under the north edge. Every partition carries a 4 um halo, which
-fills the channels. The top's own placement rows lie in the west column,
-at x 0 to 8 um, in the north margin above the halo, at y 126 to 130 um,
-where the triangle ports' buffers stand, and in the strip, at y 0 to
-16 um under setup and y 0 to 23 um under the slices. The partitions were
-moved 4 um south for the north rows in run 05.
+= 650 um. Setup is 109.296 um high and the slices 98.496 um, and both
+end 8 um under the north edge (release 2.1, section Outlines of release
+2.1). Every partition carries a 4 um halo, which fills the channels.
+The top's own placement rows lie in the west column, at x 0 to 8 um, in
+the north margin above the halo, at y 126 to 130 um, and in the strip,
+at y 0 to 8.7 um under setup and y 0 to 19.5 um under the slices. The
+partitions were moved 4 um south for the north rows in run 05.
 
-The strip's height is set by its wiring, not by its cells. It is 20 um
-high under setup. Under the slices, which are shorter and end at the
-same north edge, it is 27 um high. There, where the record bus and the
-result lanes run, it holds 562 tracks of M4 (48 nm pitch) and 421 of M6 (64 nm pitch)
-running east and west, 983 in all. No cross-section carries more than
-the record bus (366 wires), three result lanes of 29 wires and about 25
-credit and event wires, about 480 wires or 49% of the tracks (plan
-figure). The top's global route estimate of the depth-6 placement has
-no overflowing gcell edge.
+The strip's height is set by its wiring, not by its cells. It is 12.7 um
+high under setup and 23.5 um under the slices. Under the slices, where
+the record bus and the result lanes run, it holds 490 tracks of M4
+(48 nm pitch) and 367 of M6 (64 nm pitch) running east and west, 857 in
+all. No cross-section carries more than the record bus (366 wires),
+three result lanes of 29 wires and about 25 credit and event wires,
+about 480 wires or 56% of the tracks. The strip under setup and the
+north margin also carry the west column's nets east, about 830 of them,
+which is what bounds setup's height. In release 2.1 the top's global
+route ends with 3 gcell edges over capacity at placement and 12 on
+routes, and detailed routing leaves none.
 
 Slice partition
 ---------------
 
-A slice is 134.352 x 94.992 um. Its six macros stand in a band 84 um
-high along the north edge, between y 10.464 and 94.464 um, and every
+A slice is 134.352 x 98.496 um. Its six macros stand in a band 84 um
+high along the north edge, between y 13.968 and 97.968 um, and every
 macro's pin edge faces a channel or the central column. The depth macros
 of slots 0 and 1 stand around channel 1 and those of slots 2 and 3 around
 channel 2, so each channel's bank select stays local. The two score
@@ -107,7 +108,7 @@ D          117.08 to 133.80  16.72       fakeram_256x128, bank 1 depth C, pins w
 
 The widths add up to 0.54 + 5 x 16.72 + 2 x 15.00 + 19.12 + 0.54 = 133.80
 um, with 0.552 um left at the east edge. Every macro has a 1 um halo. The
-logic band below the macros has 34 rows, from y 0.27 to 9.45 um, and holds
+logic band below the macros has 47 rows, from y 0.27 to 12.96 um, and holds
 the record origin, record queue, walker, evaluator and output FIFO under
 the record pins.
 
@@ -187,9 +188,9 @@ have none either.
 Setup partition
 ---------------
 
-Setup is 63.072 x 102 um. Its three fakeregfile_64x64 macros of the
+Setup is 63.072 x 109.296 um. Its three fakeregfile_64x64 macros of the
 input queue stand along the north edge under the triangle pins, at x
-0.54, 19.54 and 38.54 um, between y 73.47 and 101.47 um. All three have
+0.54, 19.54 and 38.54 um, between y 80.77 and 108.77 um. All three have
 their pins on the east side, and each faces a channel of its own that
 takes the triangle bits down from the pins above. The setup pipeline
 runs south from the queue to the record port on the south edge, next to
@@ -220,8 +221,8 @@ fakeregfile_64x64  8.36 x 28.0     234.08      0          3         3         70
 Total                                                               27        28,791.84
 =================  ==============  ==========  =========  ========  ========  ============
 
-A slice thus holds 7,022.40 um² of macros, 55% of its 12,762 um², and
-setup holds 702.24 um², 11% of its 6,433 um². The 27 macros cover 34% of
+A slice thus holds 7,022.40 um² of macros, 53% of its 13,233 um², and
+setup holds 702.24 um², 10% of its 6,893 um². The 27 macros cover 34% of
 the die.
 
 The cells of each level at the depth-6 placement are listed below. The
@@ -338,11 +339,11 @@ Two changes take this back.
   give more delay for their area than BUFx2 (0.058 against 0.073 um²),
   and no other step sees them.
 
-In run 24 these leave the slice 744 hold buffers (43.6 um²) and setup
-about 900 (54 um²), and the routed cell area falls to 2,776 um² (slice,
-9.2% less) and about 3,275 um² (setup, 2.6% less). The scan inputs'
+In run 24 these leave the slice 744 hold buffers (43.6 um²), setup 920
+(53.8 um²) and the top 1,069, and the routed cell area falls to
+2,776 um² (slice, 9.2% less) and 3,274 um² (setup, 2.6% less). The scan inputs'
 wires grow within a leaf's cluster, the shift paths keep their slack at
-10 ns, the delay cells are RVT (no SLVT), and about 4,600 fewer buffers
+10 ns, the delay cells are RVT (no SLVT), and about 5,900 fewer buffers
 draw less power. Hold slack at FF stays above +12 ps at every level.
 The functional ECO looks through delay cells as through buffers, and
 no longer counts a scan input as a load of a term's register, since a
@@ -411,8 +412,8 @@ run 24 the horizontal wires that cross x = 70 um, under setup's east
 end, are 415 (163 on M2, 155 on M4 and 97 on M6), and at x = 500 um,
 under the slices, 492 (165, 212 and 131), against 413 and 496 in
 release 2.0's 20 and 27 um. The top's hold buffers fall from 2,420 to
-about 1,200 with the regrouped chains, which leaves the strip's rows
-room for the repeaters and spares.
+1,069 with the regrouped chains, which leaves the strip's rows room for
+the repeaters and spares.
 
 The partitions' pins keep their edges and ranges. The slice's pins keep
 their coordinates, and setup's record pins move by up to 0.6 um along
@@ -453,9 +454,13 @@ Utilization
 Utilization is the area of the standard cells over the area of the
 placement rows. The cell area includes logic, buffers, clock cells and
 tap cells, and excludes fill and decap cells. The rows exclude the
-macros and their halos. The project's floorplan check measures it on
-every placed run of a partition and holds it to 52% for the slice and
-54% for setup, each within 4 points. The same check holds each slice
+macros and their halos. Since release 2.1 the project's
+floorplan check holds it at the routed level to 52% for the slice and
+54% for setup, each within 1 point (make checks). At placement, which
+lacks the tree, the hold buffers and late repair (2.9 points in the
+slice, 2.3 in setup), CI holds each placed run to 3 points under the
+target, within 1.5. Setup's 56.0% stands open on the pending list
+(section Outlines of release 2.1). The same check holds each slice
 region to 60% of its rows, and each partition's clock pin to within
 0.5 um of the middle of its south edge.
 
@@ -604,7 +609,11 @@ top's unit patterns put it in its flip-flop's region.
 After the first global placement the scan flip-flops of each level,
 together with the multiplexed ones, are split by x into its chains and
 stitched by location, each chain running up and down columns 5.4 um
-wide. The top makes one chain for each clock instead. In shift mode
+wide. The top makes one chain for each clock instead. Once the clock
+tree is built, each chain keeps its flip-flops and its ends, and the
+flip-flops between the ends are regrouped so that those on one leaf net
+follow each other, which spares most of the hold buffers that shift
+mode needs between leaves (section Outlines of release 2.1). In shift mode
 scan_en is 1 and both clocks run at 10 ns. The chains are listed below.
 
 ============  =========  ===========  ==========================================
@@ -1311,6 +1320,11 @@ Setup      20 um  none   17            238       1.03%
 Top        20 um  none   44            352       1.43%
 =========  =====  =====  ============  ========  ===========================
 
+In release 2.1 setup's clusters reach 18 um, since at 20 um its 19
+clusters made 1.16% of the routed level's cells, and the top's clusters
+hold six cells, since eight made 2.2% of its cells once its hold buffers
+were halved. The release run's shares are given in the README.
+
 Release 1.2 (run 14) had 22, 18 and 41 clusters. A first cover at 15 um for the TS loop's
 registers, before the general one, gave 27 slice clusters and 2.3%, so
 the dense mix now goes to the nearest general clusters instead. At the
@@ -1322,10 +1336,9 @@ The top's own cells lie in a strip 650 um long and up to 30 um high, in
 the west column and, for a few port buffers, in the north margin. A
 cluster reaches only about 20 um along a strip that high, so the top
 needs nearly 40 clusters, and at 14 cells they would make about 3.5% of
-its cells. The top's clusters are therefore lean, eight cells each:
-INVx1, NAND2x1, NOR2x1, AOI21x1, XOR2x1, AO22x1, SDFHx1 and the tie
-cell. AND, OR, XNOR and a buffer are each made of two spares there,
-which the strip's paths allow, since the top keeps over 100 ps of setup
+its cells. The top's clusters are therefore lean, six cells each: INVx1,
+NAND2x1, NOR2x1, AOI21x1, SDFHx1 and the tie cell. Other gates are made
+of these there, which the strip's paths allow, since the top keeps over 100 ps of setup
 slack at SS. The ECO of the specification changes the slice only.
 
 The north margin of the top holds rows above every partition, but only
