@@ -411,9 +411,10 @@ runs/25_release.rst.
 ====  ====================================================  ========  ======================================================  ==============================================
 No.   Failing case                                          Severity  Fix                                                     Covered by
 ====  ====================================================  ========  ======================================================  ==============================================
-51    The first outlines broke both die-area goals (slice   high      Setup is sized inside its goal (6,893 um²); the         sign-off goals of genet_slice and genet_setup;
-      13,233, setup 7,115 um²) and the specification's                slice's goal stays open with its reason, and the        signoff/pending; Specification, section
-      outline target.                                                 specification gives the new outlines.                   Targets
+51    The first outlines broke both die-area goals (slice   high      Both partitions are sized inside their goals (13,091    sign-off goals of genet_slice and genet_setup;
+      13,233, setup 7,115 um²) and the specification's                and 6,893 um²); their utilizations (54.0%, 56.0%)       signoff/pending; Specification, section
+      outline target.                                                 stay open with their reasons, and the specification     Targets
+                                                                      gives the new outlines.
 52    With setup 112.8 um high the strip under it kept      high      Setup is 109.296 um high, leaving 12.7 um; global       run 24 (outlines B and C); top global route of
       9.2 um, and global route overflowed there (1,293                route ends with 3 and 12 edges over, as in release      the release run
       edges at placement, 1,644 on routes).                           2.0; setup's utilization stays open at 56.0%.

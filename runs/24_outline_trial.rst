@@ -10,7 +10,7 @@ synthesis to extracted wires at four threads a partition, with the top
 at eight, and judged by its global route, its own timing and the flat
 timing of make checks. The layout steps take a few minutes a level, so
 each outline was routed rather than stopped at global route. The final
-trial, 24e, is what the flow of commit 0723d79 builds.
+trial, 24f, is what the flow of commit 1134db0 builds.
 
 Cell area of release 2.0
 ========================
@@ -72,6 +72,8 @@ Trial  Change                                             Slice          Setup  
 24e    24b, slice 98.496 um, setup 109.296 um high        2,776 um²,     3,274 um²,     global route 3 edges over at placement
                                                           52.1%          56.0%          and 12 on routes, as in release 2.0;
                                                                                         detailed route clean
+24f    24e with the slice 97.44 um high, inside its       2,801 um²,     as 24e         global route 2 edges over at placement
+       13,100 um² goal                                    54.0%                         and 10 on routes; detailed route clean
 =====  =================================================  =============  =============  ==========================================
 
 Trial 24b's regrouping needed two repairs of the chain tracing. Setup
@@ -87,8 +89,13 @@ hold buffers gone, eight-cell clusters made 2.20% of the top's cells.
 The top's clusters now leave out XOR2 and AO22 (1.69%), and setup's
 reach is 18 um (1.46% on 24c's outline, against 1.16% at 20 um).
 
-Trial 24e is the release candidate. Its figures are listed below with
-release 2.0's.
+Trial 24e met the slice's 52% but took it to 13,233 um², over its
+die-area goal of 13,100 um², which sign-off holds. Trial 24f keeps the
+slice inside the goal at 97.44 um, the most rows that it allows, so
+every level signs off and the slice's 54.0% stands open beside setup's
+56.0%. Trial 24f is the release candidate; the release run's figures
+(runs/25_release.rst) replace its own. Trial 24e's figures are listed
+below with release 2.0's.
 
 ==========================================  ====================  ====================
 Figure                                      Run 23                Run 24e
@@ -121,11 +128,11 @@ Setup's own slack fell from +43.5 to +17.5 ps and the flat setup
 arithmetic class with it, since setup's repair works on a taller
 outline with the same cells; both stay positive. The TS loop keeps
 15 ps over the ECO's 80 ps reserve. The slice's 98.496 um outline is
-13,233 um², 1.0% over its die-area goal of 13,100 um², and that goal
-stands on the pending list with its reason. Setup's 56.0% stands there
-too: the outline that would reach 54% (24c) overflows the strip under
-setup, and the one that takes the north margin (24d) leaves the west
-column's nets too few tracks.
+13,233 um², 1.0% over its die-area goal of 13,100 um², so trial 24f
+takes the slice back inside it. Setup's 56.0% stands open: the outline
+that would reach 54% (24c) overflows the strip under setup, and the one
+that takes the north margin (24d) leaves the west column's nets too few
+tracks.
 
 The narrowed floorplan check fails on release 2.0's setup, routed and
 placed::
