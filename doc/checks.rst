@@ -435,4 +435,11 @@ ECO spares      flow/eco.tcl on the finished base slice with           ``ECO FAI
                 ECO_SPARE_EXCLUDE="OR2*", a mix without the OR2        for the cull term``, exit 1
 ECO change      copy of the revision's final.def with                  ``1 moved of 86484``, ``FAIL the change is not metal-only``,
                 spare_3_NAND2x1_0 moved by one site                    exit 1
+Floorplan       release 2.0's routed setup (run 23, final.def),        ``FAIL utilization 62.3% (3363 um2 of cells ...), target 54%
+                --stage final                                          +/- 1``, exit 1; its placement reads ``57.9% ... 51.0% +/- 1.5
+                                                                       at placement``, FAIL
+Floorplan       tests/cases/floorplan_bad_slice.def with the pending   ``OPEN utilization ... pending: ...``, the other ten items
+                list tests/cases/floorplan_pending                     still FAIL, ``FAILED: 10 items failed, 1 open``, exit 1 (CI)
+Scan regroup    flow/scan_reorder.tcl without CKINV among the          ``scan_reorder: chain 1 stops after 1144 elements, short of
+                repeaters, on the slice's placement                    scan_out[1]``, the step stops with an error
 ==============  =====================================================  ===============================================================

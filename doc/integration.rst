@@ -31,14 +31,14 @@ Outline and pins
 
 The abstract (genet_bin.lef) is a CLASS BLOCK macro of 650 x 130 um
 with its origin at the south-west corner. Every signal pin is a shape
-0.024 um wide and 0.084 um deep at the die edge. The pins of release 2.0's abstract,
-unchanged since run 15, are listed below, x and y in um from the origin.
+0.024 um wide and 0.084 um deep at the die edge. The pins of release 2.1's abstract
+are listed below, x and y in um from the origin.
 
 ================================================  =====  =====  ================================
 Pins                                              Edge   Layer  Position (um)
 ================================================  =====  =====  ================================
-tri_data[185:0], tri_ready, tri_valid             north  M5     x 30.576 to 48.552
-bin_data[111:0], bin_ready, bin_valid             south  M5     x 451.392 to 462.264
+tri_data[185:0], tri_ready, tri_valid             north  M5     x 30.384 to 48.36
+bin_data[111:0], bin_ready, bin_valid             south  M5     x 473.28 to 484.152
 clk_core, rst_core_n                              west   M4     y 19.872 to 19.992
 ahb\_* (all AHB-Lite pins), clk_fabric,           west   M4     y 28.032 to 38.808
 rst_fabric_n, scan_en, scan_in[11:0],
@@ -46,7 +46,13 @@ scan_out[11:0]
 ================================================  =====  =====  ================================
 
 The exact shape of every pin is in genet_bin.lef. The two revisions'
-abstracts are identical.
+abstracts are identical. Against release 2.0's abstract the triangle
+pins lie 0.192 um further west, above setup's own pins, which moved with
+setup's taller outline, and the bin pins 2.88 um further east, where the
+pin placer put them; every pin keeps its edge and layer, and the other
+pins keep their places. The table of release 2.0 gave the bin pins at
+x 451.392 to 462.264 um, release 1.2's places; release 2.0's abstract
+had them at x 470.4 to 481.272 um.
 
 Layers and routing over the block
 ---------------------------------
