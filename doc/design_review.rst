@@ -411,10 +411,10 @@ runs/25_release.rst.
 ====  ====================================================  ========  ======================================================  ==============================================
 No.   Failing case                                          Severity  Fix                                                     Covered by
 ====  ====================================================  ========  ======================================================  ==============================================
-51    The first outlines broke both die-area goals (slice   high      Setup is sized inside its goal (6,893 um²). Inside      sign-off goals of genet_slice and genet_setup;
-      13,233, setup 7,115 um²) and the specification's                its goal the slice read 54.0% and clk_fabric's skew     signoff/pending; run 24 (trials 24e, 24f);
-      outline target.                                                 11.8 ps (trial 24f), so its goal, which misstates the   Specification, section Targets
-                                                                      52% it stands for, stays open with that reason; the
+51    The first outlines broke both die-area goals (slice   high      Both partitions are sized inside their goals (13,091    sign-off goals of genet_slice and genet_setup;
+      13,233, setup 7,115 um²) and the specification's                and 6,893 um²), since an open slice leaves the block    signoff/pending; run 24 (trials 24e, 24f);
+      outline target.                                                 unsigned; the utilizations (54.0%, 56.0%) and           Specification, section Targets
+                                                                      clk_fabric's 11.8 ps stand as listed misses, and the
                                                                       specification gives the new outlines.
 52    With setup 112.8 um high the strip under it kept      high      Setup is 109.296 um high, leaving 12.7 um; global       run 24 (outlines B and C); top global route of
       9.2 um, and global route overflowed there (1,293                route ends with 3 and 12 edges over, as in release      the release run

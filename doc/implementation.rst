@@ -39,7 +39,7 @@ Partition row  y 12.704 to 122     setup, then slices 0 to 3, 8.208 um
 North margin   y 122 to 130        partition halo, then rows above setup
 South strip    y 0 to 12.704       broadcast and repeater registers, credit
                under setup, y 0    return, result registers, lane FIFOs, bin
-               to 23.504 under     output register, counters, reset pipelines
+               to 24.56 under      output register, counters, reset pipelines
                the slices
 =============  ==================  ==========================================
 
@@ -52,28 +52,28 @@ channel are multiples of the same grid.
 Instance   Module       x (um)      y (um)      Width (um)  Space to the east (um)
 =========  ===========  ==========  ==========  ==========  ====================
 u_setup    genet_setup  12.096      12.704      63.072      8.208
-u_slice0   genet_slice  83.376      23.504      134.352     8.208
-u_slice1   genet_slice  225.936     23.504      134.352     8.208
-u_slice2   genet_slice  368.496     23.504      134.352     8.208
-u_slice3   genet_slice  511.056     23.504      134.352     4.592 to the die edge
+u_slice0   genet_slice  83.376      24.560      134.352     8.208
+u_slice1   genet_slice  225.936     24.560      134.352     8.208
+u_slice2   genet_slice  368.496     24.560      134.352     8.208
+u_slice3   genet_slice  511.056     24.560      134.352     4.592 to the die edge
 =========  ===========  ==========  ==========  ==========  ====================
 
 The widths add up to 12.096 + 63.072 + 4 x 134.352 + 4 x 8.208 + 4.592
-= 650 um. Setup is 109.296 um high and the slices 98.496 um, and both
+= 650 um. Setup is 109.296 um high and the slices 97.44 um, and both
 end 8 um under the north edge (release 2.1, section Outlines of release
 2.1). Every partition carries a 4 um halo, which fills the channels.
 The top's own placement rows lie in the west column, at x 0 to 8 um, in
 the north margin above the halo, at y 126 to 130 um, and in the strip,
-at y 0 to 8.7 um under setup and y 0 to 19.5 um under the slices. The
+at y 0 to 8.7 um under setup and y 0 to 20.6 um under the slices. The
 partitions were moved 4 um south for the north rows in run 05.
 
 The strip's height is set by its wiring, not by its cells. It is 12.7 um
-high under setup and 23.5 um under the slices. Under the slices, where
-the record bus and the result lanes run, it holds 490 tracks of M4
-(48 nm pitch) and 367 of M6 (64 nm pitch) running east and west, 857 in
+high under setup and 24.6 um under the slices. Under the slices, where
+the record bus and the result lanes run, it holds 512 tracks of M4
+(48 nm pitch) and 384 of M6 (64 nm pitch) running east and west, 896 in
 all. No cross-section carries more than the record bus (366 wires),
 three result lanes of 29 wires and about 25 credit and event wires,
-about 480 wires or 56% of the tracks. The strip under setup and the
+about 480 wires or 54% of the tracks. The strip under setup and the
 north margin also carry the west column's nets east, about 830 of them,
 which is what bounds setup's height. In release 2.1 the top's global
 route ends with 3 gcell edges over capacity at placement and 12 on
@@ -82,8 +82,8 @@ routes, and detailed routing leaves none.
 Slice partition
 ---------------
 
-A slice is 134.352 x 98.496 um. Its six macros stand in a band 84 um
-high along the north edge, between y 13.968 and 97.968 um, and every
+A slice is 134.352 x 97.44 um. Its six macros stand in a band 84 um
+high along the north edge, between y 12.912 and 96.912 um, and every
 macro's pin edge faces a channel or the central column. The depth macros
 of slots 0 and 1 stand around channel 1 and those of slots 2 and 3 around
 channel 2, so each channel's bank select stays local. The two score
@@ -108,7 +108,7 @@ D          117.08 to 133.80  16.72       fakeram_256x128, bank 1 depth C, pins w
 
 The widths add up to 0.54 + 5 x 16.72 + 2 x 15.00 + 19.12 + 0.54 = 133.80
 um, with 0.552 um left at the east edge. Every macro has a 1 um halo. The
-logic band below the macros has 47 rows, from y 0.27 to 12.96 um, and holds
+logic band below the macros has 43 rows, from y 0.27 to 11.88 um, and holds
 the record origin, record queue, walker, evaluator and output FIFO under
 the record pins.
 
@@ -221,7 +221,7 @@ fakeregfile_64x64  8.36 x 28.0     234.08      0          3         3         70
 Total                                                               27        28,791.84
 =================  ==============  ==========  =========  ========  ========  ============
 
-A slice thus holds 7,022.40 um² of macros, 53% of its 13,233 um², and
+A slice thus holds 7,022.40 um² of macros, 54% of its 13,091 um², and
 setup holds 702.24 um², 10% of its 6,893 um². The 27 macros cover 34% of
 the die.
 
@@ -361,15 +361,17 @@ Outlines
 The slice keeps its width and its macro band along the north edge, and
 grows south by band rows. At 52% its 2,776 um² need 5,338 um² of rows,
 474 um² more than release 2.0's 4,864 um². Each band row adds 0.27 x
-133.27 um = 35.98 um², so 13 rows are added, 47 in all, from y 0.27 to
-12.96 um, and the slice has 5,332 um² of rows (52.1%). The macros stand
-at the first multiple of the 0.048 um M4 pitch at least 1 um above the
-band, y 13.968 um, so the slice is 13.968 + 84.000 + 0.528 = 98.496 um
-high and 134.352 um wide, 13,233 um². The most rows that the die-area
-goal of 13,100 um² allows are 9 more (97.44 um, 13,091 um²), where the
-slice reads 54.0%, outside its band; that outline also moved the top's
-clock trees, and clk_fabric's flat skew came out 11.8 ps against its
-10 ps limit (trial 24f).
+133.27 um = 35.98 um², so 13 rows would be added, 47 in all, and the
+slice would have 5,332 um² of rows (52.1%) in a height of 98.496 um,
+13,233 um², over its die-area goal of 13,100 um² (trial 24e). Sign-off
+holds that goal, and a slice that stands open leaves the top's levels
+check open too, so the block would not sign off. The slice therefore
+takes the most rows that the goal allows. With 9 rows added, 43 in all,
+from y 0.27 to 11.88 um, the macros stand at the first multiple of the
+0.048 um M4 pitch at least 1 um above the band, y 12.912 um, so the
+slice is 12.912 + 84.000 + 0.528 = 97.44 um high and 134.352 um wide,
+13,091 um², with 5,188 um² of rows, and reads 54.0% at the routed level.
+One more row would make it 13,124 um².
 
 Setup keeps its width and its register files under the north edge, and
 grows south by full-width rows. At 54% its 3,275 um² would need 6,065
@@ -390,10 +392,14 @@ north margin that the west column and the record bus need.
 The specification's die-area goals of 13,100 um² (slice) and 6,900 um²
 (setup) were taken from the placed cell area at the target utilization.
 At the routed level, which carries the tree, the hold buffers and late
-repair, 52% needs 13,233 um² for the slice, 1.0% more, so the slice's
-goal misstates the utilization that it was taken from and stays open
-with this reason. Setup stays inside its goal, and its utilization stays
-open at 56.0%, limited by the strip and the north margin.
+repair, 52% needs 13,233 um² for the slice, 1.0% more. Both partitions
+keep their goals, so that every level signs off, and both utilizations
+stay open with their reasons: the slice at 54.0%, limited by its goal,
+and setup at 56.0%, limited by the strip and the north margin. The
+shorter slices also moved the top's clock trees, and clk_fabric's flat
+flip-flop skew came out 11.8 ps against its 10 ps limit; the post-route
+balance, whose shortest step is 18.6 ps, cannot close it, and it stands
+as a listed miss (runs/24_outline_trial.rst).
 
 Row of partitions
 ~~~~~~~~~~~~~~~~~
@@ -403,10 +409,10 @@ four 8.208 um channels, four slices (134.352 um) and 4.592 um at the east
 edge still add up to 650 um, the partition pitch stays 142.56 um, and
 the M7 straps keep their 11.88 um pitch and offset astride each
 partition. The north edges stay at y 122 with the 8 um north margin, so
-setup stands at y 12.704 and the slices at y 23.504. The strip is 12.7
-um high under setup, where it was 20 um, and 23.5 um under the slices,
+setup stands at y 12.704 and the slices at y 24.56. The strip is 12.7
+um high under setup, where it was 20 um, and 24.6 um under the slices,
 where it was 27 um. Its rows lie below each partition's 4 um halo, y 0
-to 8.7 um under setup and y 0 to 19.5 um under the slices. The top's
+to 8.7 um under setup and y 0 to 20.6 um under the slices. The top's
 M6 straps in the strip fall from three pairs to two under setup. The drop is judged by sign-off at every
 level.
 
@@ -424,7 +430,7 @@ The partitions' pins keep their edges and ranges. The slice's pins keep
 their coordinates, and setup's record pins move by up to 0.6 um along
 its south edge, since the pin placer runs on the new outline. Each
 partition's clock pin stays at the middle of its south edge, and the
-top's tree reaches the slices' pins 3.5 um and setup's 7.3 um further
+top's tree reaches the slices' pins 2.4 um and setup's 7.3 um further
 south. The top's pins keep their edges and ranges, and the placer moves
 some of them within their ranges; the integration notes list them.
 
@@ -462,10 +468,10 @@ tap cells, and excludes fill and decap cells. The rows exclude the
 macros and their halos. Since release 2.1 the project's
 floorplan check holds it at the routed level to 52% for the slice and
 54% for setup, each within 1 point (make checks). At placement, which
-lacks the tree, the hold buffers and late repair (2.9 points in the
+lacks the tree, the hold buffers and late repair (2.7 points in the
 slice, 2.3 in setup), CI holds each placed run to 3 points under the
-target, within 1.5. Setup's 56.0% stands open on the pending list, as
-does the slice's die-area goal (section Outlines of release 2.1). The same check holds each slice
+target, within 1.5. The slice's 54.0% and setup's 56.0% stand open on
+the pending list (section Outlines of release 2.1). The same check holds each slice
 region to 60% of its rows, and each partition's clock pin to within
 0.5 um of the middle of its south edge.
 

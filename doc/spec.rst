@@ -724,7 +724,7 @@ Triangle input and tri_ready output      0.500 ns
 Bin output and bin_ready input           0.445 ns
 AHB-Lite, each way                       1.100 ns
 Outline                                  5:1, top 650 x 130 um
-Level outlines                           slice 134.352 x 98.496 um, setup 63.072 x 109.296 um
+Level outlines                           slice 134.352 x 97.44 um, setup 63.072 x 109.296 um
 Utilization                              slice 52%, setup 54%, routed, each within 1 point
 Channels between partitions              at most 12 um
 Layers                                   partitions M1 to M6, top M1 to M7

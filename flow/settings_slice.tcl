@@ -4,7 +4,7 @@
 
 set design_name   genet_slice
 set die_width     134.352
-set die_height    98.496
+set die_height    97.44
 set top_layer     M6
 
 # ------------------------------------------------------------
@@ -79,7 +79,7 @@ set scan_chain_ports      {0 1}
 set utilization_target    0.52
 set utilization_tolerance 0.01
 
-# Placement reads 2.9 points under the routed level, which adds the
+# Placement reads 2.7 points under the routed level, which adds the
 # tree, the hold buffers and late repair, so a placed run is held to
 # 3 points under the target, within 1.5
 set utilization_place_offset    0.03

@@ -12,7 +12,7 @@ set top_layer     M7
 # ------------------------------------------------------------
 # West column 12 um, then setup and slices 0 to 3 with 8.208 um channels,
 # each partition 8 um under the north edge, so the south strip is 12.7 um
-# high under setup and 23.5 um under the slices. The strip under setup and
+# high under setup and 24.6 um under the slices. The strip under setup and
 # the north margin carry the west column's nets east: with setup 4 um
 # higher, global route failed at the column's east edge. x origins go on a
 # 0.432 um grid, where the M3, M5 and site pitches meet, so the partitions'

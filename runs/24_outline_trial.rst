@@ -10,7 +10,7 @@ synthesis to extracted wires at four threads a partition, with the top
 at eight, and judged by its global route, its own timing and the flat
 timing of make checks. The layout steps take a few minutes a level, so
 each outline was routed rather than stopped at global route. The
-release candidate is trial 24e, which the flow of release 2.1 builds.
+release candidate is trial 24f, which the flow of release 2.1 builds.
 
 Cell area of release 2.0
 ========================
@@ -90,21 +90,24 @@ The top's clusters now leave out XOR2 and AO22 (1.69%), and setup's
 reach is 18 um (1.46% on 24c's outline, against 1.16% at 20 um).
 
 Trial 24e meets the slice's 52% but takes it to 13,233 um², over its
-die-area goal of 13,100 um². Trial 24f keeps the slice inside the goal
-at 97.44 um, the most rows that it allows. There the slice reads 54.0%,
-outside its band, and the top's clock trees, built again around the
-shorter slices, put clk_fabric's flat flip-flop skew at 11.8 ps against
-its 10 ps limit: two spare flip-flops alone on leaves and the reset
-synchronizers' leaf came at 128.8 to 130.5 ps, and the AHB read gate's
-branch at 140.6 ps. The post-route balance could not close it, since
-its shortest step was 18.6 ps. Overshoots of 6 and 9 ps, a BUFx16f
-step, a BUFx2 ahead of the leaf's buffer and a weaker leaf buffer were
-each tried on 24f's top; none brought the skew under 10 ps (the last
-made it 17.0 ps), and none is kept. Trial 24e is therefore the release
-candidate, with the slice's die-area goal open: the goal was taken from
-the placed cell area and misstates the utilization it stands for. The
-release run's figures (runs/25_release.rst) replace the trials'. Trial
-24e's figures are listed below with release 2.0's.
+die-area goal of 13,100 um². Its sign-off record runs gave SIGNOFF PASS
+for genet_setup only: genet_slice and genet_slice_eco stood open on the
+goal, and genet_bin and genet_bin_eco open on their levels check, which
+reads the slice's verdict, so the block would not sign off. Trial 24f
+keeps the slice inside the goal at 97.44 um, the most rows that it
+allows. There the slice reads 54.0%, outside its band, and the top's
+clock trees, built again around the shorter slices, put clk_fabric's
+flat flip-flop skew at 11.8 ps against its 10 ps limit: two spare
+flip-flops alone on leaves and the reset synchronizers' leaf came at
+128.8 to 130.5 ps, and the AHB read gate's branch at 140.6 ps. The
+post-route balance could not close it, since its shortest step was
+18.6 ps. Overshoots of 6 and 9 ps, a BUFx16f step, a BUFx2 ahead of the
+leaf's buffer and a weaker leaf buffer were each tried on 24f's top;
+none brought the skew under 10 ps (the last made it 17.0 ps), and none
+is kept. Trial 24f is the release candidate, since every level signs
+off there; the slice's utilization and clk_fabric's skew stand as
+listed misses. The release run's figures (runs/25_release.rst) replace
+the trials'. Trial 24e's figures are listed below with release 2.0's.
 
 ==========================================  ====================  ====================
 Figure                                      Run 23                Run 24e
@@ -137,8 +140,8 @@ Setup's own slack fell from +43.5 to +17.5 ps and the flat setup
 arithmetic class with it, since setup's repair works on a taller
 outline with the same cells; both stay positive. The TS loop keeps
 15 ps over the ECO's 80 ps reserve. The slice's 98.496 um outline is
-13,233 um², 1.0% over its die-area goal of 13,100 um², which stands
-open with its reason. Setup's 56.0% stands open too: the outline
+13,233 um², 1.0% over its die-area goal of 13,100 um², so trial 24f
+takes the slice back inside it. Setup's 56.0% stands open: the outline
 that would reach 54% (24c) overflows the strip under setup, and the one
 that takes the north margin (24d) leaves the west column's nets too few
 tracks.
