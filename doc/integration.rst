@@ -12,10 +12,13 @@ ASAP7. It contains one setup partition (genet_setup, u_setup), four
 slice partitions (genet_slice, u_slice0 to u_slice3) and 27 SRAM macros,
 all inside the outline. It is delivered in two revisions, the base
 revision and the functional ECO revision, with the same abstract and
-ports. Both were signed off in run 23, the release 2.0 rebuild of every
-level from a clean checkout of commit 20245d8, with clk_core at
+ports. Both were signed off in run 25, the release 2.1 rebuild of every
+level from a clean checkout of commit be61a10, with clk_core at
 1.0 GHz, and every figure below comes from that run unless a section
-names another source.
+names another source. Release 2.1 keeps release 2.0's outline, pin
+edges, clocks and function; its partitions are taller (slice 97.44 um,
+setup 109.296 um), so every level's layout, abstract and timing views
+are new.
 
 The chip sees two clocks, two resets, the triangle link on the north
 edge, the bin link on the south edge, an AHB-Lite slave and twelve scan
@@ -116,48 +119,50 @@ Insertion delay
 ---------------
 
 The chip balances each clock pin against the block's insertion delay.
-The figures of release 2.0 (run 23) are listed below beside those of
-releases 1.3.1 (run 20) and 1.2 (run 15). They come from the flat
+The figures of release 2.1 (run 25) are listed below beside those of
+releases 2.0 (run 23) and 1.3.1 (run 20). They come from the flat
 timing of the whole hierarchy: the skew of each level's own flip-flops
 and the arrival at the flip-flops of the whole block, on the late
 arrival at SS.
 
 ==================================  ====================  ====================  ====================
-Scope                               Release 1.2, run 15   Release 1.3.1, run    Release 2.0, run 23
-                                    (ps)                  20 (ps)               (ps)
+Scope                               Release 1.3.1, run    Release 2.0, run 23   Release 2.1, run 25
+                                    20 (ps)               (ps)                  (ps)
 ==================================  ====================  ====================  ====================
-Slice, own skew                     48.4                  27.1                  31.0
-Setup, own skew                     14.8                  11.7                  20.7
-Top, own skew                       52.4                  28.6                  25.9
-Flat, top's flip-flops, mean        548.5                 594.1                 577.5
-Flat, u_setup, mean                 559.6                 600.1                 583.2
-Flat, u_slice0 to 3, means          541.2 to 563.9        587.4 to 594.1        575.9 to 593.9
-Flat, clk_core flip-flops           522.0 to 599.5, 77.5  576.2 to 610.1, 33.8  556.3 to 605.2, 49.0
-Flat, clk_fabric flip-flops         151.5 to 169.7, 18.2  129.1 to 136.2, 7.1   138.7 to 146.7, 8.0
-Flat, clk_core flip-flops, FF       317.1 to 361.5, 44.4  351.6 to 393.2, 41.6  342.9 to 379.0, 36.1
+Slice, own skew                     27.1                  31.0                  26.9
+Setup, own skew                     11.7                  20.7                  21.5
+Top, own skew                       28.6                  25.9                  25.2
+Flat, top's flip-flops, mean        594.1                 577.5                 625.7
+Flat, u_setup, mean                 600.1                 583.2                 636.9
+Flat, u_slice0 to 3, means          587.4 to 594.1        575.9 to 593.9        626.9 to 634.1
+Flat, clk_core flip-flops           576.2 to 610.1, 33.8  556.3 to 605.2, 49.0  613.1 to 651.7, 38.6
+Flat, clk_fabric flip-flops         129.1 to 136.2, 7.1   138.7 to 146.7, 8.0   128.8 to 140.6, 11.8
+Flat, clk_core flip-flops, FF       351.6 to 393.2, 41.6  342.9 to 379.0, 36.1  374.6 to 402.9, 28.3
 ==================================  ====================  ====================  ====================
 
 The limits are 60 ps of flip-flop skew for clk_core and 10 ps for
-clk_fabric. On the early arrival of the first and the late arrival of
-the last flip-flop, which adds the 5% derate on either side, the
-clk_core spread is 113.5 ps and the clk_fabric spread 26.3 ps. The spare flip-flops are
-sinks of the trees and count in these figures.
+clk_fabric; release 2.1 misses the second by 1.8 ps (release notes,
+section Known weaknesses of release 2.1). On the early arrival of the
+first and the late arrival of the last flip-flop, which adds the 5%
+derate on either side, the clk_core spread is 115.3 ps and the
+clk_fabric spread 28.2 ps. The spare flip-flops are sinks of the trees
+and count in these figures.
 
 Clock gates and macro clock pins are clocked ahead of their registers
 on purpose and are listed apart below, with their lead on the mean of
-their level's flip-flops at SS (run 23). Each macro's clock pin now sits
+their level's flip-flops at SS (run 25). Each macro's clock pin sits
 behind a clock gate of its own with a BUFx8 after it, and the macro
 figures are those of the macro pins.
 
 ===================  =========  ========================
 Sinks                Count      Lead, min / mean / max (ps)
 ===================  =========  ========================
-top, clock gates     47         77.7 / 112.5 / 159.7
-setup, clock gates   34         60.6 / 103.8 / 110.6
-setup, macros        3          34.5 / 36.2 / 37.1
-slice, clock gates   29 each    84.2 / 119.3 / 148.7
-slice, macros        6 each     30.7 / 44.6 / 57.5
-clk_fabric gates     3          62.0 / 62.7 / 64.0
+top, clock gates     47         100.3 / 111.7 / 178.1
+setup, clock gates   34         69.6 / 102.5 / 113.0
+setup, macros        3          27.7 / 29.4 / 32.5
+slice, clock gates   29 each    74.9 / 114.2 / 149.1
+slice, macros        6 each     32.1 / 42.1 / 55.5
+clk_fabric gates     3          55.9 / 76.3 / 87.5
 ===================  =========  ========================
 
 The ECO revision's figures equal these.
@@ -234,7 +239,7 @@ Scan
 Scan is full, with twelve chains and one scan enable, scan_en. In shift
 scan_en is 1 and both clocks run at 10 ns (100 MHz). The tester holds
 rst_core_n and rst_fabric_n high and scan_en high throughout the shift.
-The chains of run 23's layout, release 2.0's, are listed below, with
+The chains of run 25's layout, release 2.1's, are listed below, with
 the lengths that the project's scan shift check traced in the flat
 netlist.
 
@@ -250,30 +255,32 @@ Chain    Level        Clock        Ports                           Flip-flops
 
 The chains hold 22,843 flip-flops, and the longest needs 2,581 shift
 cycles. Only the four flip-flops of the two reset synchronizers and the
-138 unused spare flip-flops, whose D, SI and SE are tied low, are on no
-chain. The 14 AHB address-phase flip-flops, which rst_fabric_n
+152 unused spare flip-flops, whose D, SI and SE are tied low, are on no
+chain. Within each chain the flip-flops of one clock leaf follow each
+other, so the order differs from release 2.0's; the ports and lengths
+do not. The 14 AHB address-phase flip-flops, which rst_fabric_n
 clears directly, are on chain 11 behind scan multiplexers, so
 rst_fabric_n must stay high during shift. In shift the flat timing has
-+263.4 ps of setup slack at SS and +13.9 ps of hold slack at FF (run
-23).
++424.8 ps of setup slack at SS and +13.9 ps of hold slack at FF (run
+25).
 
 Power
 =====
 
 The power of each level comes from the workload run of the
 specification at TT (0.70 V, 25 C), with clk_core at 1.000 ns and
-clk_fabric at 2.5 ns, from run 23's sign-off, over the whole run. The
-figures are listed below beside release 1.3.1's at 1.111 ns and the
-specification's budget.
+clk_fabric at 2.5 ns, from run 25's sign-off, over the whole run. The
+figures are listed below beside release 2.0's and the specification's
+budget.
 
 ===============  =========  ===========  ===========  ===============  ===============
-Level            Instances  Budget (mW)  Each (mW)    In the block     Release 1.3.1
+Level            Instances  Budget (mW)  Each (mW)    In the block     Release 2.0
                                                       (mW)             (mW)
 ===============  =========  ===========  ===========  ===============  ===============
-genet_slice      4          35.0         31.5         125.8            120.1
-genet_setup      1          20.0         13.3         13.3             12.3
-top's own cells  1          5.0          4.2          4.2              4.8
-genet_bin                   165.0                     143.3            137.1
+genet_slice      4          35.0         31.3         125.3            125.8
+genet_setup      1          20.0         13.2         13.2             13.3
+top's own cells  1          5.0          4.2          4.2              4.2
+genet_bin                   165.0                     142.7            143.3
 ===============  =========  ===========  ===========  ===============  ===============
 
 Each macro's clock pin runs only in the cycles in which its enable is
@@ -285,20 +292,20 @@ left out. Both revisions give the same figures.
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 1.5% in each partition and 1.5% in the top. Each
 partition is measured from its M6 supply pins, and the top from its M7
-straps down to the partitions' pins. The worst drops of release 2.0
-(run 23) are listed below beside those of release 1.3.1 (run 20).
+straps down to the partitions' pins. The worst drops of release 2.1
+(run 25) are listed below beside those of release 2.0 (run 23).
 
 ===============  ========================  ========================
-Level            Release 1.3.1, run 20     Release 2.0, run 23
+Level            Release 2.0, run 23       Release 2.1, run 25
 ===============  ========================  ========================
-genet_slice      0.65%, 4.5 mV             0.84%, 5.9 mV
-genet_setup      0.40%, 2.8 mV             0.23%, 1.6 mV
-genet_bin top    0.26%, 1.8 mV             0.28%, 2.0 mV
+genet_slice      0.84%, 5.9 mV             0.73%, 5.1 mV
+genet_setup      0.23%, 1.6 mV             0.33%, 2.3 mV
+genet_bin top    0.28%, 2.0 mV             0.28%, 1.9 mV
 ===============  ========================  ========================
 
 The drops add down the hierarchy. The worst point lies in a slice, at
-0.84% plus the top's 0.28%, or 1.12% of the 3% budget (0.91% in release
-1.3.1), and setup's sum is 0.51%.
+0.73% plus the top's 0.28%, or 1.01% of the 3% budget (1.12% in release
+2.0), and setup's sum is 0.61%.
 
 
 These drops assume ideal supplies at the block's M7 straps. The chip
@@ -368,8 +375,8 @@ tri_data[184], no_store            carried, ignored                      a trian
                                                                          stored as an occluder
 tri_data[185], no_cull             carried, ignored                      a triangle with it set is never
                                                                          culled
-Slice cells                        18,599, 276 of them spares            18,599, 272 spares left free
-Top setup slack (SS), hold slack   +40.5 ps, +15.5 ps                    +40.5 ps, +15.5 ps
+Slice cells                        15,414, 312 of them spares            15,414, 308 spares left free
+Top setup slack (SS), hold slack   +23.6 ps, +16.9 ps                    +23.6 ps, +16.9 ps
 =================================  ====================================  ====================================
 
 A no_cull triangle that a stored occluder hides is emitted but never
@@ -387,7 +394,7 @@ spare_N_TIELOx1_0, whose net spare_N_tie_low holds every spare input
 low. Outputs are open. Each cluster's SDFHx1 is a sink of the tree,
 placed before the tree is built at every level, and stays off the scan
 chains while its D, SI and SE are tied. The
-clusters of each level are listed below, from run 23. The farthest cell
+clusters of each level are listed below, from run 25. The farthest cell
 is the largest Manhattan distance from a standard cell to a cluster's
 bounding box. The layout pictures in doc/ outline every cluster.
 
@@ -395,14 +402,13 @@ bounding box. The layout pictures in doc/ outline every cluster.
 Level      Clusters  Spares  Mix of one cluster                                    Farthest
                                                                                    cell
 =========  ========  ======  ====================================================  =========
-Slice      18        276     INVx1 x2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2,      21.1 um
+Slice      20        312     INVx1 x2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2,      20.8 um
                              AOI21x1, OAI21x1, XOR2x1, XNOR2x1, AO22x1, SDFHx1,
-                             TIELOx1; the 3 clusters nearest the TS loop add
+                             TIELOx1; the 4 clusters nearest the TS loop add
                              AND2x2, OR2x2, NAND2x1, NOR2x1, INVx2, BUFx4,
                              AOI22x1, OAI22x1
-Setup      17        238     as the slice's general cluster                        19.0 um
-Top        49        392     INVx1, NAND2x1, NOR2x1, AOI21x1, XOR2x1, AO22x1,      21.3 um
-                             SDFHx1, TIELOx1
+Setup      21        294     as the slice's general cluster                        22.3 um
+Top        51        306     INVx1, NAND2x1, NOR2x1, AOI21x1, SDFHx1, TIELOx1      24.4 um
 =========  ========  ======  ====================================================  =========
 
 A metal-only change is made on the finished level by a script in the

@@ -4,6 +4,101 @@ Genet-BIN Release Notes
 
 .. sectnum::
 
+Release 2.1
+===========
+
+Release 2.1 sizes the partitions again from their routed cell area, at
+the 1.0 GHz grade of release 2.0, on the same 650 x 130 um die, pins'
+edges and ranges, memories, clocks, registers, cycle behaviour and
+function. Release 2.0 met the specification's utilization only through
+a band of 4 points judged at placement; at the routed level its slice
+read 62.9% and setup 62.3%. Release 2.1 is made from commit be61a10 and
+signed off by run 25, one ``make signoff`` of that commit from a clean
+checkout under the release bars. No RTL changed. The changes are listed
+below, each with its reason (runs/24_outline_trial.rst).
+
+====================================  ==========================================================================
+Change                                Reason
+====================================  ==========================================================================
+Scan chains regrouped by clock leaf   Chains stitched by location before the tree joined flip-flops of
+once the tree is built                different leaves, and shift-mode hold took 3,532 of the slice's 4,120 hold
+                                      buffers; links across leaves fell from 3,325 to 319 in the slice.
+Delay cells for hold repair only      HB1xp67 gives more delay for its area than BUFx2.
+Slice 97.44 um high (43 band rows),   Sized from the routed cell area inside the die-area goals; at 98.496 um
+setup 109.296 um (27 more rows)       the slice met 52% but broke its goal, and a taller setup overflowed the
+                                      strip under it at global route.
+Utilization judged at the routed      The specification's utilization counts clock cells and buffers, which
+level within 1 point                  placement lacks; CI holds placement 3 points lower, within 1.5.
+Setup's spares reach 18 um, the       With fewer hold buffers the spare shares moved: setup to 1.16%, the
+top's clusters without XOR and AO22   top to 2.20%; now 1.29% and 1.66%.
+The ECO script counts no scan input   Chains grouped by leaf can join a term's register to a neighbour's scan
+as a term's load                      input.
+make area-report, make clock-leaves   The routed cell area by group, and each level's earliest and latest
+                                      clock leaves.
+====================================  ==========================================================================
+
+The chip team must take the new layouts, abstracts and timing views of
+every level. The block's outline, pin edges and layers stay; the
+triangle pins moved 0.192 um west and the bin pins 2.88 um east
+(doc/integration.rst). Release 2.0 (commit 20245d8) stays buildable
+from its commit.
+
+Targets of release 2.1
+----------------------
+
+The main figures of run 25 are listed below, with release 2.0's.
+
+=======================================  ===========================  ==================================  ===========================
+Target                                   Specification                Run 25                              Run 23
+=======================================  ===========================  ==================================  ===========================
+Block power at TT on the workload        at most 165 mW               142.7 mW                            143.3 mW
+Level power, slice / setup / top's own   35 / 20 / 5 mW (budget)      31.3 / 13.2 / 4.2 mW                31.5 / 13.3 / 4.2 mW
+Core clock, setup slack at SS            1.000 ns, slack >= 0         slice +40.1, setup +26.3,           +36.2, +43.5, +40.5 ps
+                                                                      top +23.6 ps
+Hold slack at SS, TT and FF              >= 0                         slice +14.4, setup +12.1,           +13.4, +11.8, +15.5 ps
+                                                                      top +16.9 ps
+Flat timing, func                        slack >= 0                   +21.1 ps (SS), hold +12.4 ps (FF)   +37.5, +11.9 ps
+Flat timing, shift                       slack >= 0                   +424.8 ps (SS), hold +13.9 ps (FF)  +263.4, +13.9 ps
+Flat clk_core skew over the flip-flops   <= 60 ps                     38.6 ps, 613.1 to 651.7 ps          49.0 ps, 556.3 to 605.2 ps
+Flat clk_fabric skew                     <= 10 ps                     11.8 ps, missed                     8.0 ps
+TS loop slack at SS, base and ECO        >= 80 ps                     +81.9 / +81.7 ps                    +133.5 ps
+Die area, slice / setup                  <= 13,100 / 6,900 um²        13,091 / 6,893 um²                  12,762 / 6,433 um²
+Utilization at the routed level,         52% / 54%, +/- 1 point       54.0% / 56.0%, missed               62.9% / 62.3%
+slice / setup
+Cell area routed, slice / setup          none                         2,801 / 3,274 um²                   3,058 / 3,363 um²
+Hold buffers, slice / setup / top        none                         725 / 920 / 891                     4,120 / 2,077 / 2,420
+SLVT share                               at most 25% per level        15.5 / 13.5 / 0.5%                  12.4 / 17.7 / 0.3%
+Static IR drop                           1.5% per level, 3% summed    0.73 / 0.33 / 0.28%, sum 1.01%      0.84 / 0.23 / 0.28%, 1.12%
+Spare cells, slice / setup / top         1% to 2%, within 25 um       1.78 / 1.29 / 1.66%, 24.4 um        1.34 / 1.00 / 1.95%, 21.3 um
+Throughput, workload / peak              >= 3.2 / 3.9                 3.824 / 3.992                       3.824 / 3.992
+ECO: cells changed, nets rewired         metal-only                   0, 10                               0, 8
+=======================================  ===========================  ==================================  ===========================
+
+Known weaknesses of release 2.1
+-------------------------------
+
+Two items stand open and one check misses:
+
+- The slice's utilization is 54.0% and setup's 56.0% at the routed
+  level (pending list). The slice is limited by its die-area goal, which
+  the specification took from the placed cell area; setup by the strip
+  under it and the north margin, which the west column's nets and the
+  record bus need.
+- The flat clk_fabric flip-flop skew is 11.8 ps against 10 ps: two spare
+  flip-flops alone on leaves and the reset synchronizers' leaf come
+  before the AHB read gate's branch, and the post-route balance's
+  shortest step, 18.6 ps, cannot close 11.8 ps. The flat timing check of
+  make checks and make checks-eco fails on it.
+
+Those of release 2.0 still hold, except that setup's and the top's
+spare shares now lie inside their range, and:
+
+- The TS loop keeps 81.9 ps at SS, 1.9 ps over the ECO's reserve.
+- The flat clk_core insertion is 613.1 to 651.7 ps, 46 ps later than
+  in release 2.0.
+- Setup's own slack fell to +26.3 ps (+43.5 ps in release 2.0) and the
+  flat setup arithmetic class to +21.1 ps.
+
 Release 2.0
 ===========
 
