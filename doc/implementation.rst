@@ -152,7 +152,7 @@ Total                                4,874.6
 ==============  ===================  ===========
 
 The routed slice is shown below, north up, from the flow's picture
-script at 0.3 um a pixel (run 11's layout; M1 to M6, supply nets
+script at 0.3 um a pixel (run 25's layout; M1 to M6, supply nets
 hidden).
 
 .. image:: slice_layout.png
@@ -201,7 +201,7 @@ macros (4,469 um²) and 31.75 um wide in three parts by 29.16 um between
 and beside them (926 um²), 5,395 um² in all.
 
 The routed setup partition is shown below at the same scale, from
-run 13, with the grid of its register files. The register-file macros have no drawn obstructions in their
+run 25, with the grid of its register files. The register-file macros have no drawn obstructions in their
 abstracts, so they show only as their outlines along the north edge.
 
 .. image:: setup_layout.png
