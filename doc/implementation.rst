@@ -452,12 +452,17 @@ them, as a BUFx4, and that branch came 14 ps late. At the top the
 post-route balance left slice 1's pin 18 ps before slices 2 and 3
 inside clk_core's 12 ps band. All three come from the tree builder's
 choices on release 2.0's netlists and placements, whose options did
-not change. In run 24's layouts setup's gate-feeding buffers are
-BUFx12, the slices' pins lie within 4.5 ps, and the flat skew is
-37.5 ps. Three fixes were tried on run 24 (spare flip-flops moved onto
-working leaves, buffers ahead of gates resized to BUFx12, and a narrow
-balance band for partition pins), and each made the skew larger (slice
-up to 55.5 ps, flat 42.6 ps), so none is kept.
+not change. In release 2.1's layouts (trial 24f) setup's gate-feeding
+buffers are BUFx12, the slices' pins lie within 6.7 ps, and the flat
+clk_core skew is 38.6 ps. Three fixes were tried on run 24 (spare
+flip-flops moved onto working leaves, buffers ahead of gates resized to
+BUFx12, and a narrow balance band for partition pins), and each made
+the skew larger (slice up to 55.5 ps, flat 42.6 ps), so none is kept.
+clk_fabric's flat skew, 11.8 ps in trial 24f against 10 ps, is set by
+two spare flip-flops alone on leaves and the reset synchronizers' leaf,
+early, against the AHB read gate's branch, late. The balance's shortest
+step, 18.6 ps, cannot close it, and five changes to the balance were
+tried without success; it stands as a listed miss.
 
 Utilization
 -----------
