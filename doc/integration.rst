@@ -41,7 +41,7 @@ are listed below, x and y in um from the origin.
 Pins                                              Edge   Layer  Position (um)
 ================================================  =====  =====  ================================
 tri_data[185:0], tri_ready, tri_valid             north  M5     x 30.384 to 48.36
-bin_data[111:0], bin_ready, bin_valid             south  M5     x 473.28 to 484.152
+bin_data[111:0], bin_ready, bin_valid             south  M5     x 450.048 to 460.92
 clk_core, rst_core_n                              west   M4     y 19.872 to 19.992
 ahb\_* (all AHB-Lite pins), clk_fabric,           west   M4     y 28.032 to 38.808
 rst_fabric_n, scan_en, scan_in[11:0],
@@ -51,8 +51,8 @@ scan_out[11:0]
 The exact shape of every pin is in genet_bin.lef. The two revisions'
 abstracts are identical. Against release 2.0's abstract the triangle
 pins lie 0.192 um further west, above setup's own pins, which moved with
-setup's taller outline, and the bin pins 2.88 um further east, where the
-pin placer put them; every pin keeps its edge and layer, and the other
+setup's taller outline, and the bin pins 20.352 um further west, where
+the pin placer put them inside the east third; every pin keeps its edge and layer, and the other
 pins keep their places. The table of release 2.0 gave the bin pins at
 x 451.392 to 462.264 um, release 1.2's places; release 2.0's abstract
 had them at x 470.4 to 481.272 um.

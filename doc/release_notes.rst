@@ -39,7 +39,7 @@ make area-report, make clock-leaves   The routed cell area by group, and each le
 
 The chip team must take the new layouts, abstracts and timing views of
 every level. The block's outline, pin edges and layers stay; the
-triangle pins moved 0.192 um west and the bin pins 2.88 um east
+triangle pins moved 0.192 um west and the bin pins 20.352 um west
 (doc/integration.rst). Release 2.0 (commit 20245d8) stays buildable
 from its commit.
 

@@ -42,4 +42,6 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 22    all       1472318      recorded sign-off  +36.2      0         +11.8      0         0      -           22_speed_grade_closure.rst
 23    all       20245d8      release PASS       +36.2      0         +11.8      0         0      -           23_release.rst
 24    all       bc91586      routed, flat       +17.5      0         +12.4      10        0      -           24_outline_trial.rst
+25    all       be61a10      release PASS, own  +23.6      0         +12.1      10        0      -           25_release.rst
+                               flat skew miss
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
