@@ -85,9 +85,10 @@ mode = "func"
 figure = "bench_tile_tests_per_cycle"
 min = 3.2
 
+# four tile tests per cycle at peak; 3.992 is 2,048 tests over a window read one cycle long (513 cycles)
 [[goal]]
 figure = "bench_peak_tile_tests_per_cycle"
-min = 3.9
+min = 3.992
 
 [[goal]]
 figure = "die_area_um2"
