@@ -70,7 +70,7 @@ The ECO needs two gate levels of reserve.                   The TS loop keeps 80
 A partition's IR drop must be measured from the top's       Sources placed at the M7 strap crossings.                          sign-off ir, run 04
 strap crossings.
 Record bus spans.                                           About 300 um, at most 320 um between registers.                    top placement timing
-Frame size above 60 x 34; access during core reset.         Saturated on write; ERROR at once.                                 bench ahb_errors
+Frame size above 60 x 34; access during core reset.         Saturated on write; ERROR, at most one wait state late.            bench ahb_errors
 Bubble between records.                                     None; a record with no own tile is skipped in the same cycle.      bench peak
 Depth-plane widths for near-edge-on triangles (open).       Steep planes are never culled or stored; widths fixed in the       bench edge_cases
                                                             record layout.

@@ -108,12 +108,13 @@ Setup is met at SS (0.63 V, 100 C) and hold at SS, TT and FF, with
 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation.
 
 Either clock may run slower than listed, at any ratio of the two
-periods, including the equal periods of shift and a slow clk_core at
-bring-up. Only levels cross between the domains, through two-flop
-synchronizers and full request and acknowledge round trips, so a slower
-clock only lengthens a transfer (the specification, section Resets). The
-bench runs the control, clear and snapshot transfers and both resets
-with clk_core at 1.0, 2.5, 4.1 and 25 ns against clk_fabric at 2.5 ns.
+periods with the reset order of section Resets, including the equal
+periods of shift and a slow clk_core at bring-up. Only levels cross
+between the domains, through two-flop synchronizers and full request
+and acknowledge round trips, so a slower clock only lengthens a
+transfer (the specification, section Resets). The bench runs the
+control, clear and snapshot transfers and both resets with clk_core at
+1.0, 2.5, 4.1 and 25 ns against clk_fabric at 2.5 ns.
 
 Insertion delay
 ---------------
@@ -205,7 +206,9 @@ The reset sequence is as follows:
 1. Both clocks run.
 2. rst_core_n is held low for at least four clk_core cycles and
    rst_fabric_n for at least four clk_fabric cycles.
-3. The resets are released in either order.
+3. The resets are released in either order. While rst_fabric_n is low,
+   rst_core_n may rise only after clk_fabric has risen at least once
+   with rst_fabric_n low.
 4. The register file leaves reset two clk_fabric cycles after
    rst_fabric_n rises. Once both resets have ended, it sends its control
    word with clear set, and tri_ready rises once that clear has entered
@@ -219,16 +222,19 @@ The effect of each reset is listed below.
 Reset                    Effect
 =======================  ===================================================================
 rst_core_n alone         Empties every core-side queue and pipeline and clears the counters
-                         and the core's control state. tri_ready and bin_valid are low
-                         during the reset. After it, the core asks for the control word,
-                         which the register file sends with clear set. Register values are
-                         kept, and the counter registers read the last snapshot until a new
-                         SNAPSHOT.
+                         and the core's control state. tri_ready and bin_valid fall at the
+                         third rising edge of clk_core after rst_core_n falls. A triangle
+                         taken before it is lost with the reset, and at power-up the bin
+                         link carries no pair before it. After the reset, the core asks for
+                         the control word, which the register file sends with clear set.
+                         Register values are kept, and the counter registers read the last
+                         snapshot until a new SNAPSHOT.
 rst_fabric_n alone       Returns the registers to their reset values and withdraws a control
-                         or snapshot transfer in flight. The core keeps binning with the
-                         control word it holds. For about three cycles of each clock after
-                         the register file leaves reset, control writes are held,
-                         STATUS.snapshot_busy reads 1 and counter reads answer ERROR.
+                         or snapshot transfer in flight. The counter registers keep the last
+                         snapshot. The core keeps binning with the control word it holds.
+                         For about three cycles of each clock after the register file leaves
+                         reset, control writes are held, STATUS.snapshot_busy reads 1 and
+                         counter reads answer ERROR.
 Both                     Both of the above. The register file sends its reset values once
                          both have ended.
 =======================  ===================================================================

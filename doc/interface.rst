@@ -19,8 +19,9 @@ Triangle link
 
 A triangle is transferred at a rising edge of clk_core where tri_valid
 and tri_ready are both high. tri_data must be stable while tri_valid is
-high and tri_ready low. tri_ready is driven from a register and does not
-depend on tri_valid in the same cycle.
+high and tri_ready low. tri_valid may fall again before a transfer.
+tri_ready is driven from a register and does not depend on tri_valid in
+the same cycle.
 
 tri_ready is low:
 
@@ -67,7 +68,10 @@ ahb_hready are all 1.
 
 Whether an access is answered OKAY or ERROR is decided at its address
 phase, from the address, ahb_hsize and the register file's state in that
-cycle. An access captured while the register file is still in reset is
+cycle. A counter or SNAPSHOT access is checked again in its first
+data-phase cycle. If STATUS.core_in_reset has risen by then, it answers
+one OKAY wait state and then the two-cycle ERROR, with no effect. An
+access captured while the register file is still in reset is
 decided later, as section Access timing describes. The responses are
 listed below.
 
@@ -121,7 +125,8 @@ Every write to CTRL starts a control transfer of the word
 value that CTRL already holds. A write of 1 to CLEAR[0] starts one as
 well, and a write of 0 to CLEAR does nothing. STATUS.pending is set from
 the write and falls once the word has taken effect at the triangle port.
-A FRAME write alone starts no transfer.
+It is also 1 while the control word that the core asks for after a core
+reset is in flight. A FRAME write alone starts no transfer.
 
 The clear bit of the word is set when a CLEAR write is among the writes
 that the transfer carries, or when the core has asked for its
@@ -194,21 +199,26 @@ synchronizer. The effect of each is listed below.
 Reset                    Effect
 =======================  ===================================================================================
 rst_core_n alone         Empties every core-side queue and pipeline, clears the counters and the core's
-                         control state. tri_ready and bin_valid are low during the reset. After it, the
+                         control state. tri_ready and bin_valid fall at the third rising edge of clk_core
+                         after rst_core_n falls. A triangle taken before it is lost with the reset, and
+                         at power-up the bin link carries no pair before it. After the reset, the
                          core asks for the control word. The register file sends it with clear set, and
                          tri_ready rises only once that clear entry is in the input queue. Register
                          values are kept, and the counter registers read the last snapshot until a new
                          SNAPSHOT.
 rst_fabric_n alone       Returns the registers to their reset values and withdraws a control or snapshot
-                         transfer in flight. The core keeps binning with the control word it holds, unless
-                         it had already taken the withdrawn one.
+                         transfer in flight. The counter registers keep the last snapshot. The core keeps
+                         binning with the control word it holds, unless it had already taken the
+                         withdrawn one.
 Both                     Both of the above. The register file sends its reset values once both have
                          ended.
 =======================  ===================================================================================
 
 rst_core_n must stay low for at least four clk_core cycles and
 rst_fabric_n for at least four clk_fabric cycles, each with its own
-clock running. Both minimums hold at any ratio of the two clock
+clock running. While rst_fabric_n is low, rst_core_n may rise only
+after clk_fabric has risen at least once with rst_fabric_n low. With
+that condition, both minimums hold at any ratio of the two clock
 periods. A core reset shorter than about two clk_fabric cycles may not
 show in STATUS.core_in_reset. The first triangle after a core reset can
 be accepted in the first cycle in which tri_ready is high. An AHB
@@ -243,7 +253,8 @@ CTRL write of the value already held                      Starts a control trans
 SNAPSHOT write during a snapshot in flight                Held and sent after it. STATUS.snapshot_busy stays 1 until
                                                           the second snapshot is complete.
 Control write during a core reset                         Sent when the core asks for its control word.
-Counter or SNAPSHOT access during a core reset            ERROR at once, from when STATUS.core_in_reset is 1.
+Counter or SNAPSHOT access during a core reset            ERROR, at most one wait state late, from when
+                                                          STATUS.core_in_reset is 1.
 Snapshot in flight when a core reset starts               The transfer completes after the reset, with the counters at
                                                           their reset value, unless the core had already copied them,
                                                           in which case it completes with that copy.

@@ -518,12 +518,15 @@ The minimum reset lengths are four clk_core cycles for rst_core_n and
 four clk_fabric cycles for rst_fabric_n, each with its own clock
 running. Each covers the two-flop synchronizer, the two-stage pipeline
 of the core reset and one active edge at the reset registers, with one
-cycle of margin. Neither length depends on the other clock, since no
-crossing needs the other domain to see a reset, so both hold at any
-ratio of the two periods. A core reset shorter than about two clk_fabric
-cycles can pass without STATUS.core_in_reset rising. The clear is sent
-all the same, because the config-needed level stays high until its
-entry is written.
+cycle of margin. The control crossing's request, however, is cleared by
+the fabric reset only at a clk_fabric edge, and a core that leaves
+reset before that edge can take the unreset hold register as a control
+word. While rst_fabric_n is low, rst_core_n may therefore rise only
+after clk_fabric has risen at least once with rst_fabric_n low. With
+that condition both lengths hold at any ratio of the two periods. A
+core reset shorter than about two clk_fabric cycles can pass without
+STATUS.core_in_reset rising. The clear is sent all the same, because
+the config-needed level stays high until its entry is written.
 
 The supported clock periods are listed below.
 
@@ -534,9 +537,10 @@ clk_core     1.000 ns    none        setup timing of the core paths
 clk_fabric   2.5 ns      none        setup timing of the AHB-Lite paths
 ===========  ==========  ==========  ==========================================
 
-Any ratio of the two periods is supported, including the equal periods
-of shift and a slow clk_core at bring-up. A slower clock only lengthens
-a transfer, which takes about three cycles of each clock each way.
+Any ratio of the two periods is supported, with the reset order above,
+including the equal periods of shift and a slow clk_core at bring-up. A
+slower clock only lengthens a transfer, which takes about three cycles
+of each clock each way.
 
 Ports
 =====
@@ -657,23 +661,29 @@ nonzero, gets a two-cycle ERROR response and has no effect. Addresses
 that the table does not list read as zero, ignore writes and respond
 OKAY. The registers are listed below.
 
-=======  ============  ====  ===========  ==============================================================
-Offset   Name          Acc   Reset        Fields
-=======  ============  ====  ===========  ==============================================================
-0x000    CTRL          RW    0x00000001   [0] cull_enable
-0x004    FRAME         RW    0x0022003C   [5:0] width in tiles, [21:16] height in tiles
-0x008    CLEAR         WO    0            writing 1 to [0] sends a clear with FRAME's size
-0x00C    STATUS        RO    0            [0] pending, [1] core_in_reset, [2] snapshot_busy
-0x010    SNAPSHOT      WO    0            writing 1 to [0] takes a snapshot of the counters
-0x020    TRIANGLES     RO    0            triangles accepted
-0x024    DROPPED       RO    0            triangles that gave no record
-0x028    TILES         RO    0            own tiles tested, all slices
-0x02C    PAIRS         RO    0            pairs emitted by the slices
-0x030    CULLED        RO    0            touched tiles culled
-0x034    REPLACED      RO    0            occluders replaced
-0x038    STALLS        RO    0            bank stall cycles, all slices
-0x03C    CLEARS        RO    0            clear entries inserted
-=======  ============  ====  ===========  ==============================================================
+=======  ============  ====  =============  ==============================================================
+Offset   Name          Acc   Reset          Fields
+=======  ============  ====  =============  ==============================================================
+0x000    CTRL          RW    0x00000001     [0] cull_enable
+0x004    FRAME         RW    0x0022003C     [5:0] width in tiles, [21:16] height in tiles
+0x008    CLEAR         WO    0              writing 1 to [0] sends a clear with FRAME's size
+0x00C    STATUS        RO    0              [0] pending, [1] core_in_reset, [2] snapshot_busy
+0x010    SNAPSHOT      WO    0              writing 1 to [0] takes a snapshot of the counters
+0x020    TRIANGLES     RO    last snapshot  triangles accepted
+0x024    DROPPED       RO    last snapshot  triangles that gave no record
+0x028    TILES         RO    last snapshot  own tiles tested, all slices
+0x02C    PAIRS         RO    last snapshot  pairs emitted by the slices
+0x030    CULLED        RO    last snapshot  touched tiles culled
+0x034    REPLACED      RO    last snapshot  replace events, an empty slot included
+0x038    STALLS        RO    last snapshot  bank stall cycles, all slices
+0x03C    CLEARS        RO    last snapshot  clear entries inserted
+=======  ============  ====  =============  ==============================================================
+
+No reset clears the snapshot, so the counter registers are undefined
+after power-up until the first SNAPSHOT completes, and a fabric reset
+leaves them. CLEAR and SNAPSHOT read as 0. Bits outside the listed
+fields read 0 and ignore writes (CTRL[31:1], FRAME[15:6] and [31:22],
+STATUS[31:3]).
 
 A FRAME write saturates each field to 1 to 60 (width) or 1 to 34
 (height). The frame size takes effect with the next clear. A CTRL or
@@ -684,7 +694,7 @@ in flight is held in the register file and sent after it.
 The counters are 32 bits, wrap, and are cleared by a core reset. They
 are read from a snapshot held on the core side. An access to a counter
 or to SNAPSHOT while the core domain is in reset, or to a counter while
-a snapshot is in flight, gets ERROR at once.
+a snapshot is in flight, gets ERROR, at most one wait state late.
 
 Workload and peak runs
 ======================
