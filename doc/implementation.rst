@@ -1196,10 +1196,17 @@ RECORD_QUEUE_DEPTH is chosen once the slice's cells have been counted at
 the first placement, at the planned depth of 4. An entry costs about 650
 cells (plan figure), so the slice's size at each depth from 2 to 6
 follows from that one count. The depths are tried in order of their
-distance from 22,000 cells, and the first at which the workload run
-reaches at least 3.2 tile tests a cycle and the peak run at least 3.9
+distance from 22,000 cells. The first depth at which the workload run
+reaches at least 3.2 tile tests a cycle and the peak run reaches four
 is chosen. Both throughput figures are reported at depth 4 and at the
 chosen depth. No cell is added to the slice to reach its planned size.
+
+The peak run reads TILES through two snapshots 512 cycles apart. The
+latencies of the two snapshot transfers can differ by one cycle, so the
+run divides by a window one cycle longer, 513 cycles, and never reads
+above the true rate. Four tile tests a cycle therefore read as 2,048
+over 513 cycles, 3.992, which is both sign-off's peak goal and the
+measured figure.
 
 The depths are listed below with the slice size they give if the slice
 places at exactly 22,000 cells at depth 4 (plan figures). The credit

@@ -70,7 +70,7 @@ Hold buffers, slice / setup / top        none                         725 / 920 
 SLVT share                               at most 25% per level        15.5 / 13.5 / 0.5%                  12.4 / 17.7 / 0.3%
 Static IR drop                           1.5% per level, 3% summed    0.73 / 0.33 / 0.28%, sum 1.01%      0.84 / 0.23 / 0.28%, 1.12%
 Spare cells, slice / setup / top         1% to 2%, within 25 um       1.78 / 1.29 / 1.66%, 24.4 um        1.34 / 1.00 / 1.95%, 21.3 um
-Throughput, workload / peak              >= 3.2 / 3.9                 3.824 / 3.992                       3.824 / 3.992
+Throughput, workload / peak              >= 3.2 / 4 at peak           3.824 / 3.992                       3.824 / 3.992
 ECO: cells changed, nets rewired         metal-only                   0, 10                               0, 8
 =======================================  ===========================  ==================================  ===========================
 

@@ -37,6 +37,9 @@ for level in slice setup top; do
     early) make -s signoff-run CONFIG=$config OUT=$out EARLY=$layout VARS="$vars" ;;
   esac > build/signoff/$level-$kind.log 2>&1
   grep "^SIGNOFF" build/signoff/$level-$kind.log || tail -n 5 build/signoff/$level-$kind.log
+
+  # The throughput figures stand beside the verdict; their goals are judged with the layout's figures
+  [ $kind = bench ] && grep "^figures:" build/signoff/$level-$kind.log
   grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" build/signoff/$level-$kind.log || status=1
 done
 
