@@ -44,4 +44,6 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
 24    all       bc91586      routed, flat       +17.5      0         +12.4      10        0      -           24_outline_trial.rst
 25    all       be61a10      release PASS, own  +23.6      0         +12.1      10        0      -           25_release.rst
                                flat skew miss
+26    all       6debcd0      sign-off PASS,     +23.6      0         +12.1      10        0      -           26_peak_goal.rst
+                               own skew miss
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
