@@ -230,7 +230,12 @@ For about three cycles of each clock after the register file starts to
 run, the crossings check that the core has seen their withdrawn
 requests. In that time STATUS.snapshot_busy reads 1 and the counters
 answer ERROR, and a control or SNAPSHOT write is held and sent after
-it.
+it. The check lasts at least the first three clk_fabric cycles in which
+the register file runs, at any ratio of the clock periods. A STATUS read
+captured in the first cycle after rst_fabric_n rises therefore reads
+snapshot_busy as 1, and a counter access whose address phase lies in
+that read's second data-phase cycle or in the cycle after it answers
+ERROR.
 
 Conflicts
 =========

@@ -507,7 +507,12 @@ during the reset. The core returns it once it has seen the request low,
 and the fabric clears it on that answer. Until the returned level has
 fallen again, no control word loads into the hold register,
 STATUS.snapshot_busy reads 1 and the counters are refused. This lasts
-about three cycles of each clock after the register file leaves reset.
+about three cycles of each clock after the register file leaves reset,
+and at least its first three clk_fabric cycles. The flush level stays
+set through the reset and falls at the earliest at the end of the
+register file's first cycle. The core then takes three clk_core edges
+to return it low, and the fabric sees that at the second clk_fabric
+edge after them, at the end of the third cycle at the earliest.
 
 The AHB address-phase registers are reset directly by rst_fabric_n,
 whose release AMBA AHB requires to be synchronous to HCLK, so an access
