@@ -16,9 +16,10 @@ for level in slice setup top; do
     top)   config=signoff/genet_bin.toml ;;
   esac
 
-  # Coverage is held from RTL freeze on; the top's bench covers every module
+  # Coverage is held from RTL freeze on; the top's bench covers every module,
+  # and the faults planted in copies of the project must fail it
   bench_checks=lock,design,bench
-  [ $level = top ] && bench_checks=lock,design,bench,coverage
+  [ $level = top ] && bench_checks=lock,design,bench,coverage,faults
 
   # CI places the partitions, so their early runs read the placed layout;
   # the top's reads its synthesized netlist

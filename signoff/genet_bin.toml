@@ -27,3 +27,13 @@ lef = "$slice_views/genet_slice.lef"
 gds = "build/slice/final.gds"
 lib = { slow = "$slice_views/genet_slice_ss.lib", typical = "$slice_views/genet_slice_tt.lib", fast = "$slice_views/genet_slice_ff.lib" }
 
+
+# ------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------
+# A one-line fault of the snapshot crossing that passed every test until
+# reset_fabric read STATUS and a counter in the first cycles after a
+# fabric reset
+[[fault]]
+patch = "tests/faults/snapshot_busy_flush.patch"
+fails = "bench"
