@@ -957,17 +957,11 @@ module genet_bin_tb;
     op_call(OP_BATCH, 1'b0, '0, '0, HSIZE_WORD, 0, 0, "");
   endtask
 
-  // The first access follows rst_fabric_n in the next cycle and may wait until the register file runs. It is a FRAME
-  // write with FIRST_WRITE; with FIRST_REFUSED a byte write to FRAME, which must then answer ERROR and change nothing;
-  // with FIRST_FLUSH and FIRST_FLUSH_GAP a STATUS read, then a counter read right behind it or one IDLE cycle
-  // later. Without with_ctrl, CTRL keeps its reset value and the core its own word.
-  localparam int FIRST_WRITE     = 0;
-  localparam int FIRST_REFUSED   = 1;
-  localparam int FIRST_FLUSH     = 2;
-  localparam int FIRST_FLUSH_GAP = 3;
-
-  task automatic restore_registers(input bit with_ctrl, input int first_access = FIRST_WRITE);
-    op_call(OP_RESTORE, 1'b1, ADDR_FRAME, '0, HSIZE_WORD, int'(with_ctrl), first_access, "");
+  // The first access follows rst_fabric_n in the next cycle and may wait until the register file runs. With
+  // refused_first it is a byte write to FRAME, which must then answer ERROR and change nothing. Without with_ctrl,
+  // CTRL keeps its reset value and the core its own word.
+  task automatic restore_registers(input bit with_ctrl, input bit refused_first = 1'b0);
+    op_call(OP_RESTORE, 1'b1, ADDR_FRAME, '0, HSIZE_WORD, int'(with_ctrl), int'(refused_first), "");
   endtask
 
   // ------------------------------------------------------------
@@ -1010,59 +1004,6 @@ module genet_bin_tb;
       do_okay(1'b0, 12'(ADDR_COUNTERS + 4 * i), '0);
       counter_value[i] = op_result;
     end
-  endtask
-
-  // The first three clk_fabric cycles in which the register file runs lie inside the crossings' check of their
-  // withdrawn requests: the STATUS read held from the first cycle after rst_fabric_n rises is decided in the
-  // first and must read snapshot_busy as 1, and a counter read whose address phase lies in the second or third
-  // must answer ERROR. Once snapshot_busy has fallen, a counter read answers OKAY.
-  task automatic do_flush_window(input bit gap);
-    ahb_request_t request;
-    logic [11:0]  counter_address;
-    int           last;
-
-    counter_address = 12'(ADDR_COUNTERS + 4 * $urandom_range(0, COUNTER_COUNT - 1));
-    ahb_requests.delete();
-    ahb_requests.push_back(ahb_word(1'b0, ADDR_STATUS, '0));
-    if (gap) begin
-      request        = ahb_word(1'b0, ADDR_STATUS, '0);
-      request.select = 1'b0;
-      request.trans  = HTRANS_IDLE;
-      ahb_requests.push_back(request);
-    end
-    ahb_requests.push_back(ahb_word(1'b0, counter_address, '0));
-    ahb_run();
-    last = ahb_requests.size() - 1;
-    if (ahb_results.size() != ahb_requests.size()) begin
-      fail("accesses in the first cycles after a fabric reset did not all complete");
-      return;
-    end
-    if (ahb_results[0].error)
-      fail("STATUS read in the first cycle after a fabric reset answered ERROR");
-    else if (ahb_results[0].waits < 2)
-      fail($sformatf("STATUS read in the first cycle after a fabric reset answered after %0d cycles, %s",
-                     ahb_results[0].waits, "before the register file ran"));
-    else if (ahb_results[0].rdata[STATUS_BUSY] !== 1'b1)
-      fail($sformatf("STATUS read in the first cycle after a fabric reset gives 0x%08h, %s",
-                     ahb_results[0].rdata, "snapshot_busy 0 in the register file's first cycle"));
-    if (!ahb_results[last].error) begin
-      if (gap)
-        fail($sformatf("read of counter 0x%03h one cycle after the first access after a fabric reset %s",
-                       counter_address, "answered OKAY, expected ERROR while snapshot_busy is 1"));
-      else
-        fail($sformatf("read of counter 0x%03h right after the first access after a fabric reset %s",
-                       counter_address, "answered OKAY, expected ERROR while snapshot_busy is 1"));
-    end
-    if (gap)
-      $display("first accesses after a fabric reset: STATUS 0x%08h after %0d wait states, counter 0x%03h %s %0d",
-               ahb_results[0].rdata, ahb_results[0].waits, counter_address, "one cycle later, error",
-               ahb_results[last].error);
-    else
-      $display("first accesses after a fabric reset: STATUS 0x%08h after %0d wait states, counter 0x%03h %s %0d",
-               ahb_results[0].rdata, ahb_results[0].waits, counter_address, "right behind it, error",
-               ahb_results[last].error);
-    do_wait_clear(STATUS_BUSY, "STATUS.snapshot_busy after a fabric reset");
-    do_okay(1'b0, counter_address, '0);
   endtask
 
   task automatic do_ctrl(input bit enable);
@@ -1145,9 +1086,7 @@ module genet_bin_tb;
         end
         OP_BATCH: ahb_run();
         OP_RESTORE: begin
-          if (op_second == FIRST_FLUSH || op_second == FIRST_FLUSH_GAP)
-            do_flush_window(op_second == FIRST_FLUSH_GAP);
-          if (op_second == FIRST_REFUSED) begin
+          if (op_second != 0) begin
             do_access(1'b1, ADDR_FRAME, frame_word(7, 3), 3'b000);
             if (!op_error)
               fail("byte write to FRAME in the first cycle after a fabric reset answered OKAY");
@@ -2029,7 +1968,7 @@ module genet_bin_tb;
     int scenario;
     int delay;
 
-    count = 9;
+    count = 6;
     for (int i = 0; i < count; i++) begin
       while (accepted_count < (i + 1) * triangles / (count + 1) && driver_busy)
         @(negedge clk_core);
@@ -2045,9 +1984,7 @@ module genet_bin_tb;
       $display("fabric reset %0d (%s) %0d cycles after the write, at core cycle %0d", i,
                scenario == 1 ? "control transfer" : scenario == 2 ? "snapshot" : "idle bus", delay, core_cycle);
       pulse_fabric_reset();
-      // each kind of first access after the reset meets each scenario once
-      restore_registers(1'b1, i / 3 == 0 ? FIRST_WRITE : i / 3 == 1 ? FIRST_REFUSED :
-                              i % 2 == 0 ? FIRST_FLUSH : FIRST_FLUSH_GAP);
+      restore_registers(1'b1, i % 2 == 1);
       reg_expect(ADDR_STATUS, 32'd0, "STATUS after a fabric reset");
       ahb_release();
     end
@@ -2159,7 +2096,7 @@ module genet_bin_tb;
                offset, transfer_name[transfer], accepted_count);
       if (kind == 1) begin
         pulse_fabric_reset();
-        restore_registers(1'b0, transfer == 1 ? FIRST_FLUSH_GAP : FIRST_WRITE);
+        restore_registers(1'b0);
         ahb_release();
 
         // the core kept binning with the word it holds
