@@ -13,7 +13,7 @@ include flow/handoff.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth synth-slice synth-setup synth-top bench bench-two-state bench-four-state bench-depth4 bench-probe model
+.PHONY: synth synth-slice synth-setup synth-top bench bench-two-state bench-four-state bench-depth4 bench-probe bench-fabric-reset model
 .PHONY: signoff-early signoff-bench signoff-mutants signoff-run equivalence-slice mutant-proofs ci
 
 # ------------------------------------------------------------
@@ -61,7 +61,7 @@ $(BUILD_ROOT)/top/synth.v: $(TOP_FILES) $(PARTITION_LIBS) constraints/genet_bin.
 # Each run passes when its last line is BENCH PASS, as sign-off reads it
 PERIOD_ARG := +period_ns=1.0
 
-bench: bench-two-state bench-four-state bench-probe
+bench: bench-two-state bench-four-state bench-probe bench-fabric-reset
 
 bench-two-state:
 	$(call two_state_build,$(BENCH_TOP),$(TOP_FILES) $(MACRO_MODELS) $(BENCH_FILES),$(BUILD_ROOT)/bench/two-state)
@@ -89,6 +89,26 @@ bench-probe:
 	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "probe +test=$$run: pass"; else echo "probe +test=$$run: FAIL"; failed=$$((failed + 1)); fi; \
 	done; exit $$failed
+
+# Register access in the first cycles after a fabric reset, at four clock
+# ratios, through the ports alone; three seeds in the two-state simulator
+# and one in the four-state simulator
+FABRIC_RESET_TB  := tb/genet_bin_fabric_reset_tb.sv
+FABRIC_RESET_DIR := $(BUILD_ROOT)/bench/fabric_reset
+
+bench-fabric-reset:
+	$(call two_state_build,genet_bin_fabric_reset_tb,$(TOP_FILES) $(MACRO_MODELS) $(FABRIC_RESET_TB),$(FABRIC_RESET_DIR))
+	@failed=0; for seed in 1 2 3; do \
+	  log=$(FABRIC_RESET_DIR)/seed$$seed.log; \
+	  timeout 300 $(FABRIC_RESET_DIR)/genet_bin_fabric_reset_tb +seed=$$seed > $$log 2>&1; \
+	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ]; then echo "fabric reset two-state +seed=$$seed: pass"; \
+	  else grep "^ERROR" $$log | head -n 3; echo "fabric reset two-state +seed=$$seed: FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	log=$(FABRIC_RESET_DIR)/four_state.log; \
+	$(call four_state_run,genet_bin_fabric_reset_tb,$(TOP_FILES) $(MACRO_MODELS) $(FABRIC_RESET_TB),+seed=1,$$log); \
+	if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ]; then echo "fabric reset four-state +seed=1: pass"; \
+	else grep "^ERROR" $$log | head -n 3; echo "fabric reset four-state +seed=1: FAIL"; failed=$$((failed + 1)); fi; \
+	exit $$failed
 
 # The throughput figures at the planned record queue depth of 4, from a copy
 # of the RTL with only the package's depth changed
