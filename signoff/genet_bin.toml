@@ -31,9 +31,12 @@ lib = { slow = "$slice_views/genet_slice_ss.lib", typical = "$slice_views/genet_
 # ------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------
-# A one-line fault of the snapshot crossing that passed every test until
-# reset_fabric read STATUS and a counter in the first cycles after a
-# fabric reset
+# A one-line fault of the snapshot crossing that passed every test: after
+# a fabric reset it reads idle while the crossings check their withdrawn
+# requests. The port bench's runs never access STATUS or a counter in
+# those cycles, so the fabric reset bench, an own test, must fail on it
 [[fault]]
+name = "snapshot_busy_flush"
 patch = "tests/faults/snapshot_busy_flush.patch"
-fails = "bench"
+command = "make -s bench-fabric-reset"
+says = "expected ERROR while snapshot_busy is 1"
