@@ -411,6 +411,11 @@ Memory clocks   copies of rtl/ with one memory clock gate held open    ``memory 
                 out of reset (slice mutant 93, setup mutant 94) or a   BENCH FAIL on each; the unmutated copy passes
                 score macro's ce_in held at 1 (top mutant 29), probe   (tests/mutants/run_memory_gate.sh, tests/mutants/README.rst
                 bench, +test=workload                                  section 2.1)
+Reset bench     copy of the project with                               ``read of counter 0x030 right behind it after the first access
+                tests/faults/snapshot_busy_flush.patch (the            after a fabric reset answered OKAY, expected ERROR while
+                snapshot crossing's busy taking the flush level        snapshot_busy is 1`` at 175.373 ns, BENCH FAIL at every seed
+                only with its returned level), make                    and in four states; the sign-off's faults check of genet_bin
+                bench-fabric-reset                                     plants it in every run (CI)
 Partition row   the placed top of run 21, whose first netlist at       ``FAIL place u_slice0 x 511.056 um, planned 83.376 um``,
                 1.0 ns put u_slice0 at the east end                    ``FAILED: 2 items failed``, exit 1
 Access counts   copy of tests/cases with SCORE reads of slice 2 in     ``SCORE macros of slice 2: 12566 reads, the model gives 12567``,
