@@ -46,4 +46,6 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
                                flat skew miss
 26    all       6debcd0      sign-off PASS,     +23.6      0         +12.1      10        0      -           26_peak_goal.rst
                                own skew miss
+27    all       ca94475      sign-off PASS,     +23.6      0         +12.1      10        0      -           27_fabric_reset_bench.rst
+                               own skew miss
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
