@@ -108,13 +108,15 @@ Setup is met at SS (0.63 V, 100 C) and hold at SS, TT and FF, with
 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation.
 
 Either clock may run slower than listed, at any ratio of the two
-periods with the reset order of section Resets, including the equal
-periods of shift and a slow clk_core at bring-up. Only levels cross
-between the domains, through two-flop synchronizers and full request
-and acknowledge round trips, so a slower clock only lengthens a
-transfer (the specification, section Resets). The bench runs the
-control, clear and snapshot transfers and both resets with clk_core at
-1.0, 2.5, 4.1 and 25 ns against clk_fabric at 2.5 ns.
+periods with the reset order and lengths of section Resets, including
+the equal periods of shift and a slow clk_core at bring-up. Only
+levels cross between the domains, through two-flop synchronizers and
+full request and acknowledge round trips, so a slower clock only
+lengthens a transfer (the specification, section Resets). The bench
+runs the control, clear and snapshot transfers and both resets with
+clk_core at 1.0, 2.5, 4.1 and 25 ns against clk_fabric at 2.5 ns. Its
+fabric resets last four clk_fabric cycles, which at 4.1 and 25 ns is
+shorter than the minimum of section Resets.
 
 Insertion delay
 ---------------
@@ -204,8 +206,10 @@ AHB-Lite requires. rst_core_n may be released at any time.
 The reset sequence is as follows:
 
 1. Both clocks run.
-2. rst_core_n is held low for at least four clk_core cycles and
-   rst_fabric_n for at least four clk_fabric cycles.
+2. rst_core_n is held low for at least four clk_core cycles, and
+   rst_fabric_n for at least four clk_fabric cycles and four clk_core
+   cycles. At the clock periods listed, four clk_fabric cycles already
+   span at least four clk_core cycles.
 3. The resets are released in either order. While rst_fabric_n is low,
    rst_core_n may rise only after clk_fabric has risen at least once
    with rst_fabric_n low.

@@ -214,28 +214,29 @@ Both                     Both of the above. The register file sends its reset va
                          ended.
 =======================  ===================================================================================
 
-rst_core_n must stay low for at least four clk_core cycles and
-rst_fabric_n for at least four clk_fabric cycles, each with its own
-clock running. While rst_fabric_n is low, rst_core_n may rise only
-after clk_fabric has risen at least once with rst_fabric_n low. With
-that condition, both minimums hold at any ratio of the two clock
-periods. A core reset shorter than about two clk_fabric cycles may not
-show in STATUS.core_in_reset. The first triangle after a core reset can
-be accepted in the first cycle in which tri_ready is high. An AHB
-access in the first clk_fabric cycle after rst_fabric_n rises is
-captured and completes once the register file runs, as section Access
-timing describes.
+rst_core_n must stay low for at least four clk_core cycles, with
+clk_core running. rst_fabric_n must stay low for at least four
+clk_fabric cycles and at least four clk_core cycles, with both clocks
+running. While rst_fabric_n is low, rst_core_n may rise only after
+clk_fabric has risen at least once with rst_fabric_n low. With these
+conditions, both minimums hold at any ratio of the two clock periods.
+A core reset shorter than about two clk_fabric cycles may not show in
+STATUS.core_in_reset. The first triangle after a core reset can be
+accepted in the first cycle in which tri_ready is high. An AHB access
+in the first clk_fabric cycle after rst_fabric_n rises is captured and
+completes once the register file runs, as section Access timing
+describes.
 
 For about three cycles of each clock after the register file starts to
 run, the crossings check that the core has seen their withdrawn
 requests. In that time STATUS.snapshot_busy reads 1 and the counters
 answer ERROR, and a control or SNAPSHOT write is held and sent after
-it. The check lasts at least the first three clk_fabric cycles in which
-the register file runs, at any ratio of the clock periods. A STATUS read
-captured in the first cycle after rst_fabric_n rises therefore reads
-snapshot_busy as 1, and a counter access whose address phase lies in
-that read's second data-phase cycle or in the cycle after it answers
-ERROR.
+it. With the reset lengths above, the check lasts at least the first
+three clk_fabric cycles in which the register file runs, at any ratio
+of the clock periods. A STATUS read captured in the first cycle after
+rst_fabric_n rises therefore reads snapshot_busy as 1, and a counter
+access whose address phase lies in that read's second data-phase cycle
+or in the cycle after it answers ERROR.
 
 Conflicts
 =========

@@ -499,37 +499,47 @@ counters of that copy.
 
 A fabric reset alone returns the register file to its defaults and
 withdraws a request in flight. The core keeps binning with the
-configuration it holds, or takes the withdrawn word if its synchronizer
-had already passed the request. A clear taken that way is written but
-not acknowledged. Because the core can see a withdrawn request only
-after the fabric reset has ended, each crossing sets a flush level
-during the reset. The core returns it once it has seen the request low,
-and the fabric clears it on that answer. Until the returned level has
-fallen again, no control word loads into the hold register,
-STATUS.snapshot_busy reads 1 and the counters are refused. This lasts
-about three cycles of each clock after the register file leaves reset,
-and at least its first three clk_fabric cycles. The flush level stays
-set through the reset and falls at the earliest at the end of the
-register file's first cycle. The core then takes three clk_core edges
-to return it low, and the fabric sees that at the second clk_fabric
-edge after them, at the end of the third cycle at the earliest.
+configuration it holds, or takes the withdrawn word if its
+synchronizer had already passed the request. A clear taken that way is
+written but not acknowledged. Because the core can see a withdrawn
+request only after the fabric reset has ended, each crossing sets a
+flush level during the reset. The core returns it once it has seen the
+request low, and the fabric clears it on that answer. Until the
+returned level has fallen again, no control word loads into the hold
+register, STATUS.snapshot_busy reads 1 and the counters are refused.
+This lasts about three cycles of each clock after the register file
+leaves reset, and at least its first three clk_fabric cycles. The
+flush level stays set through the reset. With the reset lengths below,
+the core's answer is high when the reset ends, so the flush level
+falls at the end of the register file's first cycle. The core then
+takes three clk_core edges to return it low, and the fabric sees that
+at the second clk_fabric edge after them, at the end of the third
+cycle at the earliest.
 
 The AHB address-phase registers are reset directly by rst_fabric_n,
 whose release AMBA AHB requires to be synchronous to HCLK, so an access
 in the first cycle after it is captured. Its data phase is held with
 ahb_hreadyout low until the register file has left reset.
 
-The minimum reset lengths are four clk_core cycles for rst_core_n and
-four clk_fabric cycles for rst_fabric_n, each with its own clock
-running. Each covers the two-flop synchronizer, the two-stage pipeline
-of the core reset and one active edge at the reset registers, with one
-cycle of margin. The control crossing's request, however, is cleared by
-the fabric reset only at a clk_fabric edge, and a core that leaves
-reset before that edge can take the unreset hold register as a control
-word. While rst_fabric_n is low, rst_core_n may therefore rise only
-after clk_fabric has risen at least once with rst_fabric_n low. With
-that condition both lengths hold at any ratio of the two periods. A
-core reset shorter than about two clk_fabric cycles can pass without
+The minimum reset lengths are four clk_core cycles for rst_core_n,
+with clk_core running, and for rst_fabric_n four clk_fabric cycles and
+four clk_core cycles, with both clocks running. Four cycles of a
+reset's own clock cover the two-flop synchronizer, the two-stage
+pipeline of the core reset and one active edge at the reset registers,
+with one cycle of margin. The returned level of a flush has no reset,
+so a fabric reset must also last until the core has seen the new flush
+level, or an answer left from the previous flush ends the new flush
+early. The reset sets the flush level within its first clk_fabric
+cycle, the core answers it about three clk_core cycles later, and the
+fabric first samples the answer one clk_fabric cycle after the
+release, so four cycles of each clock cover both at any ratio. The
+control crossing's request, however, is cleared by the fabric reset
+only at a clk_fabric edge, and a core that leaves reset before that
+edge can take the unreset hold register as a control word. While
+rst_fabric_n is low, rst_core_n may therefore rise only after
+clk_fabric has risen at least once with rst_fabric_n low. With these
+conditions both lengths hold at any ratio of the two periods. A core
+reset shorter than about two clk_fabric cycles can pass without
 STATUS.core_in_reset rising. The clear is sent all the same, because
 the config-needed level stays high until its entry is written.
 
@@ -542,10 +552,10 @@ clk_core     1.000 ns    none        setup timing of the core paths
 clk_fabric   2.5 ns      none        setup timing of the AHB-Lite paths
 ===========  ==========  ==========  ==========================================
 
-Any ratio of the two periods is supported, with the reset order above,
-including the equal periods of shift and a slow clk_core at bring-up. A
-slower clock only lengthens a transfer, which takes about three cycles
-of each clock each way.
+Any ratio of the two periods is supported, with the reset order and
+lengths above, including the equal periods of shift and a slow
+clk_core at bring-up. A slower clock only lengthens a transfer, which
+takes about three cycles of each clock each way.
 
 Ports
 =====
