@@ -66,10 +66,11 @@ The bench tb/genet_bin_xcheck_tb.sv drives genet_bin in a four-state
 simulation. Both resets are asserted at time 0 and released after the
 minimum lengths of the specification's section Resets, four rising
 edges of clk_core for rst_core_n and four of clk_fabric for
-rst_fabric_n. From the later release on, tri_ready, bin_valid and the
-valid bit of each bin_data lane are sampled at both edges of clk_core,
-and ahb_hreadyout and ahb_hresp at both edges of clk_fabric. The first
-X or Z stops the run with an error.
+rst_fabric_n, which at the bench's clk_core of 1.111 ns also span more
+than four clk_core cycles. From the later release on, tri_ready,
+bin_valid and the valid bit of each bin_data lane are sampled at both
+edges of clk_core, and ahb_hreadyout and ahb_hresp at both edges of
+clk_fabric. The first X or Z stops the run with an error.
 
 The stimulus runs 4,000 clk_core cycles by default. tri_data,
 ahb_hwdata, ahb_haddr and scan_in take random values, and no input is

@@ -2,7 +2,7 @@
 // genet_bin_fabric_reset_tb.sv  Register access right after a fabric reset
 // ============================================================
 // Drives genet_bin through its ports only. Each round ends a transfer
-// or an idle bus with rst_fabric_n low for the minimum of four clk_fabric
+// or an idle bus with rst_fabric_n low for four clk_fabric
 // cycles and drives a STATUS read in the first cycle after the release.
 // The specification keeps the counters refused for at least the first
 // three clk_fabric cycles in which the register file runs, so the read
