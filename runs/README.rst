@@ -48,4 +48,5 @@ Run   Level     Commit       Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  
                                own skew miss
 27    all       ca94475      sign-off PASS,     +23.6      0         +12.1      10        0      -           27_fabric_reset_bench.rst
                                own skew miss
+28    top       3e135fe      reset simulation   -          -         -          -         -      -           28_fabric_reset_length.rst
 ====  ========  ===========  =================  =========  ========  =========  ========  =====  ==========  =============================
